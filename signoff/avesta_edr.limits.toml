@@ -1,0 +1,98 @@
+# AVESTA-EDR sign-off limits, from the block specification
+kind = "block"
+kit = "asap7"
+cells = 100000                   # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 2.0                # static drop per rail
+
+[routing]
+top_layer = "M7"                 # signals up to M7
+top_supply_layer = "M9"          # supply straps on M8 and M9
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram_256x128 = 3.0
+
+# Clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "pclk"
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# Port budgets
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "fill_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Throughput and latency from the testbench
+[[goal]]
+figure = "bench_line_clocks"
+max = 288
+
+[[goal]]
+figure = "bench_max_latency_clocks"
+max = 32
