@@ -1,0 +1,171 @@
+// =============================================================================
+// edr_interp.sv : quarter-pel interpolator of one reference frame
+// =============================================================================
+
+module edr_interp (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic [127:0] cfg_hcoef,
+  input  logic [63:0]  cfg_vcoef,
+  input  logic         tap_valid,
+  input  logic [79:0]  taps,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Copy 0 gives fx and copy 1 gives fy, so the other half of each is unread
+  input  logic [7:0]   phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [9:0]   sample
+);
+
+  // ---------------------------------------------------------------------------
+  // Stage valids and clock gates
+  // ---------------------------------------------------------------------------
+
+  logic valid_15;
+  logic valid_16;
+  logic valid_17;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid_15 <= 1'b0;
+      valid_16 <= 1'b0;
+      valid_17 <= 1'b0;
+    end else begin
+      valid_15 <= tap_valid;
+      valid_16 <= valid_15;
+      valid_17 <= valid_16;
+    end
+  end
+
+  logic clk_15;
+  logic clk_16;
+  logic clk_17;
+  logic clk_18;
+
+  edr_clock_gate u_gate_15 (
+    .clk         (clk),
+    .enable      (tap_valid | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_15)
+  );
+
+  edr_clock_gate u_gate_16 (
+    .clk         (clk),
+    .enable      (valid_15 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_16)
+  );
+
+  edr_clock_gate u_gate_17 (
+    .clk         (clk),
+    .enable      (valid_16 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_17)
+  );
+
+  edr_clock_gate u_gate_18 (
+    .clk         (clk),
+    .enable      (valid_17 | reset),
+    .test_enable (scan_en),
+    .gated_clk   (clk_18)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stage 15: horizontal products
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]        phase_x;
+  logic signed [7:0] horizontal [4];
+
+  assign phase_x = phase[1:0];
+
+  always_comb begin
+    for (int t = 0; t < 4; t++)
+      horizontal[t] = $signed(cfg_hcoef[32 * phase_x + 8 * t +: 8]);
+  end
+
+  logic signed [17:0] product_15 [2][4];
+  logic [1:0]         phase_y_15;
+
+  always_ff @(posedge clk_15) begin
+    for (int r = 0; r < 2; r++)
+      for (int t = 0; t < 4; t++)
+        product_15[r][t] <= $signed({1'b0, taps[10 * (4 * r + t) +: 10]}) * horizontal[t];
+    phase_y_15 <= phase[7:6];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 16: horizontal sums, rne(H, 3), saturation to 14 bits
+  // ---------------------------------------------------------------------------
+
+  logic signed [19:0] sum_h [2];
+  logic               up_h [2];
+  logic signed [16:0] round_h [2];
+  logic signed [13:0] filtered [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      sum_h[r]   = 20'(product_15[r][0]) + 20'(product_15[r][1]) + 20'(product_15[r][2]) + 20'(product_15[r][3]);
+      up_h[r]    = sum_h[r][2] & (sum_h[r][3] | sum_h[r][1] | sum_h[r][0]);
+      round_h[r] = 17'(sum_h[r] >>> 3) + $signed({16'b0, up_h[r]});
+      if (round_h[r] > 17'sd8191)
+        filtered[r] = 14'sd8191;
+      else if (round_h[r] < -17'sd8192)
+        filtered[r] = -14'sd8192;
+      else
+        filtered[r] = round_h[r][13:0];
+    end
+  end
+
+  logic signed [13:0] filtered_16 [2];
+  logic [1:0]         phase_y_16;
+
+  always_ff @(posedge clk_16) begin
+    filtered_16 <= filtered;
+    phase_y_16  <= phase_y_15;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 17: vertical products
+  // ---------------------------------------------------------------------------
+
+  logic signed [7:0] vertical [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++)
+      vertical[r] = $signed(cfg_vcoef[16 * phase_y_16 + 8 * r +: 8]);
+  end
+
+  logic signed [21:0] product_17 [2];
+
+  always_ff @(posedge clk_17) begin
+    for (int r = 0; r < 2; r++)
+      product_17[r] <= filtered_16[r] * vertical[r];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 18: vertical sum, rne(V, 9), saturation to 0..1023
+  // ---------------------------------------------------------------------------
+
+  logic signed [22:0] sum_v;
+  logic               up_v;
+  logic signed [13:0] round_v;
+  logic [9:0]         luma;
+
+  always_comb begin
+    sum_v   = 23'(product_17[0]) + 23'(product_17[1]);
+    up_v    = sum_v[8] & (sum_v[9] | (|sum_v[7:0]));
+    round_v = 14'(sum_v >>> 9) + $signed({13'b0, up_v});
+    if (round_v < 0)
+      luma = '0;
+    else if (round_v > 14'sd1023)
+      luma = 10'd1023;
+    else
+      luma = round_v[9:0];
+  end
+
+  always_ff @(posedge clk_18) begin
+    sample <= luma;
+  end
+
+endmodule
