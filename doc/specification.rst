@@ -83,8 +83,9 @@ so at a 288-clock period the block delivers 256 pixels every 288 clocks.
 2.4 Stripe sequence
 -------------------
 
-The block is idle after a reset. An ``in_sof`` beat sampled while idle starts a
-stripe: the beat is line 0, and the active register set is taken at that edge
+After a reset the block is idle and resynchronizing (section 3), so traffic
+that was cut by the reset raises no error. An ``in_sof`` beat sampled while idle
+starts a stripe: the beat is line 0, and the active register set is taken at that edge
 when section 9 says so. Each later ``in_sol`` beat starts the next line. After
 line ``H-1`` the block runs the two flush lines and becomes idle at
 ``e_last + 864``, so the next ``in_sof`` may come 864 clocks after the start of
@@ -100,8 +101,8 @@ flush line, or the last one started when the error falls between lines) runs
 to position 257, no later line of that stripe starts, and the block becomes
 idle 288 clocks after the start of that line. Pixels of that line leave with
 their flags and timing, but their luma is unspecified. Until the next accepted
-``in_sof`` the block is resynchronizing, and beats that are not ``in_sof`` are
-ignored without an error.
+``in_sof`` the block is resynchronizing. It then sets none of the bits below,
+and ignores every beat except an ``in_sof`` beat sampled while it is idle.
 
 Within a line, with ``p`` the position of the sampled edge, the checks are:
 
@@ -116,8 +117,9 @@ Bit             Condition
                 after line ``H-1`` (during the flush lines) that is not ``in_sof``
 ==============  =====================================================================
 
-Only the first failing beat of a line matters, since the stripe is dropped
-from then on. A beat with ``in_sol`` at p = 288 or later starts the next line,
+A beat with ``in_sof`` counts as a beat with ``in_sol`` in every check. Only
+the first failing beat of a line matters, since the stripe is dropped from then
+on. A beat with ``in_sol`` at p = 288 or later starts the next line,
 unless line ``H-1`` has already started, in which case it is a stray beat. A
 beat with ``in_sof`` is never accepted while the block is not idle. The fill
 checks of section 7.4 drop the stripe in the same way.
@@ -380,9 +382,10 @@ between edges ``k - 1`` and ``k``, the first input beat or fill beat that is
 accepted is the one sampled at edge ``k + 3``. A reset of the ``clk`` domain alone
 clears the pipeline, the stripe and fill state and every register of the
 domain, both register copies included, and the block then waits for an
-``in_sof``. Beats during the reset are ignored. ``out_valid`` and the output
-flags are low from the second edge after ``rst_n`` falls until the first pixel
-of the next stripe.
+``in_sof``. Beats during the reset are ignored. With ``rst_n`` falling between
+edges ``f - 1`` and ``f``, the registers take their reset values at edge
+``f + 2``, and ``out_valid`` and the output flags stay low from then until the
+first pixel of the next stripe.
 
 The APB side sees the reset through a synchronizer. A transfer that is in flight
 when it sees the reset, or that starts while it sees it, completes at once with
@@ -390,13 +393,18 @@ when it sees the reset, or that starts while it sees it, completes at once with
 synchronizer, so after every reset the ``clk`` side answers a request only after
 it has seen the request low. A request already high when it first looks is
 acknowledged with the abort bit set, changes no register, and the bridge ends
-that transfer with ``apb_pslverr = 1``.
+that transfer with ``apb_pslverr = 1``. The APB side can see a short reset up
+to two ``pclk`` periods late, and would then end a transfer with an error that
+the ``clk`` side had already carried out. To avoid that, the ``clk`` side gives
+no normal answer until 31 clocks after its reset ends, which covers a ``pclk``
+period of up to 13 ns.
 
 8.3 Reset of the pclk domain
 ----------------------------
 
 ``presetn`` resets only the APB side of the bridge, through the same
-four-flop scheme in the ``pclk`` domain. The pipeline keeps running on its
+four-flop scheme in the ``pclk`` domain. It must be held low for at least two
+``pclk`` periods. The pipeline keeps running on its
 active registers, and the pending registers keep their values. After the reset
 the bridge waits for the acknowledge to be low before it raises another
 request. ``apb_pready`` is low while the APB side is in reset, so a transfer that

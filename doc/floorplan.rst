@@ -1,0 +1,237 @@
+===========================
+AVESTA-EDR Floorplan
+===========================
+
+1 Design
+========
+
+AVESTA-EDR is laid out as one flat block with ten SRAM macros. Data flows from
+west to east: the input stream enters on the west edge, the line buffers and
+the window registers stand in the south-west, the edge detector and the vector
+selector fill the centre, and the blender and the output registers lie toward
+the east edge. The eight reference-window macros form a band along the north
+edge under their fill ports, with the previous frame in the west half and the
+next frame in the east half. The gather sits below the gap between the two
+groups, and each interpolator below its group.
+
+The flow derives every figure below from the synthesized netlist each time it
+runs, so the outline follows the design. The values given are those of the
+netlist of 26,684 cells.
+
+2 Outline
+=========
+
+The core is sized for a starting utilization of 53 %, counted as the
+standard-cell area of the synthesized netlist plus the macro area over the core
+area, at a width to height ratio near 1.4. The derivation is listed below.
+
+================================  ==========================================  ===============
+Quantity                          Derivation                                  Value
+================================  ==========================================  ===============
+Standard-cell area                sum of the LEF sizes of 26,684 cells        4,136.0 um2
+Macro area                        8 x 16.72 x 42.00 + 2 x 16.72 x 84.00       8,426.9 um2
+Core area wanted                  (4,136.0 + 8,426.9) / 0.53                  23,703.6 um2
+Height at 1.4:1                   sqrt(23,703.6 / 1.4) = 130.12 um            482 rows
+Height used                       rounded up to 4 rows modulo 8               484 rows, 130.680 um
+Width                             23,703.6 / 130.680 = 181.39 um              3,359 sites, 181.386 um
+Core                              181.386 x 130.680 um                        23,703.5 um2
+Starting utilization              12,562.9 / 23,703.5                         53.00 %
+Width to height                   181.386 / 130.680                           1.388
+Core margin                       one macro grid step                         2.16 um
+Die                               core plus twice the margin                  185.706 x 135.000 um
+================================  ==========================================  ===============
+
+Rows are 0.27 um high and sites 0.054 um wide. A macro must stand on a row
+boundary at which its M4 pins also fall on the M4 tracks (pitch 0.048 um,
+offset 0.012 um). Both hold every 2.16 um of absolute height, which is the
+macro grid step. The core margin of one step puts the south macros on the core
+edge. A band macro of 42.00 um covers 156 rows (42.12 um), so with a row count
+of 4 modulo 8 the band ends 0.12 um under the north core edge, less than one
+row. The width is taken after the height, so that the rounding of the height
+does not lower the utilization.
+
+3 Macros
+========
+
+The macros are found by their master and instance path: ``fakeram_256x128``
+for the line buffer, ``fakeram_256x64`` with ``prev`` or ``next`` in the path
+for the two reference windows. Banks are taken in name order, so that banks 0
+and 1 (even slots) and banks 2 and 3 (odd slots) form the pairs. Every macro
+is fixed on the macro grid. The placement is listed below (lower-left corner in
+die coordinates).
+
+==========================================  ==========  ==========  ======
+Instance                                    x (um)      y (um)      Orient
+==========================================  ==========  ==========  ======
+``u_line_buffer.u_rows0.u_macro``           2.160       2.160       MY
+``u_line_buffer.u_rows1.u_macro``           29.680      2.160       MY
+``u_gather.u_prev.bank[0].u_sram.u_macro``  10.044      90.720      MY
+``u_gather.u_prev.bank[1].u_sram.u_macro``  34.648      90.720      R0
+``u_gather.u_prev.bank[2].u_sram.u_macro``  51.368      90.720      MY
+``u_gather.u_prev.bank[3].u_sram.u_macro``  75.972      90.720      R0
+``u_gather.u_next.bank[0].u_sram.u_macro``  100.898     90.720      MY
+``u_gather.u_next.bank[1].u_sram.u_macro``  125.502     90.720      R0
+``u_gather.u_next.bank[2].u_sram.u_macro``  142.222     90.720      MY
+``u_gather.u_next.bank[3].u_sram.u_macro``  166.826     90.720      R0
+==========================================  ==========  ==========  ======
+
+The fakeram pins are all on the west edge of the macro (M4), so a macro
+mirrored about its vertical axis (MY) has them on the east edge.
+
+3.1 Line buffer
+---------------
+
+The two line-buffer macros stand side by side in the south-west corner, flush
+with the south and west core edges, both mirrored so that their pins face east.
+The western macro's 267 signal pins (128 write data, 128 read data, 8 address,
+chip enable, write enable and clock) leave through the channel between the
+two. At half the vertical tracks of M3, M5 and M7 (32 tracks per um) they need
+8.3 um, and with the two halos of 1.08 um that gives 10.5 um. The channel is
+10.8 um (200 sites). The window registers lie east of the pair.
+
+3.2 Reference band
+------------------
+
+The band stands on the north core edge and ends flush with the east core edge.
+The width that the eight macros leave, 181.386 - 8 x 16.72 = 47.63 um, is split
+into six equal gaps rounded down to sites, 7.884 um each: the free north-west
+corner, the four pin channels and the gap over the gather, which takes the
+rounding (8.21 um). In each group the macros stand in two mirrored pairs, the
+western macro of a pair mirrored, so that both face the pair's channel, where
+the read-data registers and the tap multiplexers are placed. The pairs of a
+group stand back to back.
+
+The band's bottom edge is at 90.72 um and the line buffers end at 86.16 um, so
+4.56 um (8 rows after the halos) stay open between them. The free north-west
+corner keeps the west edge open up to the die corner for the input pins.
+
+4 Keep-outs and Channels
+========================
+
+Rows are cut 1.08 um (20 sites, 4 rows) from every macro edge. Cells therefore
+stay clear of the pin edge, so that each M4 pin can be reached by a short stub
+and a via, and hold buffers still stand within about 2 um of the pins.
+
+Each fakeram input needs about five hold buffers at every corner. The room for
+them is checked below with BUFx2 (0.0729 um2).
+
+==================  ======================  ==============  ==================  ==========
+Channel             Inputs served           Hold buffers    Rows in channel     Share
+==================  ======================  ==============  ==================  ==========
+Line buffer         138 (1 macro)           50.3 um2        84.0 x 8.64 um      7 %
+Band pair           148 (2 macros)          53.9 um2        42.0 x 5.72 um      22 %
+==================  ======================  ==============  ==================  ==========
+
+The rest of a band channel holds the 128 read-data registers of the pair
+(46.7 um2 as scan flops) and part of the tap multiplexers. What does not fit
+spills below the band at the channel's mouth.
+
+5 Pins
+======
+
+Pins are placed on the die edge, on the nearest free track of M4 on the west
+and east edges and of M5 on the north and south edges. Each group is spread
+evenly over its stretch, in name order with bus bits in index order. The
+groups are listed below.
+
+=====================================  =====  =====  ==========================================
+Ports                                  Count  Edge   Stretch
+=====================================  =====  =====  ==========================================
+``in_*``                               36     west   line-buffer top plus halo to the die top
+``out_*``                              14     east   die bottom to band bottom less halo
+``fill_prev_*``                        131    north  over the previous-frame macros
+``fill_next_*``                        131    north  over the next-frame macros
+``clk``                                1      south  die centre
+``apb_*``, ``pclk``, ``presetn``       83     south  line buffers to 1 um west of the centre
+``rst_n``, ``test_mode``, ``scan_*``   21     south  1 um east of the centre, same length
+=====================================  =====  =====  ==========================================
+
+The supply pins are the M8 and M9 straps of section 6.
+
+6 Power Grid
+============
+
+The grid runs from the M1 and M2 rails to straps on M5, M6 and M7 and to the
+M8 and M9 straps, which are the block's ``VDD`` and ``VSS`` pins. Over each
+macro, M5 straps pick up the macro's M4 supply stripes and meet the core M6
+straps above. The layers are listed below. Pitch is the repeat of one ``VDD``
+and ``VSS`` pair, and offsets are a quarter of the pitch from the core edge.
+
+=====  ==========  ==========  ==========  ==========  =============================
+Layer  Direction   Width (um)  Gap (um)    Pitch (um)  Role
+=====  ==========  ==========  ==========  ==========  =============================
+M1     horizontal  0.018       none        0.27        rails along the rows
+M2     horizontal  0.018       none        0.27        rails along the rows
+M5     vertical    0.120       0.600       10.80       core straps
+M5     vertical    0.120       0.600       4.32        macro straps over each macro
+M6     horizontal  0.288       0.480       10.80       core straps
+M7     vertical    0.544       0.640       21.60       core straps
+M8     horizontal  1.600       1.600       21.60       block pins
+M9     vertical    1.600       1.600       21.60       block pins
+=====  ==========  ==========  ==========  ==========  =============================
+
+Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9, and
+over the macros M4 to M5 and M5 to M6. The M6 to M7 vias are cut at a pitch of
+0.078 um and the M8 to M9 vias at 0.114 um, because the default via arrays of
+the grid generator break the cut spacing there. The core straps run up to the
+macro edge, past the rows' halo, so that the last rail before a macro still has
+its vias. Signals route on M2 to M7, and the grid takes about 3 % of the M5
+tracks and 6 % of the M6 and M7 tracks in the core.
+
+7 Taps and Scan Flops
+=====================
+
+Rows are cut around the macros and get a tap cell (``TAPCELL_ASAP7_75t_L``) at
+each end of every row piece and every 50 um along it, with alternate rows
+shifted by 25 um. No cell is then more than 25 um from a tap in its own row,
+against a limit of 30 um. The floorplan above holds 3,200 end taps and 827
+inner taps.
+
+After the floorplan, every plain flop is rebuilt as its scan twin of the same
+drive and threshold voltage, as listed below. Clock gates and the
+asynchronous-clear flops of the two reset synchronizers have no twin and are
+kept. Until the chains are stitched, each SE pin is on ``scan_en`` and each SI
+pin on the flop's own D net, so the function does not depend on ``scan_en``.
+
+====================  ====================  =======
+Flop                  Scan twin             Count
+====================  ====================  =======
+``DFFHQNx1``          ``SDFHx1``            7,504
+``DFFHQNx2``          ``SDFHx2``            5
+``DFFHQNx3``          ``SDFHx3``            1
+``DFFLQNx1..3``       ``SDFLx1..3``         0
+``DFFASRHQNx1``       kept                  4
+``ICGx1``             kept                  43
+====================  ====================  =======
+
+A scan flop is 0.27 um wider than its plain twin, so the swap adds 548 um2 and
+the taps 117 um2, which raises the utilization from 53.0 % to 55.8 % before
+placement.
+
+8 Placement and Checks
+======================
+
+Placement is global, then detailed, and timing-driven with the clock at
+1,000 ps. The slow (SS, 0.63 V, 100 C) and fast (FF) corners are both loaded,
+so setup is judged at SS, and hold, which is repaired after the clock tree, at
+FF. The target density is 0.60.
+
+The floorplan check reads the placed layout and the flow settings and fails on
+any of the conditions below.
+
+=====================================  =================================================
+Item                                   Condition
+=====================================  =================================================
+Starting utilization                   within 1 point of 53 %, recounted from the netlist
+Width to height                        within 0.05 of 1.4
+Line buffer                            both MY, flush south-west, channel 10 um or more
+Reference band                         pairs MY R0 MY R0 in each group, previous frame
+                                       west of the centre, next frame east, north edge
+                                       within one row, east edge flush
+Keep-outs                              no row and no cell within 1.08 um of a macro
+Pin edges                              as in section 5, ``clk`` within 1 um of centre
+Layers                                 signal pins and routing on M2 to M7, supply pins
+                                       on M8 and M9 only
+Scan                                   scan flops present, no plain flop left
+Taps                                   every cell within 30 um of a tap in its row
+=====================================  =================================================
