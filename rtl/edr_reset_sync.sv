@@ -33,6 +33,22 @@ module edr_reset_sync (
   end
 
   // Scan bypass
-  assign reset = test_mode ? !rst_n : !release_n;
+  logic functional;
+  logic port_reset;
+  logic chain_reset;
+
+  assign functional  = !test_mode;
+  assign port_reset  = !rst_n;
+  assign chain_reset = !release_n;
+
+  // The select is one kit cell, so that synthesis adds no consensus term
+  // through which rst_n would reach the registers in functional mode.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (port_reset),
+    .B1 (functional),
+    .B2 (chain_reset),
+    .Y  (reset)
+  );
 
 endmodule
