@@ -125,10 +125,21 @@ arrival.
 5 Checks
 ========
 
-On the synthesized netlist, OpenSTA reports no unconstrained endpoint and a
-clean ``check_setup`` in the functional mode and in the flow constraints, at
-SS and FF. In the shift mode it lists the functional ports without a port
-delay and the input registers behind them as unconstrained, although each of
-those paths is timed by its ``set_max_delay`` bound. ``signoff run --early``
-on the same netlist passes the ``constrained``, ``exceptions`` and ``sdc``
+The constraints were checked with OpenSTA on the synthesized netlist, at SS
+and FF, and with ``signoff run --early`` on the same netlist. The results are
+listed below.
+
+=============  ==========================================================================
+File           Result
+=============  ==========================================================================
+``func.sdc``   No unconstrained endpoint. ``check_setup`` lists ``rst_n`` and ``presetn``
+               without an input delay, which is intended, since both are asynchronous and
+               bounded by ``set_max_delay``.
+``shift.sdc``  ``check_setup`` lists the functional ports and the 298 input registers
+               behind them as unconstrained, although each of those paths is timed
+               against its ``set_max_delay`` bound. Sign-off counts them as bounded.
+``flow.sdc``   ``check_setup`` is clean, with no unconstrained endpoint.
+=============  ==========================================================================
+
+The early sign-off run passes the ``constrained``, ``exceptions`` and ``sdc``
 checks in both modes, and every exception matches paths.
