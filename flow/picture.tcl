@@ -1,0 +1,16 @@
+# =============================================================================
+# picture.tcl : PNG of a layout from its DEF
+# =============================================================================
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply grid would hide the cells, so it is left out
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)
