@@ -207,11 +207,11 @@ module edr_stripe_control (
   // Column is the address read at the next edge when no line starts. It sits
   // at 0 between lines, so column 0 is always read at the edge of a line
   // start, and the read of column 1 is then chosen from the beat itself.
-  // Reset is left out of this path to the macro pins, as accesses during
-  // reset are harmless and the reset tree is slow.
+  // Reset gates the start, because a beat sampled in the last clock of reset
+  // would otherwise write column 0 and shift the window.
   logic start_any;
 
-  assign start_any = stripe_beat || line_beat;
+  assign start_any = (stripe_beat || line_beat) && !reset;
 
   always_ff @(posedge clk) begin
     if (reset) begin
