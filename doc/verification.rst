@@ -1,0 +1,271 @@
+==========================
+AVESTA-EDR Verification
+==========================
+
+1 Testbench
+===========
+
+The testbench checks the whole block against a bit-exact reference model
+written from the Specification and the Interface documents. It drives every
+port of ``avesta_edr``, which it instantiates once as ``dut`` with its default
+parameters, and it compares the output stream in every ``clk`` cycle. The
+model is a SystemVerilog class that steps once per ``clk`` edge with the
+values that the block samples at that edge, so the bench and the model share
+one time base.
+
+The files are listed below.
+
+==========================  ===============================================================
+File                        Content
+==========================  ===============================================================
+``tb/avesta_edr_tb.sv``     top level, the block and the bench module
+``tb/edr_bench.sv``         clocks, resets, stimulus plans, APB master, checks and runs
+``tb/edr_model.sv``         reference model (package ``edr_model``)
+``tb/edr_stimulus.sv``      pictures, reference frames and the random source
+``tb/edr_model_check.sv``   hand-computed checks of the model alone
+``tests/orient4/``          second top level with ``NUM_ORIENT`` = 4, and its script
+==========================  ===============================================================
+
+1.1 Clocks and Stimulus
+-----------------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.0 ns). ``pclk`` runs at
+10 ns with its rising edges 0.37 ns off the ``clk`` grid, so the two clocks
+never share an edge. Inputs change at the falling edge of their clock and
+outputs are read there, so each value read belongs to a known rising edge.
+``rst_n`` changes a quarter period after a rising edge of ``clk``.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Each run plans the input stream and both fill ports beat by beat, by ``clk``
+edge, from line starts that it chooses. The prefill window and the line
+windows are derived from those line starts (Specification, section 7.2), and
+the 32 beats of a window are placed at its start, at its end, at both ends or
+scattered. APB transfers run in the run's own thread while the planned beats
+play. Between planned beats the data and flag inputs carry random values with
+the valid signal low, except in the workload, where the flags are low and the
+data hold.
+
+Random values come from the bench's own generator, seeded from ``+seed``
+(default 1) and the run name. A simulator that reseeds ``$urandom`` or
+randomizes variables therefore does not change the stimulus.
+
+1.2 Checks
+----------
+
+From the time the initial reset has acted, the bench compares ``out_valid``,
+``out_sof``, ``out_sol`` and ``out_frame_start`` with the model in every
+cycle. Between pixels ``out_luma`` must hold the value of the last pixel, or
+0 after a reset of the ``clk`` domain. The luma of a pixel is compared with
+the model once its line can no longer be dropped. Pixels of a dropped line
+keep their flag and timing checks, but their luma is not compared, because the
+Specification leaves it open (section 3). Every output pixel is matched in
+order to the model's pixel, and its latency from its slot must be exactly 24
+clocks.
+
+``STATUS`` is read after every error case and at the end of every run, and it
+must equal both the model and the bits that the case intends. Register reads
+are compared with the model's pending copy. A setting written over APB is
+applied to the model when its transfer completes, and the runs start no
+stripe that could take it before then.
+
+A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, after the
+error count and the model's last events. A watchdog ends a run after 500 us of
+simulated time with ``BENCH FAIL``.
+
+2 Runs
+======
+
+Runs are named by their plus-arguments. Each run prints
+``FIGURE latency_clocks``, and the times are those of the RTL in Verilator.
+The nine runs are listed below.
+
+=========================  ======================================================================  =======  =====
+Run                        Content                                                                 Clocks   Time
+=========================  ======================================================================  =======  =====
+``+test=workload``         Four stripes of 16 lines at 256 pixels per 288 clocks, with input gaps   22,200  0.3 s
+                           of exactly 32 clocks and both fill ports busy in every window. Each
+                           prefill starts on the first idle clock. Two frames, textured luma with
+                           edges and thin lines, varied vectors with outliers. It is the power
+                           workload.
+``+test=edges``            Six stripes of 4, 4, 4, 5, 4 and 7 lines (``FRAME_LINES`` written as     13,700  0.1 s
+                           4, 4, 3, 5, 0 and 7), back to back except one gap of 37 clocks, line
+                           periods up to 400 clocks, settings changed with ``COMMIT`` during the
+                           previous stripe. Right-edge and bottom-row latency.
+``+test=vectors``          Two stripes of 16 lines. Uniform 4x4 blocks of every vector class        12,800  0.1 s
+                           (-1024, 1023, -1023, 1022, odd, even, zero), then random vectors.
+                           Outward vectors in the first and last four columns, blocks of vertical
+                           -1024 and 1023, and downward vectors up to 1023 on the last three
+                           rows. Fails unless window columns 0 and 383, rows 0 and 15 and
+                           reference row H+6 were all read.
+``+test=moving``           Flat input with isolated dots (broken edges, weight 64). A bar moves 2   10,100  0.1 s
+                           pixels right (vector x = +8) in the first stripe and 2 rows down
+                           (vector y = +8) in the second. Ten pixels are checked against hand-
+                           computed values as well as the model.
+``+test=fill``             Prefills that end on the last clock of the prefill window or start on    31,600  0.4 s
+                           the first idle clock, 32-clock windows fully used, longer windows with
+                           beats on their first and last clocks. Then single beats one clock
+                           before and after a line window and the prefill window, each expecting
+                           ``FILL_*_BEAT`` and followed by a correct stripe.
+``+test=errors``           Fifteen faults (table below), each followed by junk fill beats without   70,700  0.6 s
+                           ``fill_*_sof``, a prefill and a correct stripe.
+``+test=core_reset``       ``rst_n`` for 40 clocks in mid-stripe with a read in flight. Beats       25,800  0.2 s
+                           with ``in_sof`` at edges k+2 and k+3, a prefill at k+3 and junk fill
+                           beats, an APB read in the first ``pclk`` cycle, and every register
+                           read back at its reset value. The next stripe runs on the reset set
+                           and ends with a short line. Pulses of 1 and 3 clocks against APB
+                           writes and reads at 28 offsets, and 22-clock pulses that must abort.
+                           Traffic cut by a reset then arrives and must raise no error.
+``+test=apb_reset``        ``presetn`` in the access phase of a write and of a read during two      10,100  0.1 s
+                           stripes. An APB read and an APB write each start in the first cycle
+                           after ``presetn`` rises. The kept settings are then committed and
+                           taken by a third stripe.
+``+test=registers``        Reset values, two write and read-back passes over every register, byte   19,500  0.2 s
+                           offsets, unmapped addresses, ``STATUS`` write-one-to-clear. A second
+                           set is written in mid-stripe, is not taken at a frame start without
+                           ``COMMIT`` or at a stripe without ``in_frame_start``, and is taken at
+                           the next frame start. ``ENABLE`` = 0 passes the centre pixel.
+=========================  ======================================================================  =======  =====
+
+The faults of ``+test=errors`` are listed below with the bits they must set.
+Stripes have 4 lines.
+
+====  ==========================================================  ===================
+No.   Fault                                                       ``STATUS``
+====  ==========================================================  ===================
+0     ``in_valid`` low at position 100 of line 2, then a          ``LINE_SHORT``
+      ``fill_*_sof`` beat in the dropped line
+1     ``in_sol`` at position 200 of line 3                        ``LINE_SHORT``
+2     257 beats in line 1                                         ``LINE_LONG``
+3     line 3 starts 287 clocks after line 2                       ``GAP_SHORT``
+4     ``in_sof`` 300 clocks after the start of line 2             ``SOF_EARLY``
+5     next stripe 600 clocks after the last line                  ``SOF_EARLY``
+6     beat without ``in_sof`` while idle                          ``STRAY_BEAT``
+7     a fifth line                                                ``STRAY_BEAT``
+8     fill beat at position 100 of line 3                         ``FILL_PREV_BEAT``
+9     33 beats in a 74-clock line window                          ``FILL_NEXT_BEAT``
+10    ``fill_prev_sol`` on beat 5 of a line window                ``FILL_PREV_BEAT``
+11    prefill beat 32 without ``fill_next_sol``                   ``FILL_NEXT_BEAT``
+12    prefill of 500 beats                                        ``FILL_NEXT_SHORT``
+13    line window with 31 beats                                   ``FILL_PREV_SHORT``
+14    line window with no beat                                    ``FILL_NEXT_SHORT``
+====  ==========================================================  ===================
+
+The figures are listed below.
+
+=============================  ============  =================================================
+Figure                         Run           Meaning
+=============================  ============  =================================================
+``latency_clocks``             every run     worst latency from a pixel's slot to its output,
+                                             which must be 24
+``line_clocks``                workload      longest interval between consecutive output line
+                                             starts of a stripe, which must be 288
+``steady_start_ns``            workload      first ``in_sof`` of the workload
+``steady_end_ns``              workload      end of the last stripe
+=============================  ============  =================================================
+
+3 Reference Model
+=================
+
+3.1 Stripe Timing
+-----------------
+
+An accepted ``in_sof`` starts a stripe and takes the pending set when
+``in_frame_start`` and ``COMMIT`` are high. The model follows the line
+starts, the flush lines 288 and 576 clocks after the last line, the checks
+of section 3 and the drop, which lets the line in progress run to position
+257 and makes the block idle 288 clocks after that line's start. At each slot
+the model forms the window from its last eight rows, scores the orientations,
+takes the medians and the half vectors and computes both fetch positions. It
+reads its copy of the reference windows at slot + 12, and the pixel leaves at
+slot + 24.
+
+3.2 Reference Fill
+------------------
+
+The reference windows are kept as two frames of 16 slots of 64 words,
+written as the fill ports deliver them. Each port follows the four controller
+states of section 7.3. A beat sampled at edge t is inside a window only when
+no read falls on edge t + 1. The prefill window closes at e2 + 14 and a line
+window at e' + 14, and the beat count is checked at that edge.
+
+3.3 Registers
+-------------
+
+The model holds the pending and the active copy, ``COMMIT`` and ``STATUS``.
+A reset of the ``clk`` domain sets both copies to their reset values, clears
+``COMMIT``, ``STATUS`` and the fill state, and leaves the block idle and
+resynchronizing. The two pixels due at the edges after the first reset edge
+still leave, the output is low from then on, and beats are ignored up to edge
+k + 2.
+
+4 Readings of the Specification
+===============================
+
+Where the Specification leaves a point open, the model takes the readings
+below.
+
+====  ============================================================================
+No.   Reading
+====  ============================================================================
+1     In ``WAIT``, a beat without ``fill_*_sof`` is discarded without error while
+      the prefill may begin, and sets ``FILL_*_BEAT`` before that.
+2     A prefill window that closes while a controller is in ``QUIET`` or ``WAIT``
+      sets ``FILL_*_SHORT``. No run reaches this.
+3     The luma of every pixel of a dropped line is open, also for pixels that
+      left before the error.
+4     Errors while the block is idle drop nothing. A stray beat makes the block
+      resynchronize, and a fill error sets both controllers to ``QUIET``.
+5     Where an input error and a fill beat fall on one edge, the input checks act
+      first. The runs keep such events apart.
+6     The bridge raises its request no later than the access phase. The 22-clock
+      pulse test relies on this.
+====  ============================================================================
+
+5 Review Cases
+==============
+
+The review cases of the Design Review document are covered by the runs below.
+
+====  ==========================================================  ======================================
+Case  Failing case                                                Run
+====  ==========================================================  ======================================
+R1    latency of bottom-row and right-edge pixels                 every run, ``+test=edges``
+R2    fill window ends with 32-clock gaps                         ``+test=fill``, ``+test=workload``
+R3    last reference row of a stripe                              ``+test=vectors``
+R4    short ``rst_n`` pulse during an APB write                   ``+test=core_reset``
+R5    registers after a ``clk`` reset with no write               ``+test=core_reset``
+R7    short or missing fill line                                  ``+test=errors`` (13, 14)
+S1    sign of the half vector                                     ``+test=moving``
+S2    ``fill_*_sof`` after a drop or a reset                      ``+test=errors``, ``+test=core_reset``
+S3    ``COMMIT`` and the frame start                              ``+test=registers``
+S4    APB read meeting a ``clk`` reset                            ``+test=core_reset``
+S5    ``presetn`` meeting a write                                 ``+test=apb_reset``
+====  ==========================================================  ======================================
+
+6 Running
+=========
+
+The bench is built once and run from the project root with one set of
+plus-arguments per run. The kit's memory and clock-gate cell models are
+added to the file list as the sign-off configuration gives them.
+
+::
+
+    verilator --binary --timing -Wno-fatal --top-module avesta_edr_tb \
+      MODELS rtl/*.sv tb/edr_model.sv tb/edr_stimulus.sv tb/edr_bench.sv \
+      tb/avesta_edr_tb.sv
+    obj_dir/Vavesta_edr_tb +test=workload +period_ns=1
+
+``tests/orient4/run.sh`` builds the same bench on a second top level that sets
+``NUM_ORIENT`` to 4 and runs ``+test=vectors`` and ``+test=edges``. The model
+alone is checked by ``tb/edr_model_check.sv`` as its own top level. The
+bench also runs in the four-state simulator, whose command is given in
+``tools/README.rst``.
+
+7 Not Covered
+=============
+
+The bench holds ``test_mode`` and ``scan_en`` at 0, so the scan chains and
+the reset bypass are left to the scan shift simulation. Clock-domain
+crossings are exercised only at the phases of the runs. Reading 2 of section
+4 and errors that meet on one edge are not exercised.
