@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# =============================================================================
+# ci_steps.sh : integration checks, one line of result each
+# =============================================================================
+set -uo pipefail
+
+BUILD=${BUILD:-build}
+CONFIG=signoff/avesta_edr.toml
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log="$BUILD/ci/$name.log"
+  local start
+  start=$(date +%s)
+  echo "== $name: $*"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($(( $(date +%s) - start )) s): $(tail -n 1 "$log")"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# A sign-off run passes when its verdict is PASS, OPEN or PARTIAL
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$CONFIG" --out "$out" "$@"
+}
+
+mkdir -p "$BUILD/ci"
+
+# Bench and sources
+step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,mutants
+
+# Flow through global placement, then equivalence of its netlist
+step flow make BUILD="$BUILD" ci-flow
+step equivalence make BUILD="$BUILD" eqcheck NETLIST="$BUILD/layout/global.v"
+
+# Constraints and taps on the placed design
+step early signoff_step "$BUILD/signoff/ci_early" --early "$BUILD/layout/global.def"
+
+# Floorplan and scan targets, and the check's own failure on a bad input
+step floorplan make BUILD="$BUILD" check-floorplan
+step floorplan-selftest make BUILD="$BUILD" check-floorplan-selftest
+
+# Design at the smallest orientation count
+step orient4 tests/orient4/run.sh
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
