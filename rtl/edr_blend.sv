@@ -240,11 +240,11 @@ module edr_blend (
   // Stage 22: rne(d * w, 6)
   // ---------------------------------------------------------------------------
 
-  logic       up_p;
+  logic       round_up;
   logic [9:0] adjust;
 
-  assign up_p   = product_21[5] & (product_21[6] | (|product_21[4:0]));
-  assign adjust = product_21[15:6] + {9'b0, up_p};
+  assign round_up = product_21[5] & (product_21[6] | (|product_21[4:0]));
+  assign adjust   = product_21[15:6] + {9'b0, round_up};
 
   logic [2:0] flags_22;
   logic [9:0] centre_22;

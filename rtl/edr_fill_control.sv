@@ -75,37 +75,21 @@ module edr_fill_control (
   logic       window_last;
   logic       accept;
 
-  // Window of the beat by state
-  always_comb begin
-    starts    = 1'b0;
-    in_window = 1'b0;
-    ignored   = 1'b0;
-    unique case (state)
-      QUIET: begin
-        starts    = beat_sof & prefill_open & ~read_next;
-        in_window = starts;
-        ignored   = ~starts;
-      end
-      PREFILL: begin
-        starts    = beat_sof;
-        in_window = ~read_next & (beat_sof | ~window_full);
-      end
-      LINES: begin
-        in_window = ~read_next & ~beat_sof & line_open & ~window_full;
-      end
-      WAIT: begin
-        starts    = beat_sof & prefill_open & ~read_next;
-        in_window = starts;
-      end
-    endcase
-  end
+  // A sof beat begins the prefill when the block allows it, or restarts it
+  assign starts = beat_sof & ((state == PREFILL) | (prefill_open & (state != LINES)));
+
+  assign in_window = ~read_next &
+                     (starts | (~beat_sof & ~window_full & ((state == PREFILL) | ((state == LINES) & line_open))));
+
+  // Beats without sof are dropped silently while quiet
+  assign ignored = (state == QUIET) & ~(starts & ~read_next);
 
   // Slot and word pair of the beat
   assign index       = starts ? PREFILL_FIRST : {slot, beat};
-  assign window_last = (state == LINES) ? (index[4:0] == 5'd31) : (index == PREFILL_LAST);
+  assign window_last = (state == LINES) ? (beat == 5'd31) : (index == PREFILL_LAST);
 
   // A beat is written only if its sol matches its place in the window line
-  assign accept = ~reset & beat_valid & in_window & (beat_sol == (index[4:0] == 5'd0));
+  assign accept = ~reset & beat_valid & in_window & (beat_sol == (starts | (beat == 5'd0)));
 
   assign write_enable   = accept;
   assign write_slot_odd = index[5];
@@ -137,7 +121,7 @@ module edr_fill_control (
         window_full  <= window_last;
       end
 
-      unique case (state)
+      case (state)
         QUIET, WAIT: begin
           if (accept)
             state <= PREFILL;

@@ -75,13 +75,13 @@ module edr_interp (
   // ---------------------------------------------------------------------------
 
   logic [1:0]        phase_x;
-  logic signed [7:0] horizontal [4];
+  logic signed [7:0] hcoef [4];
 
   assign phase_x = phase[1:0];
 
   always_comb begin
     for (int t = 0; t < 4; t++)
-      horizontal[t] = $signed(cfg_hcoef[32 * phase_x + 8 * t +: 8]);
+      hcoef[t] = $signed(cfg_hcoef[32 * phase_x + 8 * t +: 8]);
   end
 
   logic signed [17:0] product_15 [2][4];
@@ -90,7 +90,8 @@ module edr_interp (
   always_ff @(posedge clk_15) begin
     for (int r = 0; r < 2; r++)
       for (int t = 0; t < 4; t++)
-        product_15[r][t] <= $signed({1'b0, taps[10 * (4 * r + t) +: 10]}) * horizontal[t];
+        product_15[r][t] <= $signed({1'b0, taps[10 * (4 * r + t) +: 10]}) * hcoef[t];
+    // fy of copy 1 is held for the vertical select
     phase_y_15 <= phase[7:6];
   end
 
@@ -99,21 +100,21 @@ module edr_interp (
   // ---------------------------------------------------------------------------
 
   logic signed [19:0] sum_h [2];
-  logic               up_h [2];
-  logic signed [16:0] round_h [2];
+  logic               round_up_h [2];
+  logic signed [16:0] rounded_h [2];
   logic signed [13:0] filtered [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      sum_h[r]   = 20'(product_15[r][0]) + 20'(product_15[r][1]) + 20'(product_15[r][2]) + 20'(product_15[r][3]);
-      up_h[r]    = sum_h[r][2] & (sum_h[r][3] | sum_h[r][1] | sum_h[r][0]);
-      round_h[r] = 17'(sum_h[r] >>> 3) + $signed({16'b0, up_h[r]});
-      if (round_h[r] > 17'sd8191)
+      sum_h[r]      = 20'(product_15[r][0]) + 20'(product_15[r][1]) + 20'(product_15[r][2]) + 20'(product_15[r][3]);
+      round_up_h[r] = sum_h[r][2] & (sum_h[r][3] | sum_h[r][1] | sum_h[r][0]);
+      rounded_h[r]  = 17'(sum_h[r] >>> 3) + $signed({16'b0, round_up_h[r]});
+      if (rounded_h[r] > 17'sd8191)
         filtered[r] = 14'sd8191;
-      else if (round_h[r] < -17'sd8192)
+      else if (rounded_h[r] < -17'sd8192)
         filtered[r] = -14'sd8192;
       else
-        filtered[r] = round_h[r][13:0];
+        filtered[r] = rounded_h[r][13:0];
     end
   end
 
@@ -129,18 +130,18 @@ module edr_interp (
   // Stage 17: vertical products
   // ---------------------------------------------------------------------------
 
-  logic signed [7:0] vertical [2];
+  logic signed [7:0] vcoef [2];
 
   always_comb begin
     for (int r = 0; r < 2; r++)
-      vertical[r] = $signed(cfg_vcoef[16 * phase_y_16 + 8 * r +: 8]);
+      vcoef[r] = $signed(cfg_vcoef[16 * phase_y_16 + 8 * r +: 8]);
   end
 
   logic signed [21:0] product_17 [2];
 
   always_ff @(posedge clk_17) begin
     for (int r = 0; r < 2; r++)
-      product_17[r] <= filtered_16[r] * vertical[r];
+      product_17[r] <= filtered_16[r] * vcoef[r];
   end
 
   // ---------------------------------------------------------------------------
@@ -148,20 +149,20 @@ module edr_interp (
   // ---------------------------------------------------------------------------
 
   logic signed [22:0] sum_v;
-  logic               up_v;
-  logic signed [13:0] round_v;
+  logic               round_up_v;
+  logic signed [13:0] rounded_v;
   logic [9:0]         luma;
 
   always_comb begin
-    sum_v   = 23'(product_17[0]) + 23'(product_17[1]);
-    up_v    = sum_v[8] & (sum_v[9] | (|sum_v[7:0]));
-    round_v = 14'(sum_v >>> 9) + $signed({13'b0, up_v});
-    if (round_v < 0)
+    sum_v      = 23'(product_17[0]) + 23'(product_17[1]);
+    round_up_v = sum_v[8] & (sum_v[9] | (|sum_v[7:0]));
+    rounded_v  = 14'(sum_v >>> 9) + $signed({13'b0, round_up_v});
+    if (rounded_v < 0)
       luma = '0;
-    else if (round_v > 14'sd1023)
+    else if (rounded_v > 14'sd1023)
       luma = 10'd1023;
     else
-      luma = round_v[9:0];
+      luma = rounded_v[9:0];
   end
 
   always_ff @(posedge clk_18) begin

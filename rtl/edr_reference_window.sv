@@ -142,7 +142,6 @@ module edr_reference_window #(
   logic [1:0] pair_rest;
   logic [3:0] pair_column;
   logic       word_odd;
-  logic [2:0] pixel;
   logic [4:0] pair_even;
   logic [3:0] slot;
   logic [2:0] slot_half_even;
@@ -152,7 +151,6 @@ module edr_reference_window #(
   assign pair_rest   = 2'(quad % 7'd3);
   assign pair_column = {pair_rest, column_10[3:2]};
   assign word_odd    = pair_column >= 4'd6;
-  assign pixel       = word_odd ? 3'(pair_column - 4'd6) : pair_column[2:0];
 
   // Word w + 1 wraps to word 0 at the right edge of the window
   assign pair_even = pair + 5'(word_odd);
@@ -179,7 +177,7 @@ module edr_reference_window #(
     address_11[1] <= {slot_half_even, pair};
     address_11[2] <= {slot[3:1], pair_even};
     address_11[3] <= {slot[3:1], pair};
-    offset_11     <= {slot[0], word_odd, pixel};
+    offset_11     <= {slot[0], pair_column};
     phase_11      <= {row_position_10[1:0], column_10[1:0]};
   end
 
@@ -192,9 +190,10 @@ module edr_reference_window #(
   for (genvar b = 0; b < 4; b++) begin : bank
     logic write_bank;
 
-    // Reads win against fill writes, which the controller has already held off
     assign write_bank = write_enable & (write_slot_odd == (b >= 2));
 
+    // The controller never writes in a read clock, so the read enable alone
+    // picks the address
     edr_sram_256x64 u_sram (
       .clk   (clk),
       .ce    (read_11[b] | write_bank),
@@ -217,48 +216,61 @@ module edr_reference_window #(
   // Stage 13: read data
   // ---------------------------------------------------------------------------
 
+  // Banks 0 and 1 hold the even slots and banks 2 and 3 the odd slots. Each
+  // such pair has its own one-hot offset copy, and each tap row its own swap
+  // copy.
   logic [3:0][59:0] data_13;
-  logic [4:0]       offset_row0_q;
-  logic [4:0]       offset_row1_q;
+  logic [11:0]      offset_pair0_q;
+  logic [11:0]      offset_pair1_q;
+  logic             swap_row0_q;
+  logic             swap_row1_q;
   logic [3:0]       phase_13;
 
   // Bits 63:60 of a word hold no pixel
   always_ff @(posedge clk_13) begin
     for (int b = 0; b < 4; b++)
       data_13[b] <= read_data[b][59:0];
-    offset_row0_q <= offset_12;
-    offset_row1_q <= offset_12;
-    phase_13      <= phase_12;
+    offset_pair0_q <= 12'(1) << offset_12[3:0];
+    offset_pair1_q <= 12'(1) << offset_12[3:0];
+    swap_row0_q    <= offset_12[4];
+    swap_row1_q    <= offset_12[4];
+    phase_13       <= phase_12;
   end
 
   // ---------------------------------------------------------------------------
   // Stage 14: tap multiplexers
   // ---------------------------------------------------------------------------
 
-  // offset holds {slot of row j odd, word w odd, first tap pixel in word w}
-  function automatic logic [39:0] row_taps(
-    input logic [3:0][59:0] data,
-    input logic [4:0]       offset,
-    input logic             lower
+  // The even and odd words of a pair form a ring of twelve columns, and the
+  // taps are the four that start at column (c - 1) mod 12
+  function automatic logic [39:0] pair_taps(
+    input logic [59:0] even_word,
+    input logic [59:0] odd_word,
+    input logic [11:0] start
   );
-    logic         slot_odd;
-    logic [59:0]  even_word;
-    logic [59:0]  odd_word;
-    logic [119:0] pixels;
+    logic [149:0] ring;
+    logic [39:0]  selected;
 
-    slot_odd  = offset[4] ^ lower;
-    even_word = slot_odd ? data[2] : data[0];
-    odd_word  = slot_odd ? data[3] : data[1];
-    pixels    = offset[3] ? {even_word, odd_word} : {odd_word, even_word};
-    return pixels[10 * offset[2:0] +: 40];
+    ring     = {even_word[29:0], odd_word, even_word};
+    selected = '0;
+    for (int position = 0; position < 12; position++)
+      selected = selected | ({40{start[position]}} & ring[10 * position +: 40]);
+    return selected;
   endfunction
+
+  logic [39:0] taps_pair0;
+  logic [39:0] taps_pair1;
+
+  assign taps_pair0 = pair_taps(data_13[0], data_13[1], offset_pair0_q);
+  assign taps_pair1 = pair_taps(data_13[2], data_13[3], offset_pair1_q);
 
   logic [3:0] phase_copy0_q;
   logic [3:0] phase_copy1_q;
 
+  // Row j lies in the pair of its slot parity and row j + 1 in the other
   always_ff @(posedge clk_14) begin
-    taps[39:0]    <= row_taps(data_13, offset_row0_q, 1'b0);
-    taps[79:40]   <= row_taps(data_13, offset_row1_q, 1'b1);
+    taps[39:0]    <= swap_row0_q ? taps_pair1 : taps_pair0;
+    taps[79:40]   <= swap_row1_q ? taps_pair0 : taps_pair1;
     phase_copy0_q <= phase_13;
     phase_copy1_q <= phase_13;
   end
