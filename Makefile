@@ -10,6 +10,7 @@ all: place
 
 include tools/synth.mk
 include tools/pnr.mk
+-include tools/sim.mk
 
 # =============================================================================
 # Layout flow
@@ -155,3 +156,21 @@ $(LAYOUT)/placed.png: $(LAYOUT)/placed.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(abspath $(LAYOUT))/placed.def PICTURE_PNG=$(abspath $@)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) scripts/ci_steps.sh
+
+# Setup and hold of the placed layout from estimated wires, at SS and FF
+.PHONY: timing-placed
+timing-placed: $(LAYOUT)/placed.odb
+	for corner in WC BC; do \
+	  $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/placed_timing.tcl) RUN_LOG_NAME_STEM=timing_placed_$$corner \
+	    TIMING_CORNER=$$corner TIMING_DEF=$(abspath $(LAYOUT))/placed.def TIMING_SDC=$(abspath $(FLOW_SDC)) \
+	    > $(LAYOUT)/timing_placed_$$corner.rpt 2>&1 || exit 1; \
+	  grep '^corner' $(LAYOUT)/timing_placed_$$corner.rpt; \
+	done
