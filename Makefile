@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tc
 PDN_INPUTS       = $(LAYOUT)/floorplan.odb $(RESULTS)/2_1_floorplan.sdc \
                    flow/config.mk flow/pdn.tcl
 GLOBAL_INPUTS    = $(LAYOUT)/pdn.odb $(RESULTS)/2_floorplan.sdc \
-                   flow/config.mk flow/write_views.tcl
+                   flow/config.mk flow/write_views.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(LAYOUT)/global.odb $(RESULTS)/2_floorplan.sdc \
                    flow/config.mk flow/write_views.tcl
 

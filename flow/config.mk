@@ -73,3 +73,9 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+# The chains are stitched by location once the cells have their global places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl

@@ -61,12 +61,6 @@ modes  = ["shift"]
 reason = "functional inputs, held steady by the tester in scan test"
 
 [[crossing]]
-scheme = "static"
-from   = ["scan_in*"]
-modes  = ["func"]
-reason = "scan data, which no flop takes while scan_en is held low"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]

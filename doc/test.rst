@@ -1,0 +1,158 @@
+======================
+AVESTA-EDR Scan Test
+======================
+
+1 Scan Architecture
+===================
+
+AVESTA-EDR has full scan on its two clocks. Every flip-flop of the
+synthesized netlist is a rising-edge ``DFFHQNx1`` to ``DFFHQNx3``, which the
+floorplan step replaces with its scan twin ``SDFHx1`` to ``SDFHx3``. These
+cells have a QN output only, so a value is inverted at every flop of a chain.
+The four clearing flops of the two reset synchronizers (``DFFASRHQNx1``) have
+no scan twin and stay out of the chains, as do the 43 clock gates and the ten
+SRAM macros. The netlist has no falling-edge flop and no latch.
+
+With ``test_mode`` high, each reset synchronizer is bypassed by its reset
+port, so the tester drives ``rst_n`` and ``presetn`` directly. ``scan_en``
+selects the SI input of every scan flop and is wired to the SE pin of every
+clock gate, so the flops behind a clock gate (6923 of the 7542) shift with
+the others.
+
+The nine chains are listed below for the current netlist (7542 scan flops).
+
+=====  =======  ======  ===============  ================  ========
+Chain  Clock    Flops   Input            Output            Polarity
+=====  =======  ======  ===============  ================  ========
+0      clk      933     ``scan_in[0]``   ``scan_out[0]``   inverted
+1      clk      933     ``scan_in[1]``   ``scan_out[1]``   inverted
+2      clk      932     ``scan_in[2]``   ``scan_out[2]``   true
+3      clk      932     ``scan_in[3]``   ``scan_out[3]``   true
+4      clk      932     ``scan_in[4]``   ``scan_out[4]``   true
+5      clk      932     ``scan_in[5]``   ``scan_out[5]``   true
+6      clk      932     ``scan_in[6]``   ``scan_out[6]``   true
+7      clk      932     ``scan_in[7]``   ``scan_out[7]``   true
+8      pclk     84      ``scan_in[8]``   ``scan_out[8]``   true
+=====  =======  ======  ===============  ================  ========
+
+No chain crosses clocks. The ``clk`` chains differ in length by one flop at
+most, so a load of the ``clk`` chains takes 933 shift clocks. Chains of odd
+length deliver their bits inverted. Shift runs at 10 ns on both clocks, and
+the scan ports have 40% of that period (Interface, section 5).
+
+2 Stitching
+===========
+
+The chains are stitched by location after the first global placement, by
+``flow/scan_stitch.tcl``. The script runs in the ``POST_GLOBAL_PLACE_TCL``
+hook of stage ``3_3_place_gp``, on the database of that stage, so the
+resizing and detailed placement that follow see the final chains. It stops
+with an error on a flop whose clock pin does not trace back to ``clk`` or
+``pclk`` through buffers and clock gates, on an inverted clock and on any
+falling-edge flop or latch.
+
+The flops of each clock are ordered as follows.
+
+1. The ``clk`` flops are sorted by x and cut into eight columns of equal
+   count, chain 0 to the west and chain 7 to the east. ``pclk`` forms one
+   column.
+2. Each column is split at its median x. The chain runs north through the
+   west half and back south through the east half, in bands of eight rows
+   (2.16 um) taken in alternating directions, so both of its ends lie near
+   the south edge where the scan ports are placed.
+3. The first stage of each synchronizer (``u_regs.u_req_sync.meta``,
+   ``u_bridge.u_ack_sync.meta`` and ``u_bridge.u_core_reset_sync.meta``) is
+   followed directly by its own second stage, so its output reaches no other
+   flop even while ``scan_en`` is high. No chain ends on a first stage.
+
+``scan_in[i]`` drives the SI pin of the first flop of chain i. The RTL ties
+``scan_out`` low, so the tie cell of each output is removed and a
+``BUFx2_ASAP7_75t_L`` placed beside the last flop drives the port
+(``scan_out_driver_i``). Each SI pin takes the QN net of the flop before it.
+In the current layout the ``clk`` chains measure 1.2 to 1.7 mm each from
+flop centre to flop centre, and chain 8 measures 0.2 mm.
+
+The stage log prints a table of the chains, and
+``reports/asap7/avesta_edr/base/scan_chains.txt`` in the flow folder lists
+every flop with its chain and position.
+
+3 Checks
+========
+
+3.1 Equivalence
+---------------
+
+The stitched netlist must stay equal to the RTL in the functional mode
+(``scan_en`` = 0, ``test_mode`` = 0). ``make eqcheck NETLIST=FILE`` proves
+it, with ``scan_out`` left out of the comparison, since the RTL drives those
+outputs low.
+
+3.2 Scan Shift
+--------------
+
+``make scan-shift`` simulates the placed netlist
+(``$(BUILD)/layout/placed.v``, or ``SCAN_NETLIST``) with the platform's
+cell models and the SRAM models of ``models/``, in four states from an
+unknown start. ``tests/scan/scan_chains.py`` first counts the scan flops of
+each clock in the netlist. The testbench ``tests/scan/scan_shift_tb.sv``
+holds ``test_mode`` and ``scan_en`` high, the resets inactive and every
+other input at 0. It shifts the eight ``clk`` chains with ``pclk`` stopped
+and then chain 8 with ``clk`` stopped. Each chain is given 0011 0011
+followed by its own pseudo-random sequence.
+
+Every flop starts unknown, so the first clock after which ``scan_out[i]`` is
+known gives the length of the chain. A chain passes when the following
+conditions hold.
+
+* The 128 bits after that point equal the bits shifted in, inverted when the
+  length is odd.
+* A ``clk`` chain is 932 or 933 flops long (the ``clk`` count divided by
+  eight, rounded either way), and the ``clk`` chains hold every ``clk`` scan
+  flop together.
+* Chain 8 holds every ``pclk`` scan flop.
+* Its output does not move while only the other clock runs.
+
+``make scan-shift-selftest`` holds the SI pin of the middle flop of chain 3
+low in a copy of the netlist. The same testbench must then fail.
+
+3.3 Reset
+---------
+
+``make reset-x`` simulates the RTL and the synthesized netlist in four
+states, each from an unknown start, with the testbench
+``tests/reset/reset_x_tb.sv``. ``rst_n`` and ``presetn`` are low from the
+start and rise after 40 ``clk`` cycles, a quarter period after an edge of
+their own clock. Every valid, select and enable input stays low,
+``test_mode`` and ``scan_en`` stay low, and the data inputs are held at 0 in
+one run and unknown in a second. From the release of the later reset, for
+400 ``clk`` cycles (40 ``pclk`` cycles), the testbench reads every output
+bit of ``out_valid``, ``out_sof``, ``out_sol``, ``out_frame_start``,
+``out_luma``, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` half a
+period after each edge of its clock. Any unknown bit fails the run, which
+then lists each unknown output with its bits and the time it was first seen.
+
+4 Results
+=========
+
+The results on the current RTL are listed below. The layout was built by the
+flow through the final database, with the chains stitched at global
+placement.
+
+=================================  ===========================  ===================================
+Check                              Netlist                      Result
+=================================  ===========================  ===================================
+Equivalence, functional mode       global placement             equivalent
+Equivalence, functional mode       detailed placement           equivalent
+Equivalence, functional mode       detailed routing             equivalent
+Scan shift, nine chains            detailed placement           pass, lengths as in section 1
+Scan shift, nine chains            clock tree                   pass
+Scan shift, nine chains            detailed routing             pass
+Scan shift self-test               detailed routing             fails as required (chain 3 at 466)
+Reset, data inputs 0               RTL and synthesized          pass, no unknown output bit
+Reset, data inputs unknown         RTL and synthesized          pass, no unknown output bit
+=================================  ===========================  ===================================
+
+Each simulation takes about 3 s, and each equivalence run about 12 s. The
+clock-domain crossings of the final layout, which would fail on a chain that
+ends on a first stage, were checked once with the chains stitched and
+showed no synchronizer fault.
