@@ -1,0 +1,96 @@
+# =============================================================================
+# sim.mk : scan shift and four-state reset simulations
+# =============================================================================
+
+BUILD     ?= build
+FLOW_HOME ?= /opt/orfs/flow
+
+SIM_DIR     = $(BUILD)/sim
+SIM_THREADS ?= 4
+SIM         = poppy sim -nospecify --threads $(SIM_THREADS)
+
+# -----------------------------------------------------------------------------
+# Cell models
+# -----------------------------------------------------------------------------
+
+# The platform has models of the RVT cells only, with empty ones for the tap,
+# filler and decap cells of a routed netlist. The LVT and SLVT cells are
+# copies under their own names, and the shared primitives are kept once. Flop
+# outputs get 20 ps, so that a flop behind a clock gate or clock buffer, whose
+# edge arrives a step later, still takes its neighbour's old value.
+STDCELL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+STDCELL_RVT = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 \
+                SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101,$(STDCELL_DIR)/asap7sc7p5t_$(group).v) \
+              $(STDCELL_DIR)/empty.v
+SIM_CELLS   = $(SIM_DIR)/cells/asap7_cells.v
+SIM_MACROS  = models/fakeram_256x64.v models/fakeram_256x128.v
+
+$(SIM_CELLS): $(STDCELL_RVT) tools/sim.mk
+	mkdir -p $(@D)
+	sed -n '/^primitive/,/^endprimitive/p' $(STDCELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v > $@.new
+	sed -e '/^primitive/,/^endprimitive/d' \
+	  -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.02 (\2, \3);/' \
+	  $(STDCELL_RVT) > $(@D)/rvt.v
+	for flavour in R L SL; do \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(@D)/rvt.v >> $@.new; \
+	done
+	mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+
+# SCAN_NETLIST names another stitched netlist, such as the routed one
+SCAN_NETLIST ?= $(BUILD)/layout/placed.v
+SCAN_DIR      = $(SIM_DIR)/scan
+SCAN_BENCH    = tests/scan/scan_shift_tb.sv
+
+# The flow writes each netlist beside its database
+$(BUILD)/layout/%.v: $(BUILD)/layout/%.odb ;
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST) $(SIM_CELLS)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_chains.py count $(SCAN_NETLIST) > $(SCAN_DIR)/flops.args
+	$(SIM) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_NETLIST) $(SIM_CELLS) $(SIM_MACROS) \
+	  $$(cat $(SCAN_DIR)/flops.args) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	  status=$$?; sed -n '/^chain  clock/,$$p' $(SCAN_DIR)/scan_shift.log; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SCAN_DIR)/scan_shift.log)" = "SCAN PASS" ]
+
+# The same bench must fail on a copy of the netlist with chain 3 cut in
+# the middle
+.PHONY: scan-shift-selftest
+scan-shift-selftest: $(SCAN_NETLIST) $(SIM_CELLS)
+	mkdir -p $(SCAN_DIR)
+	python3 tests/scan/scan_chains.py count $(SCAN_NETLIST) > $(SCAN_DIR)/flops.args
+	python3 tests/scan/scan_chains.py break $(SCAN_NETLIST) $(SCAN_DIR)/broken.v --chain 3
+	if $(SIM) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_DIR)/broken.v $(SIM_CELLS) $(SIM_MACROS) \
+	  $$(cat $(SCAN_DIR)/flops.args) > $(SCAN_DIR)/selftest.log 2>&1; then \
+	  echo "scan-shift passed a broken chain"; exit 1; fi
+	grep -E '^ +3 .*FAIL$$' $(SCAN_DIR)/selftest.log
+	@echo "scan-shift failed on the broken chain, as it must"
+
+# -----------------------------------------------------------------------------
+# Four-state reset
+# -----------------------------------------------------------------------------
+
+RESET_DIR   = $(SIM_DIR)/reset
+RESET_BENCH = tests/reset/reset_x_tb.sv
+
+# The RTL and the synthesized netlist, each with idle data inputs at 0 and
+# at x
+.PHONY: reset-x
+reset-x: $(SYNTH_NETLIST) $(SIM_CELLS)
+	mkdir -p $(RESET_DIR)
+	status=0; \
+	for design in rtl netlist; do \
+	  for data in 0 x; do \
+	    if [ $$design = rtl ]; then sources="$(RTL_FILES)"; else sources="$(SYNTH_NETLIST)"; fi; \
+	    log=$(RESET_DIR)/$${design}_data_$$data.log; \
+	    $(SIM) --top reset_x_tb $(RESET_BENCH) $$sources $(SIM_CELLS) $(SIM_MACROS) \
+	      +idle_data=$$data > $$log 2>&1 || status=1; \
+	    echo "$$design, idle data $$data: $$(tail -n 1 $$log)"; \
+	    grep -E '^unknown' $$log; \
+	  done; \
+	done; \
+	exit $$status
