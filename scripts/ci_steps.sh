@@ -51,6 +51,12 @@ step early signoff_step "$BUILD/signoff/ci_early" --early "$BUILD/layout/global.
 step floorplan make BUILD="$BUILD" check-floorplan
 step floorplan-selftest make BUILD="$BUILD" check-floorplan-selftest
 
+# Scan shift through every chain, its failure on a cut chain, and the
+# four-state reset simulation
+step scan-shift make BUILD="$BUILD" scan-shift SCAN_NETLIST="$BUILD/layout/placed.v"
+step scan-shift-selftest make BUILD="$BUILD" scan-shift-selftest SCAN_NETLIST="$BUILD/layout/placed.v"
+step reset-x make BUILD="$BUILD" reset-x
+
 # Design at the smallest orientation count
 step orient4 tests/orient4/run.sh
 
