@@ -147,9 +147,10 @@ Stages   Unit                   Work
 7 to 9   ``edr_vector_select``  five vectors along the orientation, medians
 10 to 11 ``edr_gather``         half vectors, positions, clamps, bank addresses
 12 to 14 ``edr_gather``         SRAM read (stage 12), read data, tap multiplexers
-15 to 18 ``edr_interp``         horizontal filter, vertical filter (one instance a
-                                frame)
-19 to 23 ``edr_blend``          frame average, blend, output register
+15 to 20 ``edr_interp``         horizontal filter (stages 15 to 17), vertical
+                                filter (18 to 20), one instance a frame
+21 to 23 ``edr_blend``          frame average and difference, weighted difference,
+                                final add and output register
 =======  =====================  ==================================================
 
 5 Arithmetic

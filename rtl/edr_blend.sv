@@ -15,7 +15,7 @@ module edr_blend (
   input  logic [9:0] tap_centre,
   input  logic [6:0] tap_weight,
 
-  // Samples (stage 18)
+  // Samples (stage 20)
   input  logic [9:0] sample_prev,
   input  logic [9:0] sample_next,
 
@@ -140,129 +140,105 @@ module edr_blend (
   );
 
   // ---------------------------------------------------------------------------
-  // Stages 15 to 18: record delay to meet the samples
+  // Stages 15 to 20: record delay to meet the samples
   // ---------------------------------------------------------------------------
 
-  // flags hold {frame_start, sol, sof}
-  logic [2:0] flags_15;
-  logic [2:0] flags_16;
-  logic [2:0] flags_17;
-  logic [2:0] flags_18;
-  logic [9:0] centre_15;
-  logic [9:0] centre_16;
-  logic [9:0] centre_17;
-  logic [9:0] centre_18;
-  logic [6:0] weight_15;
-  logic [6:0] weight_16;
-  logic [6:0] weight_17;
-  logic [6:0] weight_18;
+  // A record holds {frame_start, sol, sof, centre, weight}
+  logic [19:0] record_15;
+  logic [19:0] record_16;
+  logic [19:0] record_17;
+  logic [19:0] record_18;
+  logic [19:0] record_19;
+  logic [19:0] record_20;
 
   always_ff @(posedge clk_15) begin
-    flags_15  <= {tap_frame_start, tap_sol, tap_sof};
-    centre_15 <= tap_centre;
-    weight_15 <= tap_weight;
+    record_15 <= {tap_frame_start, tap_sol, tap_sof, tap_centre, tap_weight};
   end
 
   always_ff @(posedge clk_16) begin
-    flags_16  <= flags_15;
-    centre_16 <= centre_15;
-    weight_16 <= weight_15;
+    record_16 <= record_15;
   end
 
   always_ff @(posedge clk_17) begin
-    flags_17  <= flags_16;
-    centre_17 <= centre_16;
-    weight_17 <= weight_16;
+    record_17 <= record_16;
   end
 
   always_ff @(posedge clk_18) begin
-    flags_18  <= flags_17;
-    centre_18 <= centre_17;
-    weight_18 <= weight_17;
+    record_18 <= record_17;
   end
 
+  always_ff @(posedge clk_19) begin
+    record_19 <= record_18;
+  end
+
+  always_ff @(posedge clk_20) begin
+    record_20 <= record_19;
+  end
+
+  logic [2:0] flags_20;
+  logic [9:0] centre_20;
+  logic [6:0] weight_20;
+
+  assign {flags_20, centre_20, weight_20} = record_20;
+
   // ---------------------------------------------------------------------------
-  // Stage 19: frame average, rne(Sp + Sn, 1)
+  // Stage 21: frame average, difference, low partial product
   // ---------------------------------------------------------------------------
 
-  logic [10:0] sample_sum;
-  logic [9:0]  average;
+  // The weight is split after bit 1. d * w[1:0] is formed here, behind the
+  // difference, so that the multiply is shared between stages 21 and 22.
+  logic [10:0]        sample_sum;
+  logic [9:0]         average;
+  logic signed [10:0] difference;
 
   assign sample_sum = sample_prev + sample_next;
   assign average    = sample_sum[10:1] + {9'b0, sample_sum[1] & sample_sum[0]};
+  assign difference = $signed({1'b0, average}) - $signed({1'b0, centre_20});
 
-  logic [2:0] flags_19;
-  logic [9:0] centre_19;
-  logic [6:0] weight_19;
-  logic [9:0] average_19;
+  logic [2:0]         flags_21;
+  logic [9:0]         centre_21;
+  logic [4:0]         weight_high_21;
+  logic signed [10:0] difference_21;
+  logic signed [12:0] product_low_21;
 
-  always_ff @(posedge clk_19) begin
-    flags_19   <= flags_18;
-    centre_19  <= centre_18;
-    weight_19  <= weight_18;
-    average_19 <= average;
+  always_ff @(posedge clk_21) begin
+    flags_21       <= flags_20;
+    centre_21      <= centre_20;
+    weight_high_21 <= weight_20[6:2];
+    difference_21  <= difference;
+    product_low_21 <= difference * $signed({1'b0, weight_20[1:0]});
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 20: difference to the centre
-  // ---------------------------------------------------------------------------
-
-  logic [2:0]         flags_20;
-  logic [9:0]         centre_20;
-  logic [6:0]         weight_20;
-  logic signed [10:0] difference_20;
-
-  always_ff @(posedge clk_20) begin
-    flags_20      <= flags_19;
-    centre_20     <= centre_19;
-    weight_20     <= weight_19;
-    difference_20 <= $signed({1'b0, average_19}) - $signed({1'b0, centre_19});
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 21: weighted difference
+  // Stage 22: high partial product
   // ---------------------------------------------------------------------------
 
   // While w is at most 64 the result lies between C and avg, so the final
-  // saturation to 0..1023 can never act. It is left out, and the product and
+  // saturation to 0..1023 can never act. It is left out, and the products and
   // the rounded adjustment keep only the bits that the 10-bit result needs.
-  logic [2:0]  flags_21;
-  logic [9:0]  centre_21;
-  logic [15:0] product_21;
-
-  always_ff @(posedge clk_21) begin
-    flags_21   <= flags_20;
-    centre_21  <= centre_20;
-    product_21 <= 16'(difference_20 * $signed({1'b0, weight_20}));
-  end
-
-  // ---------------------------------------------------------------------------
-  // Stage 22: rne(d * w, 6)
-  // ---------------------------------------------------------------------------
-
-  logic       round_up;
-  logic [9:0] adjust;
-
-  assign round_up = product_21[5] & (product_21[6] | (|product_21[4:0]));
-  assign adjust   = product_21[15:6] + {9'b0, round_up};
-
-  logic [2:0] flags_22;
-  logic [9:0] centre_22;
-  logic [9:0] adjust_22;
+  logic [2:0]         flags_22;
+  logic [9:0]         centre_22;
+  logic signed [12:0] product_low_22;
+  logic [13:0]        product_high_22;
 
   always_ff @(posedge clk_22) begin
-    flags_22  <= flags_21;
-    centre_22 <= centre_21;
-    adjust_22 <= adjust;
+    flags_22        <= flags_21;
+    centre_22       <= centre_21;
+    product_low_22  <= product_low_21;
+    product_high_22 <= 14'(difference_21 * $signed({1'b0, weight_high_21}));
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 23: output register
+  // Stage 23: rne(d * w, 6), final add and output register
   // ---------------------------------------------------------------------------
 
-  logic [9:0] blended;
+  logic [15:0] product;
+  logic        round_up;
+  logic [9:0]  blended;
 
-  assign blended = centre_22 + adjust_22;
+  assign product  = {product_high_22, 2'b0} + 16'(product_low_22);
+  assign round_up = product[5] & (product[6] | (|product[4:0]));
+  assign blended  = centre_22 + product[15:6] + {9'b0, round_up};
 
   always_ff @(posedge clk) begin
     if (reset) begin
