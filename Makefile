@@ -174,3 +174,5 @@ timing-placed: $(LAYOUT)/placed.odb
 	    > $(LAYOUT)/timing_placed_$$corner.rpt 2>&1 || exit 1; \
 	  grep '^corner' $(LAYOUT)/timing_placed_$$corner.rpt; \
 	done
+
+include scripts/reports.mk

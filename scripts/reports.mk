@@ -1,0 +1,137 @@
+# =============================================================================
+# reports.mk : per-stage delay table and clone record
+# =============================================================================
+
+# Both records read a layout of BUILD at REPORT_STAGE (placed, cts, routed or
+# final), or the output folder of a sign-off run where REPORT_SIGNOFF names
+# one (build/signoff/avesta_edr), with its netlist, slow-corner parasitics and
+# its own copies of the libraries. Placed layouts are timed with ideal clocks
+# on estimated wires, later ones with propagated clocks, and routed ones on
+# extracted wires.
+REPORT_SIGNOFF  ?=
+REPORT_STAGE    ?= $(if $(REPORT_SIGNOFF),final,placed)
+REPORT_SDC       = $(abspath constraints/func.sdc)
+REPORT_TARGET    = $(patsubst placed,place,$(patsubst routed,route,$(REPORT_STAGE)))
+REPORT_CLOCKS    = $(if $(filter placed,$(REPORT_STAGE)),ideal,propagated)
+REPORT_WIRES     = $(if $(filter placed cts,$(REPORT_STAGE)),placement,extract)
+REPORT_SELFTEST  = $(abspath $(LAYOUT))/selftest
+
+ifneq ($(REPORT_SIGNOFF),)
+REPORT_LAYOUT    =
+REPORT_INPUTS    = NETLIST=$(abspath $(REPORT_SIGNOFF))/layout/final.v \
+                   SPEF=$(abspath $(REPORT_SIGNOFF))/parasitics/SS.spef \
+                   LIBERTY_DIR=$(abspath $(REPORT_SIGNOFF))/liberty
+else
+REPORT_LAYOUT    = $(LAYOUT)/$(REPORT_STAGE).odb
+REPORT_INPUTS    = DEF=$(abspath $(LAYOUT))/$(REPORT_STAGE).def \
+                   PARASITICS=$(REPORT_WIRES) CLOCKS=$(REPORT_CLOCKS)
+endif
+
+# -----------------------------------------------------------------------------
+# Stage table
+# -----------------------------------------------------------------------------
+
+STAGE_TABLE = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/stage_table.tcl) \
+                STAGE_SDC=$(REPORT_SDC) $(addprefix STAGE_,$(REPORT_INPUTS))
+
+.PHONY: stage-table
+stage-table: $(REPORT_LAYOUT)
+	mkdir -p $(LAYOUT)
+	$(STAGE_TABLE) RUN_LOG_NAME_STEM=stage_table STAGE_OUTPUT=$(abspath runs/stage_table.rst) \
+	  > $(abspath $(LAYOUT))/stage_table.log 2>&1 || { tail -n 40 $(LAYOUT)/stage_table.log; exit 1; }
+	sed -n '/^2 Stages/,$$p' runs/stage_table.rst
+	grep "^Stage table" $(LAYOUT)/stage_table.log
+
+# The table must fail on a map whose output stage matches no register, and on
+# one whose output stage holds only out_valid, which leaves the blender stages
+# far more than 300 ps apart
+.PHONY: stage-table-selftest
+stage-table-selftest: $(REPORT_LAYOUT)
+	mkdir -p $(REPORT_SELFTEST)
+	sed 's/u_blend\.out_\*/u_blend.no_such_register/' scripts/stage_map.tcl \
+	  > $(REPORT_SELFTEST)/unmatched_map.tcl
+	sed 's/u_blend\.out_\*/u_blend.out_valid/' scripts/stage_map.tcl \
+	  > $(REPORT_SELFTEST)/spread_map.tcl
+	for case in unmatched spread; do \
+	  if $(STAGE_TABLE) RUN_LOG_NAME_STEM=stage_table_$$case \
+	    STAGE_MAP=$(REPORT_SELFTEST)/$${case}_map.tcl STAGE_OUTPUT=$(REPORT_SELFTEST)/$$case.rst \
+	    > $(REPORT_SELFTEST)/stage_table_$$case.log 2>&1; then \
+	    echo "stage-table passed the $$case map"; exit 1; fi; \
+	done
+	grep "^FAIL" $(REPORT_SELFTEST)/stage_table_unmatched.log
+	grep "^FAIL" $(REPORT_SELFTEST)/stage_table_spread.log
+	@echo "stage-table failed on both bad maps, as it must"
+
+# -----------------------------------------------------------------------------
+# Clone record
+# -----------------------------------------------------------------------------
+
+# The merged design is laid out in a build folder of its own. Its floorplan
+# reads SYNTH_NETLIST, which is pointed at the merged netlist, and -o keeps the
+# synthesis rule from ever writing over that file.
+CLONE_GROUPS  = $(abspath tests/clones/clone_groups.tcl)
+CLONE_DIR     = $(abspath $(BUILD))/clones
+CLONE_NETLIST = $(CLONE_DIR)/avesta_edr.v
+CLONE_BUILD   = $(CLONE_DIR)/before
+
+$(CLONE_NETLIST): $(SYNTH_NETLIST) tests/clones/merge_clones.tcl tests/clones/clone_groups.tcl
+	mkdir -p $(CLONE_DIR)
+	$(OPENROAD) run RUN_SCRIPT=$(abspath tests/clones/merge_clones.tcl) RUN_LOG_NAME_STEM=merge_clones \
+	  MERGE_GROUPS=$(CLONE_GROUPS) MERGE_NETLIST=$(abspath $(SYNTH_NETLIST)) MERGE_OUTPUT=$@ \
+	  > $(CLONE_DIR)/merge_clones.log 2>&1 || { tail -n 20 $(CLONE_DIR)/merge_clones.log; exit 1; }
+	grep "^Merged" $(CLONE_DIR)/merge_clones.log
+
+.PHONY: clone-netlist clone-layout
+clone-netlist: $(CLONE_NETLIST)
+
+clone-layout: $(CLONE_NETLIST)
+	$(MAKE) --no-print-directory BUILD=$(CLONE_BUILD) SYNTH_NETLIST=$(CLONE_NETLIST) \
+	  -o $(CLONE_NETLIST) $(REPORT_TARGET)
+
+CLONE_RECORD = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/clone_record.tcl) \
+                 CLONE_GROUPS=$(CLONE_GROUPS) CLONE_SDC=$(REPORT_SDC)
+
+# The merged design is measured at the same stage from its own layout. Against
+# a sign-off run its wires are extracted here by OpenRCX, not by sign-off. Both
+# layouts must have been built from the same flow files, which their stage keys
+# record beside the checksums of the build's own files.
+define same_flow_files
+	for key in $(CLONE_BUILD)/layout/keys/*.key; do \
+	  if [ "$$(grep -v -e '  /' $$key)" != \
+	       "$$(grep -v -e '  /' -e '  $(BUILD)/' $(LAYOUT)/keys/$$(basename $$key))" ]; then \
+	    echo "the two layouts differ in the flow files of $$(basename $$key)"; exit 1; fi; \
+	done
+endef
+
+.PHONY: clone-record
+clone-record: clone-layout $(REPORT_LAYOUT)
+	$(if $(REPORT_SIGNOFF),,$(same_flow_files))
+	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_before \
+	  CLONE_DEF=$(CLONE_BUILD)/layout/$(REPORT_STAGE).def \
+	  CLONE_PARASITICS=$(REPORT_WIRES) CLONE_CLOCKS=$(REPORT_CLOCKS) \
+	  CLONE_TSV=$(CLONE_DIR)/before.tsv \
+	  > $(CLONE_DIR)/clone_before.log 2>&1 || { tail -n 20 $(CLONE_DIR)/clone_before.log; exit 1; }
+	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_after $(addprefix CLONE_,$(REPORT_INPUTS)) \
+	  CLONE_TSV=$(CLONE_DIR)/after.tsv CLONE_BEFORE=$(CLONE_DIR)/before.tsv \
+	  CLONE_OUTPUT=$(abspath runs/clone_record.rst) \
+	  > $(CLONE_DIR)/clone_after.log 2>&1 || { tail -n 20 $(CLONE_DIR)/clone_after.log; exit 1; }
+	sed -n '/^2 Fanout/,$$p' runs/clone_record.rst
+
+# The merge must refuse two registers with different inputs, and the record
+# must refuse a merged layout that still holds the clones
+.PHONY: clone-record-selftest
+clone-record-selftest: $(SYNTH_NETLIST) $(LAYOUT)/placed.odb
+	mkdir -p $(REPORT_SELFTEST)
+	cp tests/clones/clone_groups.tcl $(REPORT_SELFTEST)/unequal_groups.tcl
+	echo 'add_merge {u_edge_detect.orient_q[0]} {u_edge_detect.orient_minus2_q[0]}' \
+	  >> $(REPORT_SELFTEST)/unequal_groups.tcl
+	if $(OPENROAD) run RUN_SCRIPT=$(abspath tests/clones/merge_clones.tcl) RUN_LOG_NAME_STEM=merge_unequal \
+	  MERGE_GROUPS=$(REPORT_SELFTEST)/unequal_groups.tcl MERGE_NETLIST=$(abspath $(SYNTH_NETLIST)) \
+	  MERGE_OUTPUT=$(REPORT_SELFTEST)/unequal.v > $(REPORT_SELFTEST)/merge_unequal.log 2>&1; then \
+	  echo "the merge joined registers with different inputs"; exit 1; fi
+	grep "^FAIL" $(REPORT_SELFTEST)/merge_unequal.log
+	if $(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_unmerged CLONE_DEF=$(abspath $(LAYOUT))/placed.def \
+	  CLONE_TSV=$(REPORT_SELFTEST)/unmerged.tsv > $(REPORT_SELFTEST)/clone_unmerged.log 2>&1; then \
+	  echo "clone-record took the cloned layout for the merged one"; exit 1; fi
+	grep -m 3 "^FAIL" $(REPORT_SELFTEST)/clone_unmerged.log
+	@echo "the merge and the clone record failed on their bad inputs, as they must"
