@@ -176,3 +176,4 @@ timing-placed: $(LAYOUT)/placed.odb
 	done
 
 include scripts/reports.mk
+include scripts/handoff.mk
