@@ -96,10 +96,12 @@ the last line, which is 608 clocks after its last beat.
 
 The checks below run at every edge while the block is not in reset. Each sets
 its bit in ``STATUS`` (Interface, section 3). Several bits may be set at one
-edge. Every error drops the current stripe: the line in progress (input or
-flush line, or the last one started when the error falls between lines) runs
-to position 257, no later line of that stripe starts, and the block becomes
-idle 288 clocks after the start of that line. Pixels of that line leave with
+edge. Every error, also one while the block is idle, puts both fill
+controllers in ``QUIET`` (section 7.3). Every error also drops the current
+stripe: the line in progress (input or flush line, or the last one started
+when the error falls between lines) runs to position 257, no later line of
+that stripe starts, and the block becomes idle 288 clocks after the start of
+that line. Pixels of that line leave with
 their flags and timing, but their luma is unspecified. Until the next accepted
 ``in_sof`` the block is resynchronizing. It then sets none of the bits below,
 and ignores every beat except an ``in_sof`` beat sampled while it is idle.
@@ -311,7 +313,8 @@ word ``2k`` in ``fill_*_data[63:0]`` and word ``2k + 1`` in ``[127:64]``, for be
 ``k`` (0 to 31) of a window line. A beat sampled at edge ``t`` is written to the
 even-word and odd-word banks of the line's slot parity at edge ``t + 1``.
 ``fill_*_sol`` marks beat 0 of every window line and ``fill_*_sof`` the first
-beat of a prefill (``fill_*_sof`` implies ``fill_*_sol``). The two ports are
+beat of a prefill. A beat with ``fill_*_sof`` counts as a beat with
+``fill_*_sol`` in every check. The two ports are
 independent and follow the same rules.
 
 7.2 Windows
@@ -351,7 +354,8 @@ State           Behaviour
                 -8. At the stripe's first read the state becomes ``LINES``.
 ``LINES``       Accepts one line of 32 beats in each line window.
 ``WAIT``        After the read of pixel (255, H-1). A ``fill_*_sof`` beat starts the
-                prefill when the prefill may begin.
+                prefill when the prefill may begin. Every other beat sets
+                ``FILL_*_BEAT``.
 ==============  =========================================================================
 
 7.4 Fill errors
@@ -361,7 +365,9 @@ State           Behaviour
 beats its window needs, whose ``fill_*_sol`` does not match its beat number, or
 (in ``LINES`` and ``WAIT``) a ``fill_*_sof`` beat outside the prefill window.
 The beat is not written. ``FILL_*_SHORT`` is set when the prefill window closes
-with fewer than 512 beats or a line window with fewer than 32. Either error
+with fewer than 512 beats or a line window with fewer than 32. A stripe whose
+first read comes while a controller is in ``QUIET`` or ``WAIT`` has had no
+prefill on that port, so it sets ``FILL_*_SHORT`` too. Either error
 drops the stripe as in section 3, and both controllers go to ``QUIET``.
 
 8 Resets and Clocks

@@ -88,8 +88,9 @@ module edr_fill_control (
   assign index       = starts ? PREFILL_FIRST : {slot, beat};
   assign window_last = (state == LINES) ? (beat == 5'd31) : (index == PREFILL_LAST);
 
-  // A beat is written only if its sol matches its place in the window line
-  assign accept = ~reset & beat_valid & in_window & (beat_sol == (starts | (beat == 5'd0)));
+  // A beat is written only if its sol matches its place in the window line.
+  // A sof beat counts as a sol beat.
+  assign accept = ~reset & beat_valid & in_window & ((beat_sol | beat_sof) == (starts | (beat == 5'd0)));
 
   assign write_enable   = accept;
   assign write_slot_odd = index[5];
@@ -100,9 +101,11 @@ module edr_fill_control (
   // ---------------------------------------------------------------------------
 
   assign beat_error  = ~reset & beat_valid & ~accept & ~ignored;
-  assign short_error = ~reset & ~window_full &
-                       ((state == PREFILL & stripe_first_read) |
-                        (state == LINES & line_open & row_first_read));
+  // A stripe that reads first while no prefill has begun is short as well
+  assign short_error = ~reset &
+                       ((stripe_first_read & ((state == QUIET) | (state == WAIT))) |
+                        (stripe_first_read & (state == PREFILL) & ~window_full) |
+                        (row_first_read & (state == LINES) & line_open & ~window_full));
 
   // ---------------------------------------------------------------------------
   // State
