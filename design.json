@@ -64,7 +64,8 @@
       "+test=errors",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers"
+      "+test=registers",
+      "+test=no_prefill"
     ]
   },
   "spec": "doc/specification.rst",

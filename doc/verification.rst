@@ -34,7 +34,9 @@ File                        Content
 never share an edge. Inputs change at the falling edge of their clock and
 outputs are read there, so each value read belongs to a known rising edge.
 ``rst_n`` changes a quarter period after a rising edge of ``clk``.
-``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` is 0 except around
+one reset of ``+test=core_reset``, where it changes at a falling edge of
+``clk``.
 
 Each run plans the input stream and both fill ports beat by beat, by ``clk``
 edge, from line starts that it chooses. The prefill window and the line
@@ -77,7 +79,7 @@ simulated time with ``BENCH FAIL``.
 
 Runs are named by their plus-arguments. Each run prints
 ``FIGURE latency_clocks``, and the times are those of the RTL in Verilator.
-The nine runs are listed below.
+The ten runs are listed below.
 
 =========================  ======================================================================  =======  =====
 Run                        Content                                                                 Clocks   Time
@@ -99,22 +101,27 @@ Run                        Content                                              
                            reference row H+6 were all read.
 ``+test=moving``           Flat input with isolated dots (broken edges, weight 64). A bar moves 2   10,100  0.1 s
                            pixels right (vector x = +8) in the first stripe and 2 rows down
-                           (vector y = +8) in the second. Ten pixels are checked against hand-
+                           (vector y = +8) in the second. One pixel on a 135 degree ramp lies 4
+                           short of a broken edge. Eleven pixels are checked against hand-
                            computed values as well as the model.
-``+test=fill``             Prefills that end on the last clock of the prefill window or start on    31,600  0.4 s
+``+test=fill``             Prefills that end on the last clock of the prefill window or start on    34,200  0.4 s
                            the first idle clock, 32-clock windows fully used, longer windows with
-                           beats on their first and last clocks. Then single beats one clock
-                           before and after a line window and the prefill window, each expecting
-                           ``FILL_*_BEAT`` and followed by a correct stripe.
-``+test=errors``           Fifteen faults (table below), each followed by junk fill beats without   70,700  0.6 s
+                           beats on their first and last clocks, and a prefill that starts in a
+                           line 1 of 560 clocks. Then single beats one clock before and after a
+                           line window and the prefill window, each expecting ``FILL_*_BEAT``
+                           and followed by a correct stripe.
+``+test=errors``           Sixteen faults (table below), each followed by junk fill beats without   75,300  0.8 s
                            ``fill_*_sof``, a prefill and a correct stripe.
-``+test=core_reset``       ``rst_n`` for 40 clocks in mid-stripe with a read in flight. Beats       25,800  0.2 s
+``+test=core_reset``       ``rst_n`` for 40 clocks in mid-stripe with a read in flight. Beats       32,100  0.3 s
                            with ``in_sof`` at edges k+2 and k+3, a prefill at k+3 and junk fill
                            beats, an APB read in the first ``pclk`` cycle, and every register
                            read back at its reset value. The next stripe runs on the reset set
                            and ends with a short line. Pulses of 1 and 3 clocks against APB
                            writes and reads at 28 offsets, and 22-clock pulses that must abort.
-                           Traffic cut by a reset then arrives and must raise no error.
+                           Before each pulsed read the held read data is set to ``ID``, which
+                           the read may not return. Traffic cut by a reset then arrives and must
+                           raise no error. Last, a 6-clock ``rst_n`` pulse with ``test_mode``
+                           high in mid-stripe, and a stripe and prefill from edge k.
 ``+test=apb_reset``        ``presetn`` in the access phase of a write and of a read during two      10,100  0.1 s
                            stripes. An APB read and an APB write each start in the first cycle
                            after ``presetn`` rises. The kept settings are then committed and
@@ -124,6 +131,10 @@ Run                        Content                                              
                            set is written in mid-stripe, is not taken at a frame start without
                            ``COMMIT`` or at a stripe without ``in_frame_start``, and is taken at
                            the next frame start. ``ENABLE`` = 0 passes the centre pixel.
+``+test=no_prefill``       A stripe with no prefill on the next-frame port after a complete          9,500  0.1 s
+                           stripe (``WAIT``), then one with none on the previous-frame port after
+                           the drop (``QUIET``), each expecting ``FILL_*_SHORT`` at its first
+                           read, and a correct stripe.
 =========================  ======================================================================  =======  =====
 
 The faults of ``+test=errors`` are listed below with the bits they must set.
@@ -145,9 +156,13 @@ No.   Fault                                                       ``STATUS``
 9     33 beats in a 74-clock line window                          ``FILL_NEXT_BEAT``
 10    ``fill_prev_sol`` on beat 5 of a line window                ``FILL_PREV_BEAT``
 11    prefill beat 32 without ``fill_next_sol``                   ``FILL_NEXT_BEAT``
-12    prefill of 500 beats                                        ``FILL_NEXT_SHORT``
+12    prefill of 500 beats, and a previous-frame beat at the       ``FILL_NEXT_SHORT``
+      first read
 13    line window with 31 beats                                   ``FILL_PREV_SHORT``
 14    line window with no beat                                    ``FILL_NEXT_SHORT``
+15    ``in_valid`` low at position 50 of line 1, then 8 prefill     ``LINE_SHORT``
+      beats from ``fill_*_sof`` in the dropped line and a beat
+      with ``fill_*_sol`` once idle
 ====  ==========================================================  ===================
 
 The figures are listed below.
@@ -207,19 +222,33 @@ below.
 ====  ============================================================================
 No.   Reading
 ====  ============================================================================
-1     In ``WAIT``, a beat without ``fill_*_sof`` is discarded without error while
-      the prefill may begin, and sets ``FILL_*_BEAT`` before that.
+1     In ``WAIT``, a beat without ``fill_*_sof`` sets ``FILL_*_BEAT``, as the
+      Specification now states (section 7.3).
 2     A prefill window that closes while a controller is in ``QUIET`` or ``WAIT``
-      sets ``FILL_*_SHORT``. No run reaches this.
+      sets ``FILL_*_SHORT``. ``+test=no_prefill`` covers both states.
 3     The luma of every pixel of a dropped line is open, also for pixels that
       left before the error.
-4     Errors while the block is idle drop nothing. A stray beat makes the block
-      resynchronize, and a fill error sets both controllers to ``QUIET``.
+4     Errors while the block is idle drop nothing, but every error, a stray beat
+      included, sets both controllers to ``QUIET`` (Specification, section 3),
+      and a stray beat makes the block resynchronize.
 5     Where an input error and a fill beat fall on one edge, the input checks act
       first. The runs keep such events apart.
 6     The bridge raises its request no later than the access phase. The 22-clock
       pulse test relies on this.
+7     With ``test_mode`` high the ``clk`` domain is reset from the first edge that
+      samples ``rst_n`` low, so ``out_valid`` is low from the next edge, and the
+      beat sampled at the first edge with ``rst_n`` high is accepted. Whether a
+      beat sampled at the last edge with ``rst_n`` low is accepted is not
+      specified, and the bench drives none there.
+8     A prefill window that closes short at edge t sets both controllers to
+      ``QUIET`` at t, so a beat of the other port sampled at t is discarded.
 ====  ============================================================================
+
+``+test=no_prefill`` first found that the RTL did not follow reading 2: a
+stripe that started in ``QUIET`` set no error and ran to its end, and one that
+started in ``WAIT`` set ``FILL_*_BEAT`` at the first beat of its first line
+window instead of ``FILL_*_SHORT`` at its first read. The fill controller was
+corrected and the run now passes.
 
 5 Review Cases
 ==============
@@ -234,7 +263,8 @@ R2    fill window ends with 32-clock gaps                         ``+test=fill``
 R3    last reference row of a stripe                              ``+test=vectors``
 R4    short ``rst_n`` pulse during an APB write                   ``+test=core_reset``
 R5    registers after a ``clk`` reset with no write               ``+test=core_reset``
-R7    short or missing fill line                                  ``+test=errors`` (13, 14)
+R7    short or missing fill line                                  ``+test=errors`` (12 to 14),
+                                                                  ``+test=no_prefill``
 S1    sign of the half vector                                     ``+test=moving``
 S2    ``fill_*_sof`` after a drop or a reset                      ``+test=errors``, ``+test=core_reset``
 S3    ``COMMIT`` and the frame start                              ``+test=registers``
@@ -242,7 +272,43 @@ S4    APB read meeting a ``clk`` reset                            ``+test=core_r
 S5    ``presetn`` meeting a write                                 ``+test=apb_reset``
 ====  ==========================================================  ======================================
 
-6 Running
+6 Mutants
+=========
+
+Sign-off's mutant check changes one bit of the RTL at a time and requires
+that some run fail. The survivors of the draws with seeds 1, 2 and 3, before
+the runs were extended, are listed below with the runs that now catch them.
+
+==============================  ============================================  ===========================
+Place                           Change                                        Caught by
+==============================  ============================================  ===========================
+``edr_reset_sync.sv:41``        ``rst_n`` not inverted in the bypass of the   ``+test=core_reset``
+                                ``clk`` reset                                 (``test_mode`` reset)
+``edr_stripe_control.sv:179``   a drop no longer closes the prefill in        ``+test=errors`` (fault 15)
+                                lines 0 and 1
+``edr_stripe_control.sv:166``   the prefill flag toggles at each line end     ``+test=fill`` (stripe D)
+``edr_regs.sv:98``              acknowledge high during reset                 ``+test=core_reset``
+                                                                              (pulsed reads)
+``edr_gather.sv:180``           the first-read flag set at every read but     ``+test=errors`` (fault 12)
+                                the first
+``edr_edge_detect.sv:324``      bit 3 of C lost in C + STEP on the 135        ``+test=moving`` (ramp)
+                                degree axis
+``edr_gather.sv:182``           the line window opens after the read of       none
+                                pixel 1 instead of pixel 255
+``edr_stripe_control.sv:287``   the second-row select also set in line 1      none
+==============================  ============================================  ===========================
+
+The last two mutants cannot be seen at the ports. The first sets the
+window's open flag and clears its beat count at the reads of pixels 1 to 254
+rather than at the read of pixel 255. Every edge between those reads and the
+read of pixel 255 is followed by another read of the same line, so no beat is
+accepted or refused differently, and both values are the same again before
+the first beat of the window can be taken. After a drop the controller is
+quiet and ignores both values until a prefill sets them afresh. The second
+changes the select only while line 1 runs, which carries no pixel slot, and
+the window register takes the select only at slots.
+
+7 Running
 =========
 
 The bench is built once and run from the project root with one set of
@@ -262,10 +328,10 @@ alone is checked by ``tb/edr_model_check.sv`` as its own top level. The
 bench also runs in the four-state simulator, whose command is given in
 ``tools/README.rst``.
 
-7 Not Covered
+8 Not Covered
 =============
 
-The bench holds ``test_mode`` and ``scan_en`` at 0, so the scan chains and
-the reset bypass are left to the scan shift simulation. Clock-domain
-crossings are exercised only at the phases of the runs. Reading 2 of section
-4 and errors that meet on one edge are not exercised.
+The bench holds ``scan_en`` at 0, so the scan chains are left to the scan
+shift simulation, and it raises ``test_mode`` only around one ``rst_n``
+pulse. Clock-domain crossings are exercised only at the phases of the runs.
+Errors that meet on one edge are not exercised, except the case of reading 8.

@@ -163,9 +163,10 @@ module edr_bench (
     input_beat_t beat;
     fill_beat_t  fill;
 
-    sampled       = '0;
-    sampled.reset = !rst_n || reset_fell;
-    reset_fell    = 1'b0;
+    sampled        = '0;
+    sampled.reset  = !rst_n || reset_fell;
+    sampled.bypass = test_mode;
+    reset_fell     = 1'b0;
 
     // Input stream
     if (input_plan.exists(edge_number)) begin
@@ -933,6 +934,7 @@ module edr_bench (
     expect_dot(picture, 1, 103, 5, 100);
     expect_dot(picture, 1, 102, 8, 100);
     expect_dot(picture, 1, 99, 8, 100);
+    expect_ramp(picture, 1, 200, 6);
     sof_edge = cycle + PREFILL_BEATS + 40;
     make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
     plan_stripe(picture, starts, 1'b1, cycle + 20, FIRST, FIRST);
@@ -957,13 +959,24 @@ module edr_bench (
     plan_stripe(picture, starts, 1'b1, cycle + 20, FIRST, FIRST);
     wait_done();
 
-    if (object_checked != 10)
-      report_error($sformatf("%0d of 10 hand-computed pixels seen", object_checked));
+    if (object_checked != 11)
+      report_error($sformatf("%0d of 11 hand-computed pixels seen", object_checked));
   endtask
 
   function automatic void expect_dot(stripe_picture picture, int stripe, int x, int y, int value);
     picture.luma[picture.index(x, y)] = 700;
     object_expected[(stripe << 16) | (y << 8) | x] = value;
+  endfunction
+
+  // Ramp along the 135 degree line with its centre 60 below that line, which is
+  // 4 short of STEP, so the pixel is no broken edge. Scores of 120 (a6) to 480
+  // give weight 45, so 440 blends with the reference average of 100 to 201.
+  function automatic void expect_ramp(stripe_picture picture, int stripe, int x, int y);
+    for (int dy = -2; dy <= 2; dy++)
+      for (int dx = -2; dx <= 2; dx++)
+        picture.luma[picture.index(x + dx, y + dy)] = 500 + 30 * (dx + dy);
+    picture.luma[picture.index(x, y)] = 440;
+    object_expected[(stripe << 16) | (y << 8) | x] = 201;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1000,6 +1013,14 @@ module edr_bench (
     picture  = textured_picture(lines, 200, 5);
     make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
     plan_stripe(picture, starts, 1'b0, sof_edge + 3, SPREAD, LAST);
+
+    // Stripe D: prefill starting in line 1, which lasts 560 clocks
+    sof_edge = idle_edge(starts, lines);
+    picture  = textured_picture(lines, 200, 5);
+    make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
+    for (int n = 2; n < lines + 2; n++)
+      starts[n] += 272;
+    plan_stripe(picture, starts, 1'b0, starts[1] + 20, FIRST, SCATTER);
     wait_done();
     expect_status('0);
 
@@ -1075,12 +1096,12 @@ module edr_bench (
 
   task automatic run_errors();
     configure(random_set(4), 1'b1);
-    for (int kind = 0; kind < 15; kind++)
+    for (int kind = 0; kind < 16; kind++)
       error_case(kind);
   endtask
 
   task automatic error_case(int kind);
-    string         names [15];
+    string         names [16];
     stripe_picture picture;
     stripe_picture extra;
     int            starts [];
@@ -1094,7 +1115,7 @@ module edr_bench (
               "early in_sof", "in_sof in a flush line", "stray beat while idle", "line after the last",
               "fill beat inside the reads", "fill beat beyond the count", "fill_sol on beat 5",
               "prefill beat 32 without fill_sol", "prefill of 500 beats", "fill line of 31 beats",
-              "missing fill line"};
+              "missing fill line", "short line 1, then a prefill start"};
     $display("case %0d at edge %0d: %s", kind, cycle, names[kind]);
     lines         = 4;
     picture       = textured_picture(lines, 300, 10);
@@ -1182,13 +1203,27 @@ module edr_bench (
         bits = 9'(1 << FILL_NEXT_BEAT);
       end
       12: begin
+        // The short prefill sets both controllers quiet at the first read, so
+        // a beat of the other port sampled at that edge is discarded.
         for (int n = PREFILL_BEATS - 12; n < PREFILL_BEATS; n++)
           drop_fill(NEXT, prefill_first + n);
+        put_fill(PREV, fill_starts[2] + FIRST_READ, 1'b0, 1'b0, '1);
         bits = 9'(1 << FILL_NEXT_SHORT);
       end
       13: begin
         drop_fill(PREV, window_open(starts, 1) + LINE_BEATS - 1);
         bits = 9'(1 << FILL_PREV_SHORT);
+      end
+      15: begin
+        // Short line 1 and a prefill start in the dropped line, which must be
+        // discarded. A running prefill would fail the fill_sol beat once idle.
+        input_plan.delete(starts[1] + 50);
+        for (int port = 0; port < 2; port++) begin
+          for (int i = 0; i < 8; i++)
+            put_fill(port, starts[1] + 100 + i, i == 0, i == 0, '1);
+          put_fill(port, starts[2] + 20, 1'b0, 1'b1, '1);
+        end
+        bits = 9'(1 << LINE_SHORT);
       end
       default: begin
         for (int k = 0; k < LINE_BEATS; k++)
@@ -1200,6 +1235,54 @@ module edr_bench (
     wait_done();
     expect_status(bits);
     clear_status(bits);
+    recovery_stripe(lines);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run: stripes without a prefill
+  // ---------------------------------------------------------------------------
+
+  // A stripe that starts while a controller is in WAIT or QUIET closes its
+  // prefill window with no beat, so FILL_*_SHORT is set at its first read.
+  task automatic run_no_prefill();
+    stripe_picture picture;
+    int            starts [];
+    int            lines;
+    int            sof_edge;
+
+    lines = 4;
+    configure(random_set(lines), 1'b1);
+
+    // Complete stripe, which leaves both controllers in WAIT
+    picture  = textured_picture(lines, 300, 5);
+    sof_edge = cycle + PREFILL_BEATS + 40;
+    make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
+    plan_stripe(picture, starts, 1'b1, cycle + 20, FIRST, FIRST);
+
+    // Next stripe with a prefill on the previous-frame port only
+    sof_edge = idle_edge(starts, lines);
+    picture  = textured_picture(lines, 300, 5);
+    make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
+    plan_input(picture, starts, lines, 1'b0);
+    plan_prefill(PREV, picture, sof_edge, starts[2] + READ_STAGE, FIRST);
+    plan_windows(PREV, picture, starts, FIRST);
+    plan_windows(NEXT, picture, starts, FIRST);
+    wait_done();
+    expect_status(9'(1 << FILL_NEXT_SHORT));
+    clear_status(9'(1 << FILL_NEXT_SHORT));
+
+    // Both controllers are quiet after the drop. Prefill on the next-frame port only.
+    picture  = textured_picture(lines, 300, 5);
+    sof_edge = cycle + PREFILL_BEATS + 40;
+    make_starts(starts, sof_edge, lines, MIN_PERIOD, MIN_PERIOD);
+    plan_input(picture, starts, lines, 1'b0);
+    plan_prefill(NEXT, picture, cycle + 20, starts[2] + READ_STAGE, FIRST);
+    plan_windows(PREV, picture, starts, FIRST);
+    plan_windows(NEXT, picture, starts, FIRST);
+    wait_done();
+    expect_status(9'(1 << FILL_PREV_SHORT));
+    clear_status(9'(1 << FILL_PREV_SHORT));
+
     recovery_stripe(lines);
   endtask
 
@@ -1281,6 +1364,8 @@ module edr_bench (
     wait_done();
     expect_status('0);
 
+    bypass_reset();
+
     // Correct stripe afterwards
     lines = 5;
     configure(random_set(lines), 1'b1);
@@ -1288,6 +1373,62 @@ module edr_bench (
     make_starts(starts, cycle + PREFILL_BEATS + 40, lines, MIN_PERIOD, MIN_PERIOD);
     plan_stripe(picture, starts, 1'b1, cycle + 20, FIRST, FIRST);
     wait_done();
+  endtask
+
+  // With test_mode high rst_n resets the clk domain directly. Outputs stop at
+  // the first edge after rst_n falls, and the beat sampled at the first edge
+  // after it rises starts a stripe. No beat is planned while rst_n is low,
+  // because the first accepted beat of this mode is not defined.
+  task automatic bypass_reset();
+    stripe_picture picture;
+    int            starts [];
+    int            lines;
+    int            release_edge;
+
+    // Stripe with reads in flight
+    wait_clocks(10);
+    test_mode = 1'b1;
+    lines     = 6;
+    picture   = textured_picture(lines, 300, 5);
+    make_starts(starts, cycle + PREFILL_BEATS + 40, lines, MIN_PERIOD, MIN_PERIOD);
+    plan_stripe(picture, starts, 1'b1, cycle + 20, FIRST, SCATTER);
+    wait_edge(starts[3] + 150);
+    core_reset_low();
+    $display("test_mode reset: rst_n falls before edge %0d", cycle + 1);
+    clear_plans(cycle + 1);
+    wait_clocks(6);
+
+    // Stripe and prefill from the first edge after the release, on the reset
+    // set, dropped by a short line 5
+    release_edge = cycle + 2;
+    picture      = textured_picture(lines, 300, 5);
+    make_starts(starts, release_edge, lines, MIN_PERIOD, MIN_PERIOD);
+    plan_input(picture, starts, lines, 1'b1);
+    input_plan.delete(starts[5] + 100);
+    plan_prefill(PREV, picture, release_edge, starts[2] + READ_STAGE, FIRST);
+    plan_prefill(NEXT, picture, release_edge + 1, starts[2] + READ_STAGE, SPREAD);
+    for (int port = 0; port < 2; port++)
+      for (int row = 0; row <= 2; row++)
+        plan_window(port, picture, starts, row, SCATTER);
+    core_reset_high();
+    $display("test_mode reset: rst_n rises before edge %0d", cycle + 1);
+    if (cycle + 1 != release_edge)
+      report_error($sformatf("testbench: rst_n released before edge %0d, planned %0d", cycle + 1,
+                             release_edge));
+    wait_clocks(APB_QUIET);
+    check_all_registers();
+    wait_done();
+    expect_status(9'(1 << LINE_SHORT));
+    clear_status(9'(1 << LINE_SHORT));
+
+    // Back to functional mode inside a normal reset
+    core_reset_low();
+    wait_clocks(3);
+    test_mode = 1'b0;
+    wait_clocks(5);
+    core_reset_high();
+    wait_clocks(APB_QUIET);
+    check_all_registers();
   endtask
 
   // A read that meets the reset ends with an error, or with the value from
@@ -1335,6 +1476,11 @@ module edr_bench (
     for (int offset = -3; offset <= 24; offset++) begin
       old_value = 32'h100 + offset + 3;
       reg_write(ADDR_FRAME_LINES, old_value);
+
+      // The last answer before the pulse holds ID as its read data, which no
+      // outcome of the read below may return.
+      if (!write)
+        reg_check(ADDR_ID);
       value = 32'h800 + offset + 3;
       transfer_with_pulse(write, ADDR_FRAME_LINES, value, offset, (offset % 4 == 3) ? 3 : 1, read_data, error);
       if (error === 1'b1)
@@ -1592,6 +1738,7 @@ module edr_bench (
       "core_reset": run_core_reset();
       "apb_reset":  run_apb_reset();
       "registers":  run_registers();
+      "no_prefill": run_no_prefill();
       default:      report_error($sformatf("unknown test %s", test_name));
     endcase
 

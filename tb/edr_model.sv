@@ -98,6 +98,7 @@ package edr_model;
 
   typedef struct packed {
     logic              reset;
+    logic              bypass;
     logic              in_valid;
     logic              in_sof;
     logic              in_sol;
@@ -528,7 +529,7 @@ package edr_model;
 
     function void step(int edge_number, edge_input_t sampled);
       if (sampled.reset) begin
-        reset_block(edge_number);
+        reset_block(edge_number, sampled.bypass);
         return;
       end
       reset_seen = 1'b0;
@@ -541,14 +542,16 @@ package edr_model;
       fill_step(edge_number, sampled);
     endfunction
 
-    function void reset_block(int edge_number);
+    function void reset_block(int edge_number, bit bypass);
       pixel_record kept [$];
 
       // Registers take their reset values two edges after the first reset edge,
-      // so the pixels sampled at the next two edges still leave.
+      // so the pixels sampled at the next two edges still leave. With test_mode
+      // high rst_n is the reset itself, which acts at the first edge that sees
+      // it low and ends at the first edge that sees it high.
       if (!reset_seen) begin
         zero_pending = 1'b1;
-        zero_edge    = edge_number + 3;
+        zero_edge    = edge_number + (bypass ? 1 : 3);
       end
       reset_seen = 1'b1;
       foreach (outputs[i])
@@ -566,7 +569,7 @@ package edr_model;
       active        = reset_set();
       commit        = 1'b0;
       status        = '0;
-      release_edges = 0;
+      release_edges = bypass ? 3 : 0;
       idle          = 1'b1;
       resync        = 1'b1;
       dropped       = 1'b0;
@@ -614,6 +617,8 @@ package edr_model;
         drop_stripe(edge_number);
       else if (idle)
         resync = 1'b1;
+      for (int port = 0; port < 2; port++)
+        fill_state[port] = QUIET;
     endfunction
 
     function void raise_fill(bit [8:0] bits, int edge_number);
@@ -864,9 +869,9 @@ package edr_model;
               start_prefill(port, sampled);
           end
           WAIT: begin
-            if (!may_prefill())
+            if (!may_prefill() || !sof)
               errors[beat_bit] = 1'b1;
-            else if (sof)
+            else
               start_prefill(port, sampled);
           end
           PREFILL: begin
