@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : avesta_edr from RTL to the placed layout
+# Makefile : avesta_edr from RTL to the routed layout
 # =============================================================================
 
 BUILD     ?= build
@@ -44,6 +44,12 @@ GLOBAL_INPUTS    = $(LAYOUT)/pdn.odb $(RESULTS)/2_floorplan.sdc \
                    flow/config.mk flow/write_views.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(LAYOUT)/global.odb $(RESULTS)/2_floorplan.sdc \
                    flow/config.mk flow/write_views.tcl
+CTS_INPUTS       = $(LAYOUT)/placed.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) \
+                   flow/config.mk tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS       = $(LAYOUT)/cts.odb $(RESULTS)/4_cts.sdc flow/config.mk tools/pnr.mk
+ROUTE_INPUTS     = $(LAYOUT)/grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk tools/pnr.mk
+FINAL_INPUTS     = $(LAYOUT)/routed.odb $(RESULTS)/5_route.sdc flow/config.mk \
+                   flow/final_pre.tcl flow/gds_pins.py
 
 define write_key
 	@mkdir -p $(KEYS)
@@ -62,6 +68,18 @@ $(KEYS)/global.key: $(GLOBAL_INPUTS) FORCE
 
 $(KEYS)/place.key: $(PLACE_INPUTS) FORCE
 	$(call write_key,$(PLACE_INPUTS))
+
+$(KEYS)/cts.key: $(CTS_INPUTS) FORCE
+	$(call write_key,$(CTS_INPUTS))
+
+$(KEYS)/grt.key: $(GRT_INPUTS) FORCE
+	$(call write_key,$(GRT_INPUTS))
+
+$(KEYS)/route.key: $(ROUTE_INPUTS) FORCE
+	$(call write_key,$(ROUTE_INPUTS))
+
+$(KEYS)/final.key: $(FINAL_INPUTS) FORCE
+	$(call write_key,$(FINAL_INPUTS))
 
 .PHONY: FORCE
 FORCE:
@@ -98,9 +116,147 @@ $(LAYOUT)/placed.odb: $(KEYS)/place.key
 	  VIEW_ODB=$(RESULTS)/3_place.odb VIEW_STEM=$(abspath $(LAYOUT))/placed
 	cp $(RESULTS)/3_place.odb $@
 
-.PHONY: floorplan place
+$(RESULTS)/3_place.sdc: $(LAYOUT)/placed.odb ;
+
+# Clock tree, SRAM clocks hung on it, port budgets taken again and repair
+$(LAYOUT)/cts.odb: $(KEYS)/cts.key
+	$(FLOW) do-4_1_cts do-4_cts
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=4_views \
+	  VIEW_ODB=$(RESULTS)/4_cts.odb VIEW_STEM=$(abspath $(LAYOUT))/cts
+	cp $(RESULTS)/4_cts.odb $@
+
+$(RESULTS)/4_cts.sdc: $(LAYOUT)/cts.odb ;
+
+# Global route with repair and antenna diodes
+$(LAYOUT)/grt.odb: $(KEYS)/grt.key
+	$(FLOW) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+$(RESULTS)/5_1_grt.sdc: $(LAYOUT)/grt.odb ;
+
+# Detailed route and filler cells
+$(LAYOUT)/routed.odb: $(KEYS)/route.key
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/write_views.tcl) RUN_LOG_NAME_STEM=5_views \
+	  VIEW_ODB=$(RESULTS)/5_route.odb VIEW_STEM=$(abspath $(LAYOUT))/routed
+	cp $(RESULTS)/5_route.odb $@
+
+$(RESULTS)/5_route.sdc: $(LAYOUT)/routed.odb ;
+
+# Final database, DEF and GDS. The merged GDS has the block pins on the pin
+# datatype alone, so gds_pins.py draws them as metal too.
+$(LAYOUT)/final.odb: $(KEYS)/final.key
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW) do-gds
+	klayout -zz -r flow/gds_pins.py -rd gds_in=$(RESULTS)/6_final.gds -rd gds_out=$(LAYOUT)/final.gds \
+	  > $(WORK)/logs/asap7/avesta_edr/base/6_pins.log 2>&1 || { cat $(WORK)/logs/asap7/avesta_edr/base/6_pins.log; exit 1; }
+	cat $(WORK)/logs/asap7/avesta_edr/base/6_pins.log
+	cp $(RESULTS)/6_final.def $(LAYOUT)/final.def
+	cp $(RESULTS)/6_final.odb $@
+
+$(LAYOUT)/final.def $(LAYOUT)/final.gds: $(LAYOUT)/final.odb ;
+
+.PHONY: floorplan place cts grt route final layout
 floorplan: $(LAYOUT)/pdn.odb
 place: $(LAYOUT)/placed.odb $(LAYOUT)/checks/placed.passed
+cts: $(LAYOUT)/cts.odb $(LAYOUT)/reports/cts.rpt
+grt: $(LAYOUT)/grt.odb
+route: $(LAYOUT)/routed.odb $(LAYOUT)/reports/routed.rpt
+final: $(LAYOUT)/final.odb
+layout: final
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Repairs what still fails on the routed layout, by the parasitics of sign-off
+# where ECO_PARASITICS holds them for this very final.def (its report.json
+# names the file's checksum), routes the changes in place and writes the final
+# DEF and GDS again. Nothing is written when nothing fails, and a second round
+# starts from the result of the first.
+ECO_PARASITICS ?= $(BUILD)/signoff/avesta_edr/parasitics
+ECO_RESULTS     = $(WORK)/results/asap7/avesta_edr/eco
+ECO_INPUT       = $(if $(shell test $(LAYOUT)/eco.odb -nt $(LAYOUT)/final.odb && echo newer), \
+                    $(LAYOUT)/eco.odb,$(LAYOUT)/final.odb)
+
+.PHONY: eco
+eco: $(LAYOUT)/final.odb
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	parasitics=$(abspath $(ECO_PARASITICS)); \
+	if ! grep -qs $$(sha256sum $(LAYOUT)/final.def | cut -c1-64) $$parasitics/../report.json; then \
+	  echo "ECO: $$parasitics was not extracted from this final.def, so the layout is extracted anew"; \
+	  parasitics=none; \
+	fi; \
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco \
+	  ECO_ODB=$(abspath $(strip $(ECO_INPUT))) ECO_PARASITICS=$$parasitics \
+	  ECO_OUTPUT=$(ECO_RESULTS)/6_1_fill
+	if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then \
+	  $(FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
+	  klayout -zz -r flow/gds_pins.py -rd gds_in=$(ECO_RESULTS)/6_final.gds \
+	    -rd gds_out=$(LAYOUT)/final.gds && \
+	  cp $(ECO_RESULTS)/6_final.def $(LAYOUT)/final.def && \
+	  cp $(ECO_RESULTS)/6_final.odb $(LAYOUT)/eco.odb && \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) $(LAYOUT)/reports/eco.rpt; \
+	fi
+
+# -----------------------------------------------------------------------------
+# Stage reports
+# -----------------------------------------------------------------------------
+
+# Setup and hold at both corners, limits, cells, utilization and threshold
+# voltages. The placed tree is timed on estimated wires, routed stages on
+# extracted ones.
+STAGE_REPORT = $(FLOW) run RUN_SCRIPT=$(abspath flow/stage_report.tcl)
+
+$(LAYOUT)/reports/%.rpt: $(LAYOUT)/%.odb flow/stage_report.tcl
+	mkdir -p $(LAYOUT)/reports
+	$(STAGE_REPORT) RUN_LOG_NAME_STEM=report_$* REPORT_ODB=$(abspath $<) \
+	  REPORT_PARASITICS=$(if $(filter cts,$*),placement,extract) \
+	  REPORT_STEM=$(abspath $(LAYOUT))/reports/$* > /dev/null
+	cat $@
+
+# -----------------------------------------------------------------------------
+# Clock report
+# -----------------------------------------------------------------------------
+
+# Insertion delay, skew and port-register spread at SS and FF, one corner a
+# session, in OpenROAD on the DEF of CLOCK_STAGE (cts, routed, final or eco)
+CLOCK_STAGE ?= final
+CLOCK_DEF   ?= $(LAYOUT)/$(CLOCK_STAGE).def
+CLOCK_REPORT = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
+                 CLOCK_SDC=$(abspath constraints/func.sdc) \
+                 CLOCK_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,extract)
+
+$(LAYOUT)/cts.def: $(LAYOUT)/cts.odb ;
+$(LAYOUT)/routed.def: $(LAYOUT)/routed.odb ;
+
+.PHONY: clock-report
+clock-report: $(CLOCK_DEF)
+	mkdir -p $(LAYOUT)/reports
+	status=0; for corner in SS FF; do \
+	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CLOCK_CORNER=$$corner \
+	    CLOCK_DEF=$(abspath $(CLOCK_DEF)) \
+	    CLOCK_OUTPUT=$(abspath $(LAYOUT))/reports/clock_$(CLOCK_STAGE)_$$corner.rpt \
+	    > /dev/null || status=1; \
+	  cat $(LAYOUT)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
+	done; exit $$status
+
+# The report must fail on a routed layout in which one input register of the
+# stream is clocked straight from the clock port
+CLOCK_SELFTEST = $(abspath $(LAYOUT))/selftest
+
+.PHONY: clock-report-selftest
+clock-report-selftest: $(LAYOUT)/final.def
+	mkdir -p $(CLOCK_SELFTEST)
+	$(OPENROAD) run RUN_SCRIPT=$(abspath scripts/clock_detach.tcl) RUN_LOG_NAME_STEM=clock_detach \
+	  DETACH_DEF=$(abspath $(LAYOUT))/final.def DETACH_OUTPUT=$(CLOCK_SELFTEST)/detached.def > /dev/null
+	if $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_selftest CLOCK_CORNER=SS \
+	  CLOCK_DEF=$(CLOCK_SELFTEST)/detached.def CLOCK_OUTPUT=$(CLOCK_SELFTEST)/clock_SS.rpt \
+	  > $(CLOCK_SELFTEST)/clock_SS.log 2>&1; then \
+	  echo "clock-report passed a register clocked off the tree"; exit 1; fi
+	grep "FAIL" $(CLOCK_SELFTEST)/clock_SS.rpt
+	@echo "clock-report failed on the detached register, as it must"
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -156,6 +312,27 @@ $(LAYOUT)/placed.png: $(LAYOUT)/placed.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(abspath $(LAYOUT))/placed.def PICTURE_PNG=$(abspath $@)
+
+.PHONY: picture-final
+picture-final: $(LAYOUT)/final.png
+
+$(LAYOUT)/final.png: $(LAYOUT)/final.def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole sign-off reads the files under build/ that signoff/avesta_edr.toml
+# names, and takes up to 30 GB, so it is refused in continuous integration
+.PHONY: signoff
+signoff: layout
+	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
+	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
+	  echo "signoff reads build/, so run it with BUILD=build"; exit 1; fi
+	signoff run signoff/avesta_edr.toml
 
 # =============================================================================
 # Continuous integration

@@ -155,7 +155,8 @@ The grid runs from the M1 and M2 rails to straps on M5, M6 and M7 and to the
 M8 and M9 straps, which are the block's ``VDD`` and ``VSS`` pins. Over each
 macro, M5 straps pick up the macro's M4 supply stripes and meet the core M6
 straps above. The layers are listed below. Pitch is the repeat of one ``VDD``
-and ``VSS`` pair, and offsets are a quarter of the pitch from the core edge.
+and ``VSS`` pair. The first strap is 2.70 um from the core edge on M5 and M6
+and 5.40 um on M7, M8 and M9.
 
 =====  ==========  ==========  ==========  ==========  =============================
 Layer  Direction   Width (um)  Gap (um)    Pitch (um)  Role
@@ -165,9 +166,9 @@ M2     horizontal  0.018       none        0.27        rails along the rows
 M5     vertical    0.120       0.600       10.80       core straps
 M5     vertical    0.120       0.600       4.32        macro straps over each macro
 M6     horizontal  0.288       0.480       10.80       core straps
-M7     vertical    0.544       0.640       21.60       core straps
-M8     horizontal  1.600       1.600       21.60       block pins
-M9     vertical    1.600       1.600       21.60       block pins
+M7     vertical    0.544       0.640       10.80       core straps
+M8     horizontal  1.600       1.600       10.80       block pins
+M9     vertical    1.600       1.600       10.80       block pins
 =====  ==========  ==========  ==========  ==========  =============================
 
 Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7, M7 to M8 and M8 to M9, and
@@ -176,7 +177,15 @@ over the macros M4 to M5 and M5 to M6. The M6 to M7 vias are cut at a pitch of
 the grid generator break the cut spacing there. The core straps run up to the
 macro edge, past the rows' halo, so that the last rail before a macro still has
 its vias. Signals route on M2 to M7, and the grid takes about 3 % of the M5
-tracks and 6 % of the M6 and M7 tracks in the core.
+tracks, 6 % of the M6 tracks and 12 % of the M7 tracks in the core.
+
+The upper straps are as dense as the M5 and M6 straps because the static drop
+is set by the way down from M9, not by the rails. With M7 to M9 at a pitch of
+21.60 um, the drop at the typical corner reached 2.7 % of the supply (19 mV),
+most of it along the M7 straps beside the reference band, where the SRAMs and
+their channels draw the most current. At 10.80 um it is 1.6 % (11.5 mV),
+against a limit of 2 %, with 17 pin straps per supply on M9. A denser M5
+alone (5.40 um) left the drop at 2.75 %.
 
 7 Taps and Scan Flops
 =====================
@@ -235,3 +244,75 @@ Layers                                 signal pins and routing on M2 to M7, supp
 Scan                                   scan flops present, no plain flop left
 Taps                                   every cell within 30 um of a tap in its row
 =====================================  =================================================
+
+9 Scan Chains and Clock Tree
+============================
+
+The scan chains are stitched by location once global placement has placed the
+cells (``flow/scan_stitch.tcl``, run as the hook after global placement).
+Detailed placement, the clock tree and all later stages see the stitched
+netlist. The clock trees, the SRAM clock pins and the repair that follows them
+are described in the Clock Tree document.
+
+10 Routing
+==========
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+the supply straps. Global routing leaves no overflow on any layer, and setup,
+hold, slew and capacitance are repaired once more on its wires before the
+antenna check. Detailed routing ends with no violation of the router's rules.
+Every row gap is then filled with filler and decap cells of the three
+threshold voltages, so the taps stay where the floorplan put them.
+
+The results of the run on the netlist of 35,243 cells are listed below, with
+the parasitics extracted from the routed layout. Sign-off's own extraction of
+the same layout gives +44.5 ps of setup slack at SS and +4.7 ps of hold slack
+at FF.
+
+=====================================  ==================
+Figure                                 Value
+=====================================  ==================
+Global route overflow                  0
+Detailed route violations              0
+Antenna violations                     0
+Worst setup slack, SS                  +31.8 ps
+Worst hold slack, SS                   +16.4 ps
+Worst hold slack, FF                   +5.0 ps
+Standard cells (no taps or fillers)    35,243
+Standard-cell area                     5,577.5 um2
+Utilization (cells, taps and macros)   59.2 %
+Cells in LVT, SLVT and RVT             30.4, 7.2, 62.4 %
+Signal wire length                     204 mm
+=====================================  ==================
+
+Repair moves logic that has slack to RVT, which leaks less, and uses SLVT
+only on the critical paths. The registers and the clock tree stay in LVT. The
+6,753 hold buffers are RVT, which gives the most delay for their size.
+
+11 Finishing
+============
+
+The final database has the supply pins of every added cell connected. Its DEF
+(``layout/final.def``) is written without the routing obstructions, and the
+GDS (``layout/final.gds``) is merged with KLayout from that DEF and the cell
+layouts. The SRAM macros have no layout and stay empty. The merged GDS has
+the block pins on the pin datatype (251) alone, so their shapes are copied to
+the drawing datatype (0) of the same metal. A wire that reaches a pin from
+outside the block then meets drawn metal.
+
+The final report of the flow gives M8 and M9 a resistance of 8.4 and
+8.9 mohm/um, the values of the extraction rules, because the platform leaves
+them at zero and the drop analysis refuses that.
+
+12 ECO
+======
+
+``make eco`` repairs what still fails on the routed layout. It reads the
+parasitics of a sign-off run when that run extracted this very ``final.def``
+(its ``report.json`` holds the file's checksum), and extracts the layout itself
+otherwise. When setup, hold, slew and capacitance all pass, nothing is
+written. Otherwise the fillers are taken out, setup, slew and hold are
+repaired, and only the new and resized cells are legalized. The wires of every
+net whose pins changed or moved are removed and routed again, the fillers are
+put back, and the final report, DEF and GDS are written again. A second
+``make eco`` starts from the result of the first.

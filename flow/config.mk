@@ -79,3 +79,58 @@ export PLACE_DENSITY          = 0.60
 
 # The chains are stitched by location once the cells have their global places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(FLOW_DIR)cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)cts_post.tcl
+
+# The flow drops SDC_FILE before the tree is built, so the tree hook reads the
+# constraints again under this name
+export TREE_SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
+
+# BUFx12-class tree cells with a heavier root. CTS_EXTRA_ARGS carries the
+# options that only the layout tool knows (tools/pnr.mk).
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+                  -root_buf BUFx24_ASAP7_75t_L \
+                  -sink_clustering_enable \
+                  -repair_clock_nets \
+                  $(CTS_EXTRA_ARGS)
+
+# Port budgets are taken again from the built tree before timing is repaired,
+# so the stock repair after the tree is skipped and the hook does it
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Hold is repaired at both corners with a small margin (ps). A larger one
+# pads thousands of short register-to-register paths, and what routing takes
+# back is left to the ECO stage.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
+
+# The metrics reports trace paths from scan_en, which gates the clock ahead of
+# the reference pin of its own input delay, and do not finish
+export SKIP_REPORT_METRICS = 1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl
+
+# -----------------------------------------------------------------------------
+# ECO
+# -----------------------------------------------------------------------------
+
+# Margins (ps) of the ECO's repair. It reads sign-off's parasitics, so it only
+# mends what fails there and leaves passing ends alone.
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN  = 1

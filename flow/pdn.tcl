@@ -22,9 +22,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.600 -pitch 10.80 -offset 2.70
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.480 -pitch 10.80 -offset 2.70
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.640 -pitch 21.60 -offset 5.40
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.40
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.60 -offset 5.40
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.640 -pitch 10.80 -offset 5.40
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 5.40
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 10.80 -offset 5.40
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,143 @@
+=======================
+AVESTA-EDR Clock Tree
+=======================
+
+1 Design
+========
+
+AVESTA-EDR has two clock trees. ``clk`` enters at the centre of the south
+edge and clocks about 7,800 registers, 47 clock gates and the ten SRAM macros.
+``pclk`` enters on the south edge west of the centre and clocks the 86
+registers of the APB side of the register bridge. Both trees are built after
+detailed placement, from buffers of the base threshold voltage (LVT), and the
+SRAM clock pins are put on the register tree by the flow's own hook rather
+than by the tree builder.
+
+The targets below hold at SS and at FF, each corner timed on its own. A sink
+is a register clock pin or an SRAM clock pin, and the latency of a sink is
+taken midway between its early and late arrival, with the derates of the
+constraints. A port register is a register that takes a timed input port or
+drives an output port (``in_*``, ``fill_*``, ``out_*``, ``apb_*`` and the scan
+ports). The resets and test controls reach every register and do not make a
+port register.
+
+=====================================  ========  ================================================
+Figure                                 Limit     Reason
+=====================================  ========  ================================================
+Insertion delay, latest sink           350 ps    about a third of the ``clk`` period
+Skew over all sinks                    80 ps     hold repair stays small
+Port register from the port-register   25 ps     sign-off allows 5 % of the period (at least
+mean                                             30 ps) from the mean arrival
+=====================================  ========  ================================================
+
+The port budgets of the constraints count from the mean clock arrival at the
+registers. A port register that is clocked late or early against that mean
+spends setup or hold margin that the budget does not show, which is why its
+spread is bounded separately from the skew.
+
+2 Construction
+==============
+
+2.1 Tree
+--------
+
+The tree is estimated on M5 (19 ohm/um) rather than on the platform's clock
+wire value (51 ohm/um), because clock nets are routed from M4 upward. The
+cells are listed below.
+
+=========================  ==========================  ================
+Role                       Cell                        Count (``clk``)
+=========================  ==========================  ================
+Root, and behind each      ``BUFx24_ASAP7_75t_L``      44
+clock gate
+Branches and leaves        ``BUFx12f_ASAP7_75t_L``     155
+Branches and leaves        ``BUFx8_ASAP7_75t_L``       212
+SRAM clock buffers         as the leaf beside it       10
+=========================  ==========================  ================
+
+The skew of the tree builder is bounded at 40 ps, which includes its own
+reserve for legalization and routing, so that no skew is spent on data paths.
+The builder balances the branches behind the clock gates against the
+ungated ones. It reaches the clock gates up to 160 ps before the registers,
+and that time is not counted as skew. The ``clk`` tree has a depth of 4 to 6
+cells, and its 355 leaves drive at most 64 pins at a slew of at most 38 ps.
+
+2.2 SRAM clock pins
+-------------------
+
+Left to the tree builder, the SRAMs would get a tree of their own and be
+clocked well ahead of the registers around them. The SRAM clock pins are
+therefore taken off ``clk`` before the tree is built. Afterwards each SRAM
+gets a buffer of its own, of the same size as the nearest ungated leaf buffer
+and driven from the same net, placed beside the macro's clock pin outside the
+row halo. An SRAM clock pin (25 fF) loads a leaf as much as about 50 register
+clock pins, so hanging it on an existing leaf delayed that leaf's registers by
+20 to 40 ps. With its own buffer, each SRAM is clocked within the skew of the
+registers around it.
+
+2.3 Port budgets and repair
+---------------------------
+
+The stock repair after the tree is skipped. The hook that places the SRAM
+buffers then sets ``::clock_tree_built``, reads ``constraints/flow.sdc`` again
+so that the port delays take their reference pin at the mean clock arrival,
+and repairs setup and hold at both corners before detailed placement. Hold is
+repaired with a margin of 5 ps, against a hold uncertainty of 10 ps in the
+constraints. Hold repair is repeated after global routing, and what remains
+after detailed routing is left to the ECO stage.
+
+Most hold buffers go to three kinds of paths: the SRAM inputs, which have a
+hold time of 50 ps, the scan chains, whose flops are linked across clock
+branches, and direct register-to-register paths across branches. The split
+after routing is listed below.
+
+=================================  ========
+First load behind the buffer       Buffers
+=================================  ========
+Logic gate                         2,242
+Register ``D``                     1,762
+Register ``SI``                    1,694
+SRAM input                         1,038
+Register ``SE``                    17
+Total                              6,753
+=================================  ========
+
+3 Results
+=========
+
+The figures below were measured by ``scripts/clock_report.tcl`` after the
+tree, on estimated wires, and after routing, on parasitics extracted from the
+routed layout.
+
+=====================================  =========  =========  =========  =========
+Figure (ps)                            Tree, SS   Tree, FF   Routed,    Routed,
+                                                             SS         FF
+=====================================  =========  =========  =========  =========
+Mean register latency, ``clk``                               227.3      129.1
+Insertion delay, ``clk``               278.7      170.8      244.2      145.3
+Skew over registers and SRAMs          42.2       38.8       31.0       24.0
+SRAM clock pins, earliest                                    231.6      137.7
+Port registers from their mean         17.9       20.0       9.4        9.7
+Port registers from register mean      20.8       24.3       9.4        12.7
+Insertion delay, ``pclk``              110.5      59.8       102.6      55.1
+Skew, ``pclk``                         2.3        2.2        1.8        1.8
+=====================================  =========  =========  =========  =========
+
+Sign-off's reading of the same layout agrees. It gives a mean register latency of
+227.3 ps at SS and 129.0 ps at FF, a register skew of 23.7 ps, port registers
+within 14.1 ps of the mean (against its bar of 50 ps) and a clock slew of
+26.4 ps at the typical corner (limit 60 ps).
+
+4 Clock Report
+==============
+
+``make clock-report`` runs the report in OpenROAD on the final DEF, once at SS
+and once at FF, each in a session of its own, with parasitics extracted by the
+platform's rules. ``CLOCK_STAGE=cts`` reads the DEF after the tree instead,
+with estimated wires, and ``CLOCK_STAGE=routed`` the DEF after detailed
+routing. The report is written to ``reports/clock_STAGE_CORNER.rpt`` in the
+layout folder and fails when any figure of section 1 is over its limit.
+
+``make clock-report-selftest`` moves the clock pin of the ``in_valid`` input
+register from its leaf onto the ``clk`` port net, in a copy of the final DEF,
+and requires the report to fail on it.
