@@ -7,4 +7,13 @@
 PNR_EXE   ?= /usr/local/bin/laypnr
 PNR_CORES ?= 8
 
-PNR_VARIABLES = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES)
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# laypnr spends skew on data paths unless -max_skew bounds it. The bound (ps)
+# covers the tree and a reserve for routing.
+CTS_EXTRA_ARGS = -max_skew 40
+
+PNR_VARIABLES = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_CORES) \
+                'CTS_EXTRA_ARGS=$(CTS_EXTRA_ARGS)'
