@@ -332,7 +332,26 @@ signoff: layout
 	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "signoff reads build/, so run it with BUILD=build"; exit 1; fi
-	signoff run signoff/avesta_edr.toml
+	status=0; \
+	signoff run signoff/avesta_edr.toml --record || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
+	exit $$status
+
+# The project's own checks of what sign-off does not measure, on the same
+# layout and on sign-off's own extraction
+SIGNOFF_OUT = $(BUILD)/signoff/avesta_edr
+
+.PHONY: signoff-scripts
+signoff-scripts:
+	status=0; \
+	for step in "scan-shift SCAN_NETLIST=$(LAYOUT)/routed.v" reset-x clock-report check-floorplan \
+	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" "clone-record REPORT_STAGE=placed"; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$step || { echo "FAIL  $$step"; status=1; }; \
+	done; \
+	echo "== threshold-voltage share"; \
+	python3 scripts/vt_share.py $(LAYOUT)/final.def || status=1; \
+	exit $$status
 
 # =============================================================================
 # Continuous integration

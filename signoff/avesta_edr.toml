@@ -90,3 +90,12 @@ reason = "held answer, read by the bridge only after its synchronizer has passed
 scheme = "synchroniser"
 from   = ["u_core_reset.release_n*"]
 reason = "clk-domain reset into the bridge, so that the APB side ends transfers while the clk side is in reset"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit on a 4-byte grid, so the byte offset of the address is ignored"
