@@ -373,3 +373,10 @@ timing-placed: $(LAYOUT)/placed.odb
 
 include scripts/reports.mk
 include scripts/handoff.mk
+
+# The SLVT check must fail against a limit that the layout cannot meet
+.PHONY: vt-share-selftest
+vt-share-selftest: $(LAYOUT)/final.def
+	if python3 scripts/vt_share.py $< --slvt-limit 1; then \
+	  echo "vt_share passed an SLVT share over its limit"; exit 1; fi
+	@echo "vt_share failed on the tightened limit, as it must"
