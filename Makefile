@@ -332,6 +332,7 @@ signoff: layout
 	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "signoff reads build/, so run it with BUILD=build"; exit 1; fi
+	$(MAKE) --no-print-directory BUILD=$(BUILD) eco
 	status=0; \
 	signoff run signoff/avesta_edr.toml --record || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
