@@ -130,7 +130,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl
 # ECO
 # -----------------------------------------------------------------------------
 
-# Margins (ps) of the ECO's repair. It reads sign-off's parasitics, so it only
-# mends what fails there and leaves passing ends alone.
+# Margins (ps) of the ECO's repair. Hold keeps the flow's own margin, which
+# covers the difference between the flow's extraction and sign-off's when the
+# ECO runs before any sign-off of the layout.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 1
+export ECO_HOLD_MARGIN  = 5

@@ -64,7 +64,11 @@ set loads       [sta::max_capacitance_violation_count]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slews $loads]
 
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slews == 0 && $loads == 0} {
+# Hold is judged against its margin, because the flow's own extraction reads
+# hold up to 2 ps better than sign-off's, and a miss hidden that way would
+# otherwise pass the ECO unrepaired.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slews == 0 && $loads == 0} {
   puts "ECO: nothing fails, the layout stays as it is"
   exit 0
 }
@@ -109,8 +113,8 @@ if {$slews > 0 || $loads > 0} {
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
-if {$hold_slack < 0} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+if {$hold_slack < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Cells that kept their size are locked, so that only new and resized cells

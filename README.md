@@ -9,52 +9,57 @@ frames at half that vector from eight SRAM windows, interpolates at quarter-pel
 precision and blends the result with the incoming pixel by edge confidence. It
 delivers 256 pixels every 288 clocks with a fixed latency of 24 clocks.
 
-![Placed layout](doc/pictures/placed.png)
+![Routed layout](doc/pictures/final.png)
 
-The picture shows the placed design of run 002: the reference band of eight
+The picture shows the routed block of run 004: the reference band of eight
 SRAM macros on the north edge, the two line-buffer macros in the south-west
-corner, and the logic between them. It is drawn by `make picture`
-(`flow/picture.tcl`) and reduced to 800 pixels wide.
+corner, the logic between them, and fill in the east third. It is drawn by
+`make picture-final` (`flow/picture.tcl`) and reduced to 800 pixels wide.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the constraints and
-the flow through detailed placement are in place; the clock tree, routing,
-GDS and the whole sign-off run are open. Figures below come from commit
-eb8bf61 unless the table says otherwise.
+The design of commit 2cc71f0, with its ECO stage, gives **SIGNOFF PASS** in a
+whole run of the sign-off command (28 checks passed, record in
+`runs/004_eco_signoff.rst`), and the project's own checks pass on the same
+layout. The figures below come from that run. The outline is not yet a locked
+goal: it joins the limits when the RTL is frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns, WNS >= 0 | +49.9 ps placed, ideal clock | run 002 |
-| Hold at FF | >= 0 | -11.5 ps placed, before repair | run 002 (open) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns | setup +29.0 ps (func), +132.7 ps (shift) | 004, sign-off |
+| Hold at SS and FF | >= 0 | +21.5 ps at SS, +6.0 ps at FF | 004, sign-off |
+| APB clock | 10 ns, asynchronous | met; crossings bounded and checked | 004, sign-off |
 | Latency | <= 32 clocks | 24 clocks on every pixel | bench, every run |
-| Throughput | <= 288 clocks per line | 288 | bench `+test=workload` |
-| Clock insertion delay | <= 350 ps | not built yet | open |
-| Clock skew | <= 80 ps | not built yet | open |
-| SLVT share | <= 32% of cells | 7.3% placed | run 002 |
-| Outline | near 1.4:1 at 53% | 1.382, 52.99% | run 002 |
-| Cells | about 50,000 placed, at most 100,000 | 27,281 placed (+ 4,027 taps) | run 002 |
-| Signal routing | M2 to M7 | set in the flow; not routed yet | open |
-| Static IR drop | <= 2% per rail | not measured yet | open |
-| Sign-off | SIGNOFF PASS | lock, design, bench, coverage and mutants pass; the rest not run | open |
+| Throughput | 256 pixels per 288 clocks | 288 clocks per output line | bench `+test=workload` |
+| Clock insertion delay | <= 350 ps | 246.6 ps at SS, 144.6 ps at FF | 004, clock report |
+| Clock skew | <= 80 ps | 27.9 ps at SS, 22.7 ps at FF (sign-off 17.6 ps) | 004, clock report |
+| Port registers from their mean | <= 25 ps | 10.9 ps at SS, 6.3 ps at FF | 004, clock report |
+| Port budgets | 400 / 450 / 500 ps, APB 40% | as limits; sign-off sdc and slack pass | 004, sign-off |
+| SLVT share | <= 32% of cells | 7.0% | 004, `scripts/vt_share.py` |
+| Outline | near 1.4:1 at 53% | 186.8 x 135.0 um die, core 1.396:1 at 52.99% | 004, floorplan check |
+| Cells | about 50,000 placed, at most 100,000 | 35,698 placed (26,434 synthesized) | 004, sign-off |
+| Routing | signals M2 to M7, supply M8 and M9 | as limits, 0 router violations | 004, sign-off |
+| Static IR drop | <= 2% per rail | 1.66% (11.7 mV), macros at 2 and 3 mW | 004, sign-off |
+| Interpolator and blender stages | within 300 ps | 96.5 ps spread | `runs/stage_table.rst` |
+| Power on the workload | -- | 65.5 mW | 004, sign-off |
 
-What is closed:
+Timing, power and IR drop through the SRAM macros rest on their typical-only
+views and are estimates. The block is one level, so flat timing across a
+hierarchy does not apply.
 
-- Specification, interface and review table (`doc/`).
-- Bit-exact reference model and self-checking testbench, nine runs, all
-  passing in the sign-off bench check (41 s); coverage and the mutant bar pass.
-- RTL of all units at full size with `NUM_ORIENT = 8` (run 001 says why).
-- Constraints for the `func` and `shift` modes and the flow.
-- Flow through detailed placement with scan flops and stitched chains;
-  the placed netlist is proved equal to the RTL.
+The RTL freeze candidate is the RTL of commit 2dd6928, unchanged since. At it
+the die is 186.786 x 135.000 um (25,216 um2), the core 23,845 um2, and the
+starting utilization 52.99%.
 
-What is open:
+What is open or weak:
 
-- Clock tree, hold repair, routing, GDS and the whole sign-off run.
-- Four mutants of one draw survived and need better tests (`signoff/pending`).
-- The per-stage delay table and the clone record, which need signed-off
-  timing.
-- Flat timing across a hierarchy does not apply: the block is one level.
+- The block holds 35,698 placed cells, below the requested 50,000: every
+  orientation count is below it, and the largest (8) is used (run 001).
+- One mutant of the standard draw survives (`u_gather.row_end_10` inverted);
+  the verification document explains why no input sequence can show it.
+- The ECO repairs hold with a margin of 5 ps and so added 1,155 buffers for a
+  single miss; 7,323 of the 35,698 cells are buffers, most of them for hold.
+- The placer packs the logic into the west two thirds of the core.
 
 ## Building and testing
 
@@ -65,8 +70,14 @@ The test command, which CI runs through `.ci/run`:
 It runs the bench, coverage and mutants in the sign-off command, the flow
 through global placement, the equivalence of its netlist to the RTL, the early
 sign-off on the placed DEF, the floorplan and scan check with its own failing
-case, and the bench at four orientations. Other targets: `make synth`,
-`make place`, `make timing-placed`, `make check-floorplan`, `make picture`.
+case, the scan shift through every chain with its failing case, the
+four-state reset test, and the bench at four orientations (about 11 minutes).
+
+`make signoff` rebuilds the layout from the RTL to the GDS, runs the ECO stage
+and the whole sign-off, and then the project's own checks (`signoff-scripts`).
+`make handoff` writes the views for chip integration (`doc/integration.rst`).
+Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
+`clock-report`, `stage-table`, `clone-record`, `picture`, `picture-final`.
 Results go to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -81,11 +92,11 @@ versions are described in `tools/README.rst`.
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model and testbench |
-| `tests/` | further tests (four orientations, scan shift, reset) |
+| `tests/` | further tests (four orientations, scan shift, reset, clone merge) |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, macros, power grid, scan and layout hooks |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO and view scripts |
 | `tools/` | synthesis script, tool make includes and tool notes |
 | `scripts/` | checks and reports of the project's own |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, floorplan, constraints, verification, review |
-| `runs/` | run table and run records |
+| `doc/` | specification, interface, floorplan, clock tree, constraints, verification, test, integration, review |
+| `runs/` | run table, run records, per-stage table, clone record, recorded sign-off figures |
