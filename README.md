@@ -18,30 +18,31 @@ corner, the logic between them, and fill in the east third. It is drawn by
 
 ## Status
 
-The design of commit 2cc71f0, with its ECO stage, gives **SIGNOFF PASS** in a
-whole run of the sign-off command (28 checks passed, record in
-`runs/004_eco_signoff.rst`), and the project's own checks pass on the same
-layout. The figures below come from that run. The outline is not yet a locked
+The design of commit f149b29 gives **SIGNOFF PASS** when `make signoff`
+rebuilds it from a clean checkout, ECO included (run 005,
+`runs/005_clean_signoff.rst`), and the project's own checks pass on the same
+layout. The working build of commit 2cc71f0 passed the same way (run 004,
+28 checks). The figures below come from run 005. The outline is not yet a locked
 goal: it joins the limits when the RTL is frozen.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns | setup +29.0 ps (func), +132.7 ps (shift) | 004, sign-off |
-| Hold at SS and FF | >= 0 | +21.5 ps at SS, +6.0 ps at FF | 004, sign-off |
-| APB clock | 10 ns, asynchronous | met; crossings bounded and checked | 004, sign-off |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 ns | setup +29.0 ps (func), +132.7 ps (shift) | 005, sign-off |
+| Hold at SS and FF | >= 0 | +27.1 ps at SS, +7.1 ps at FF | 005, sign-off |
+| APB clock | 10 ns, asynchronous | met; crossings bounded and checked | 005, sign-off |
 | Latency | <= 32 clocks | 24 clocks on every pixel | bench, every run |
 | Throughput | 256 pixels per 288 clocks | 288 clocks per output line | bench `+test=workload` |
-| Clock insertion delay | <= 350 ps | 246.6 ps at SS, 144.6 ps at FF | 004, clock report |
-| Clock skew | <= 80 ps | 27.9 ps at SS, 22.7 ps at FF (sign-off 17.6 ps) | 004, clock report |
-| Port registers from their mean | <= 25 ps | 10.9 ps at SS, 6.3 ps at FF | 004, clock report |
-| Port budgets | 400 / 450 / 500 ps, APB 40% | as limits; sign-off sdc and slack pass | 004, sign-off |
-| SLVT share | <= 32% of cells | 7.0% | 004, `scripts/vt_share.py` |
-| Outline | near 1.4:1 at 53% | 186.8 x 135.0 um die, core 1.396:1 at 52.99% | 004, floorplan check |
-| Cells | about 50,000 placed, at most 100,000 | 35,698 placed (26,434 synthesized) | 004, sign-off |
-| Routing | signals M2 to M7, supply M8 and M9 | as limits, 0 router violations | 004, sign-off |
-| Static IR drop | <= 2% per rail | 1.66% (11.7 mV), macros at 2 and 3 mW | 004, sign-off |
-| Interpolator and blender stages | within 300 ps | 96.5 ps spread | `runs/stage_table.rst` |
-| Power on the workload | -- | 65.5 mW | 004, sign-off |
+| Clock insertion delay | <= 350 ps | 246.6 ps at SS, 144.6 ps at FF | 005, clock report |
+| Clock skew | <= 80 ps | 27.9 ps at SS, 22.7 ps at FF (sign-off 17.6 ps) | 005, clock report |
+| Port registers from their mean | <= 25 ps | 10.9 ps at SS, 6.3 ps at FF | 005, clock report |
+| Port budgets | 400 / 450 / 500 ps, APB 40% | as limits; sign-off sdc and slack pass | 005, sign-off |
+| SLVT share | <= 32% of cells | 6.9% | 005, `scripts/vt_share.py` |
+| Outline | near 1.4:1 at 53% | 186.8 x 135.0 um die, core 1.396:1 at 52.99% | 005, floorplan check |
+| Cells | about 50,000 placed, at most 100,000 | 35,975 placed (26,434 synthesized) | 005, sign-off |
+| Routing | signals M2 to M7, supply M8 and M9 | as limits, 0 router violations | 005, sign-off |
+| Static IR drop | <= 2% per rail | 1.66% (11.7 mV), macros at 2 and 3 mW | 005, sign-off |
+| Interpolator and blender stages | within 300 ps | 96.5 ps spread | 005, `runs/stage_table.rst` |
+| Power on the workload | -- | 65.5 mW | 005, sign-off |
 
 Timing, power and IR drop through the SRAM macros rest on their typical-only
 views and are estimates. The block is one level, so flat timing across a
@@ -53,12 +54,12 @@ starting utilization 52.99%.
 
 What is open or weak:
 
-- The block holds 35,698 placed cells, below the requested 50,000: every
+- The block holds 35,975 placed cells, below the requested 50,000: every
   orientation count is below it, and the largest (8) is used (run 001).
 - One mutant of the standard draw survives (`u_gather.row_end_10` inverted);
   the verification document explains why no input sequence can show it.
-- The ECO repairs hold with a margin of 5 ps and so added 1,155 buffers for a
-  single miss; 7,323 of the 35,698 cells are buffers, most of them for hold.
+- The ECO repairs hold with a margin of 5 ps, so it added 1,432 buffers where
+  a single end missed at sign-off; most of the block's buffers are for hold.
 - The placer packs the logic into the west two thirds of the core.
 
 ## Building and testing
