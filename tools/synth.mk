@@ -50,11 +50,11 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
 # job runs in a real folder, not through a link, with its inputs one level
 # below, and only exit 0 passes.
 NETLIST       ?= $(SYNTH_NETLIST)
-EQ_DIR         = $(BUILD)/eqcheck
+EQ_DIR         = $(BUILD)/equivalence
 EQ_WALL       ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(SYNTH_NETLIST)
+.PHONY: equivalence
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top avesta_edr $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
