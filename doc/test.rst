@@ -83,7 +83,7 @@ every flop with its chain and position.
 ---------------
 
 The stitched netlist must stay equal to the RTL in the functional mode
-(``scan_en`` = 0, ``test_mode`` = 0). ``make eqcheck NETLIST=FILE`` proves
+(``scan_en`` = 0, ``test_mode`` = 0). ``make equivalence NETLIST=FILE`` proves
 it, with ``scan_out`` left out of the comparison, since the RTL drives those
 outputs low.
 

@@ -42,7 +42,7 @@ step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,mutan
 
 # Flow through global placement, then equivalence of its netlist
 step flow make BUILD="$BUILD" ci-flow
-step equivalence make BUILD="$BUILD" eqcheck NETLIST="$BUILD/layout/global.v"
+step equivalence make BUILD="$BUILD" equivalence NETLIST="$BUILD/layout/global.v"
 
 # Constraints and taps on the placed design
 step early signoff_step "$BUILD/signoff/ci_early" --early "$BUILD/layout/global.def"
