@@ -38,7 +38,7 @@ signoff_step() {
 mkdir -p "$BUILD/ci"
 
 # Bench and sources
-step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,mutants
+step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,coverage,mutants
 
 # Flow through global placement, then equivalence of its netlist
 step flow make BUILD="$BUILD" ci-flow

@@ -90,9 +90,15 @@ load_ff = 10
 
 # Throughput and latency from the testbench
 [[goal]]
-figure = "bench_line_clocks"
+figure = "bench_line_clocks"        # FIGURE line_clocks, +test=workload
 max = 288
 
 [[goal]]
-figure = "bench_max_latency_clocks"
+figure = "bench_latency_clocks"     # FIGURE latency_clocks, every run
 max = 32
+
+# Outline frozen with the RTL: 186.786 x 135.000 um die, 1.4:1 at 53%
+[[goal]]
+figure = "die_area_um2"
+min = 25216
+max = 25217

@@ -5,10 +5,14 @@
 include = "signoff/avesta_edr.limits.toml"
 design  = "design.json"
 
+# The clone record points build at the layout of the merged design
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/avesta_edr.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+synth = "$build/synth/avesta_edr.v"
+def   = "$build/layout/final.def"
+gds   = "$build/layout/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
