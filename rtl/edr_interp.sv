@@ -96,14 +96,18 @@ module edr_interp (
   // Stage 15: horizontal products
   // ---------------------------------------------------------------------------
 
-  logic [1:0]        phase_x;
-  logic signed [7:0] hcoef [4];
+  // Each row takes fx from its own phase copy, so the two copies share the
+  // coefficient selects evenly
+  logic [1:0]        phase_x [2];
+  logic signed [7:0] hcoef [2][4];
 
-  assign phase_x = phase[1:0];
+  assign phase_x[0] = phase[1:0];
+  assign phase_x[1] = phase[5:4];
 
   always_comb begin
-    for (int t = 0; t < 4; t++)
-      hcoef[t] = $signed(cfg_hcoef[32 * phase_x + 8 * t +: 8]);
+    for (int r = 0; r < 2; r++)
+      for (int t = 0; t < 4; t++)
+        hcoef[r][t] = $signed(cfg_hcoef[32 * phase_x[r] + 8 * t +: 8]);
   end
 
   logic signed [17:0] product_15 [2][4];
@@ -112,7 +116,7 @@ module edr_interp (
   always_ff @(posedge clk_15) begin
     for (int r = 0; r < 2; r++)
       for (int t = 0; t < 4; t++)
-        product_15[r][t] <= $signed({1'b0, taps[10 * (4 * r + t) +: 10]}) * hcoef[t];
+        product_15[r][t] <= $signed({1'b0, taps[10 * (4 * r + t) +: 10]}) * hcoef[r][t];
     // fy of copy 1 is held for the vertical select
     phase_y_15 <= phase[7:6];
   end
