@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : die and core outline from the synthesized area
+# floorplan.tcl : die and core outline
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -50,6 +50,16 @@ set core_height [expr {$rows * $row_height}]
 set sites       [expr {int(ceil($core_target / $core_height / $site_width))}]
 set core_width  [expr {$sites * $site_width}]
 
+# The outline was frozen with the RTL. The derivation above is kept so that
+# the log shows how far a later netlist has moved from it.
+set derived_width  $core_width
+set derived_height $core_height
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+  set rows  [expr {int(round($core_height / $row_height))}]
+  set sites [expr {int(round($core_width / $site_width))}]
+}
+
 set margin      $::env(CORE_MARGIN)
 set die_width   [expr {$core_width + 2 * $margin}]
 set die_height  [expr {$core_height + 2 * $margin}]
@@ -62,11 +72,12 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 # withdrawn once the areas are set
 unset ::env(CORE_UTILIZATION)
 
-puts "Outline from the synthesized netlist"
+puts "Outline"
 puts [format "  standard cells  %8d  %10.1f um2" $cell_count $cell_area]
 puts [format "  macros                    %10.1f um2" $macro_area]
 puts [format "  core            %8.3f x %.3f um  (%d rows, %d sites)" \
   $core_width $core_height $rows $sites]
+puts [format "  derived core    %8.3f x %.3f um" $derived_width $derived_height]
 puts [format "  die             %8.3f x %.3f um" $die_width $die_height]
 puts [format "  utilization     %8.2f %%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
