@@ -171,10 +171,10 @@ layout: final
 
 # Repairs what still fails on the routed layout, by the parasitics of sign-off
 # where ECO_PARASITICS holds them for this very final.def (its report.json
-# names the file's checksum), routes the changes in place and writes the final
-# DEF and GDS again. Nothing is written when nothing fails, and a second round
+# names the file's checksum; make signoff extracts them first), routes the
+# changes in place and writes the final DEF and GDS again. Nothing is written when nothing fails, and a second round
 # starts from the result of the first.
-ECO_PARASITICS ?= $(BUILD)/signoff/avesta_edr/parasitics
+ECO_PARASITICS ?= $(BUILD)/signoff/eco/parasitics
 ECO_RESULTS     = $(WORK)/results/asap7/avesta_edr/eco
 ECO_INPUT       = $(if $(shell test $(LAYOUT)/eco.odb -nt $(LAYOUT)/final.odb && echo newer), \
                     $(LAYOUT)/eco.odb,$(LAYOUT)/final.odb)
@@ -332,6 +332,7 @@ signoff: layout
 	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "signoff reads build/, so run it with BUILD=build"; exit 1; fi
+	signoff run signoff/avesta_edr.toml --only parasitics --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory BUILD=$(BUILD) eco
 	status=0; \
 	signoff run signoff/avesta_edr.toml --record || status=1; \
@@ -346,7 +347,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/avesta_edr
 signoff-scripts:
 	status=0; \
 	for step in "scan-shift SCAN_NETLIST=$(LAYOUT)/routed.v" reset-x clock-report check-floorplan \
-	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" "clone-record REPORT_STAGE=placed"; do \
+	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" clone-record; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \

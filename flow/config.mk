@@ -42,6 +42,10 @@ export CORE_UTILIZATION  = 53
 export CORE_ASPECT_RATIO = 0.7143
 export CORE_MARGIN       = 2.16
 
+# Core frozen with the RTL (um): the outline of the first synthesis at 53%,
+# die 186.786 x 135.000 um
+export FROZEN_CORE_SIZE  = 182.466 130.680
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)macros.tcl
@@ -71,7 +75,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PLACE_DENSITY          = 0.60
+
+# The placed cells take about 4,600 um2, a third of the 15,000 um2 of core
+# that the macros leave. At 0.60 they covered half of it and left the east
+# third empty, which the blender's last stage and the output ports crossed.
+# At 0.45 they cover about two thirds, so the blender moves toward its
+# output registers and a third stays for the tree, repair and routing.
+export PLACE_DENSITY          = 0.45
 
 # -----------------------------------------------------------------------------
 # Scan chains
@@ -103,11 +113,18 @@ export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
 # so the stock repair after the tree is skipped and the hook does it
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# Hold is repaired at both corners with a small margin (ps). A larger one
-# pads thousands of short register-to-register paths, and what routing takes
-# back is left to the ECO stage.
-export HOLD_SLACK_MARGIN  = 5
-export SETUP_SLACK_MARGIN = 0
+# Hold is repaired after the tree at both corners, with a margin (ps) for the
+# placement estimate, and only at the ends that miss it. What routing takes
+# back is repaired by the ECO on sign-off's own parasitics, so the repair
+# after global routing is skipped: on its estimate it padded about 1,000 ends
+# that met hold (run 006 record).
+export HOLD_SLACK_MARGIN       = 5
+export SETUP_SLACK_MARGIN      = 0
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Delay cells that hold repair may use after the tree and in the ECO
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R \
+                    HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # The metrics reports trace paths from scan_en, which gates the clock ahead of
 # the reference pin of its own input delay, and do not finish
@@ -130,8 +147,9 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)final_pre.tcl
 # ECO
 # -----------------------------------------------------------------------------
 
-# Margins (ps) of the ECO's repair. Hold keeps the flow's own margin, which
-# covers the difference between the flow's extraction and sign-off's when the
-# ECO runs before any sign-off of the layout.
+# Margins (ps) of the ECO's repair, which times the layout on sign-off's own
+# parasitics. On the same parasitics the layout tool read hold within 0.1 ps
+# of sign-off and setup 0.8 ps lower (run 006 record), so 1 ps covers the
+# timers' difference and only the ends under it are repaired.
 export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 1

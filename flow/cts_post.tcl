@@ -111,6 +111,170 @@ global_connect
 detailed_placement
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so half of
+# their links joined flops on different leaves, and each such link needed hold
+# buffers. Each chain keeps its flops but is ordered again here: the flops of
+# one leaf net follow each other, and the leaves follow each other by
+# distance. Only the links between leaves are then left to hold repair.
+proc chain_next {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {[string match SDF* [[$inst getMaster] getName]] && $pin eq "SI"} {
+        return $inst
+      }
+      if {[string match scan_out_driver_* [$inst getName]]} {
+        return $inst
+      }
+      if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Nearest-neighbour walk over items of the form {x y payload}
+proc nearest_walk {items start} {
+  set order {}
+  set here  $start
+  while {[llength $items] > 0} {
+    set best     0
+    set best_gap Inf
+    set position 0
+    foreach item $items {
+      set gap [manhattan $here $item]
+      if {$gap < $best_gap} {
+        set best     $position
+        set best_gap $gap
+      }
+      incr position
+    }
+    set item  [lindex $items $best]
+    set items [lreplace $items $best $best]
+    lappend order $item
+    set here [lrange $item 0 1]
+  }
+  return $order
+}
+
+set chain_report {}
+set links_between 0
+set links_within  0
+for {set index 0} {[set scan_in [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {incr index} {
+
+  # Chain as stitched
+  set flops {}
+  set driver [chain_next [$scan_in getNet]]
+  while {$driver ne "NULL" && ![string match scan_out_driver_* [$driver getName]]} {
+    lappend flops $driver
+    set driver [chain_next [[$driver findITerm QN] getNet]]
+  }
+  if {$driver eq "NULL"} {
+    utl::error FLW 920 "Scan chain $index does not reach its scan_out driver."
+  }
+  set out_buffer $driver
+
+  # A synchronizer's first stage keeps its second stage behind it
+  set units {}
+  for {set position 0} {$position < [llength $flops]} {incr position} {
+    set inst [lindex $flops $position]
+    set unit [list $inst]
+    if {[regexp {[./]meta(\[\d+\])?(\$|$)} [$inst getName]]} {
+      incr position
+      lappend unit [lindex $flops $position]
+    }
+    dict lappend units [[[lindex $unit 0] findITerm CLK] getNet] [list {*}[inst_centre [lindex $unit 0]] $unit]
+  }
+
+  # Leaves by distance from the scan input, flops within a leaf likewise
+  set groups {}
+  dict for {leaf members} $units {
+    set x 0
+    set y 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+      set y [expr {$y + [lindex $member 1]}]
+    }
+    set count [llength $members]
+    lappend groups [list [expr {$x / $count}] [expr {$y / $count}] $members]
+  }
+  set here [inst_centre [lindex $flops 0]]
+  set ordered {}
+  foreach group [nearest_walk $groups $here] {
+    foreach member [nearest_walk [lindex $group 2] $here] {
+      lappend ordered {*}[lindex $member 2]
+      set here [lrange $member 0 1]
+    }
+  }
+
+  # A lone first stage must not end the chain
+  if {[regexp {[./]meta(\[\d+\])?(\$|$)} [[lindex $ordered end] getName]]} {
+    utl::error FLW 921 "Scan chain $index would end on a synchronizer's first stage."
+  }
+
+  # Stitch
+  set net [$scan_in getNet]
+  set previous_leaf ""
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net  [[$inst findITerm QN] getNet]
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous_leaf ne ""} {
+      if {$leaf eq $previous_leaf} {
+        incr links_within
+      } else {
+        incr links_between
+      }
+    }
+    set previous_leaf $leaf
+  }
+  set out_pin [$out_buffer findITerm A]
+  $out_pin disconnect
+  $out_pin connect $net
+  lappend chain_report [list $index [llength $ordered] [dict size $units]]
+}
+
+# Buffers that served only the old links are removed
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+puts "Scan chains ordered by clock leaf"
+puts [format "  %-5s %6s %6s" chain flops leaves]
+foreach line $chain_report {
+  puts [format "  %-5d %6d %6d" {*}$line]
+}
+puts "  links within a leaf $links_within, between leaves $links_between"
+
+# -----------------------------------------------------------------------------
 # Port budgets and repair
 # -----------------------------------------------------------------------------
 
@@ -120,7 +284,19 @@ set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 
 estimate_parasitics -placement
-repair_timing_helper
+
+# The platform's pattern for weak cells also bars the kit's delay cells. They
+# are freed for this repair, because one delay cell takes the place of a
+# buffer or two in less area (run 006 record).
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+
+# The weakest delay cell breaks the slew limit on long nets, such as the fill
+# data into two banks. Those cells are sized up, and the hold that this
+# takes back is repaired once more.
+repair_design_helper
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_ARGS)
+set_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 
 detailed_placement
 check_placement -verbose

@@ -6,6 +6,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_ODB)
 
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+
 set ::clock_tree_built 1
 read_sdc $::env(TREE_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -64,9 +67,8 @@ set loads       [sta::max_capacitance_violation_count]
 puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
   $setup_slack $hold_slack $slews $loads]
 
-# Hold is judged against its margin, because the flow's own extraction reads
-# hold up to 2 ps better than sign-off's, and a miss hidden that way would
-# otherwise pass the ECO unrepaired.
+# Hold is judged against a margin that covers the difference between this
+# timer and sign-off's on the same parasitics
 set hold_margin $::env(ECO_HOLD_MARGIN)
 if {$setup_slack >= 0 && $hold_slack >= $hold_margin && $slews == 0 && $loads == 0} {
   puts "ECO: nothing fails, the layout stays as it is"
@@ -113,8 +115,9 @@ if {$slews > 0 || $loads > 0} {
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 }
+# HOLD_REPAIR_ARGS keeps the ends above the margin unpadded (tools/pnr.mk)
 if {$hold_slack < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 }
 
 # Cells that kept their size are locked, so that only new and resized cells
