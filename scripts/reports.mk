@@ -2,16 +2,15 @@
 # reports.mk : per-stage delay table and clone record
 # =============================================================================
 
-# Both records read a layout of BUILD at REPORT_STAGE (placed, cts, routed or
-# final), or the output folder of a sign-off run where REPORT_SIGNOFF names
+# The stage table reads a layout of BUILD at REPORT_STAGE (placed, cts, routed
+# or final), or the output folder of a sign-off run where REPORT_SIGNOFF names
 # one (build/signoff/avesta_edr), with its netlist, slow-corner parasitics and
 # its own copies of the libraries. Placed layouts are timed with ideal clocks
 # on estimated wires, later ones with propagated clocks, and routed ones on
-# extracted wires.
+# extracted wires. The clone record always reads sign-off runs.
 REPORT_SIGNOFF  ?=
 REPORT_STAGE    ?= $(if $(REPORT_SIGNOFF),final,placed)
 REPORT_SDC       = $(abspath constraints/func.sdc)
-REPORT_TARGET    = $(patsubst placed,place,$(patsubst routed,route,$(REPORT_STAGE)))
 REPORT_CLOCKS    = $(if $(filter placed,$(REPORT_STAGE)),ideal,propagated)
 REPORT_WIRES     = $(if $(filter placed cts,$(REPORT_STAGE)),placement,extract)
 REPORT_SELFTEST  = $(abspath $(LAYOUT))/selftest
@@ -27,12 +26,17 @@ REPORT_INPUTS    = DEF=$(abspath $(LAYOUT))/$(REPORT_STAGE).def \
                    PARASITICS=$(REPORT_WIRES) CLOCKS=$(REPORT_CLOCKS)
 endif
 
+# Run and commit named in the first line of both records
+RECORD_RUN    ?=
+RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
+
 # -----------------------------------------------------------------------------
 # Stage table
 # -----------------------------------------------------------------------------
 
 STAGE_TABLE = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/stage_table.tcl) \
-                STAGE_SDC=$(REPORT_SDC) $(addprefix STAGE_,$(REPORT_INPUTS))
+                STAGE_SDC=$(REPORT_SDC) $(addprefix STAGE_,$(REPORT_INPUTS)) \
+                STAGE_RUN=$(RECORD_RUN) STAGE_COMMIT=$(RECORD_COMMIT)
 
 .PHONY: stage-table
 stage-table: $(REPORT_LAYOUT)
@@ -66,19 +70,19 @@ stage-table-selftest: $(REPORT_LAYOUT)
 # Clone record
 # -----------------------------------------------------------------------------
 
-# The merged design is laid out in a build folder of its own. Its floorplan
-# reads SYNTH_NETLIST, which is pointed at the merged netlist, and -o keeps the
-# synthesis rule from ever writing over that file.
+# The merged design is laid out to the final DEF in a build folder of its own,
+# whose synthesized netlist is the merged one. -o keeps the synthesis rule from
+# ever writing over that file.
 CLONE_GROUPS  = $(abspath tests/clones/clone_groups.tcl)
 CLONE_DIR     = $(abspath $(BUILD))/clones
-CLONE_NETLIST = $(CLONE_DIR)/avesta_edr.v
 CLONE_BUILD   = $(CLONE_DIR)/before
+CLONE_NETLIST = $(CLONE_BUILD)/synth/avesta_edr.v
 
 $(CLONE_NETLIST): $(SYNTH_NETLIST) tests/clones/merge_clones.tcl tests/clones/clone_groups.tcl
-	mkdir -p $(CLONE_DIR)
+	mkdir -p $(dir $@)
 	$(OPENROAD) run RUN_SCRIPT=$(abspath tests/clones/merge_clones.tcl) RUN_LOG_NAME_STEM=merge_clones \
 	  MERGE_GROUPS=$(CLONE_GROUPS) MERGE_NETLIST=$(abspath $(SYNTH_NETLIST)) MERGE_OUTPUT=$@ \
-	  > $(CLONE_DIR)/merge_clones.log 2>&1 || { tail -n 20 $(CLONE_DIR)/merge_clones.log; exit 1; }
+	  > $(CLONE_DIR)/merge_clones.log 2>&1 || { tail -n 20 $(CLONE_DIR)/merge_clones.log; rm -f $@; exit 1; }
 	grep "^Merged" $(CLONE_DIR)/merge_clones.log
 
 .PHONY: clone-netlist clone-layout
@@ -86,41 +90,62 @@ clone-netlist: $(CLONE_NETLIST)
 
 clone-layout: $(CLONE_NETLIST)
 	$(MAKE) --no-print-directory BUILD=$(CLONE_BUILD) SYNTH_NETLIST=$(CLONE_NETLIST) \
-	  -o $(CLONE_NETLIST) $(REPORT_TARGET)
+	  -o $(CLONE_NETLIST) final
 
+# Sign-off extracts the merged layout with its build variable pointed at the
+# merged build. The run must have an output folder of its own, because every
+# run empties its folder, and the default one holds the sign-off of the
+# design as built.
+CLONE_EXTRACT = $(CLONE_DIR)/signoff
+
+$(CLONE_EXTRACT)/parasitics/SS.spef: $(CLONE_BUILD)/layout/final.def signoff/avesta_edr.toml
+	mkdir -p $(CLONE_DIR)
+	signoff run signoff/avesta_edr.toml -D build=$(CLONE_BUILD) --only parasitics \
+	  -j $(PNR_CORES) --out $(CLONE_EXTRACT) \
+	  > $(CLONE_DIR)/extract.log 2>&1 || { tail -n 20 $(CLONE_DIR)/extract.log; rm -f $@; exit 1; }
+	grep -e "parasitics" -e "^SIGNOFF" $(CLONE_DIR)/extract.log
+
+# The design as built is taken from its own sign-off run, which must be of
+# the current final DEF
+CLONE_AFTER  = $(abspath $(or $(REPORT_SIGNOFF),$(BUILD)/signoff/avesta_edr))
+CLONE_ECO    = $(if $(shell test $(LAYOUT)/eco.odb -nt $(LAYOUT)/final.odb && echo yes),yes,no)
+CLONE_OUTPUT = $(abspath runs/clone_record.rst)
 CLONE_RECORD = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/clone_record.tcl) \
                  CLONE_GROUPS=$(CLONE_GROUPS) CLONE_SDC=$(REPORT_SDC)
 
-# The merged design is measured at the same stage from its own layout. Against
-# a sign-off run its wires are extracted here by OpenRCX, not by sign-off. Both
-# layouts must have been built from the same flow files, which their stage keys
-# record beside the checksums of the build's own files.
+# Both layouts must have been built from the same flow files, which their stage
+# keys record beside the checksums of the build's own files
 define same_flow_files
-	for key in $(CLONE_BUILD)/layout/keys/*.key; do \
+	for stage in $(patsubst $(LAYOUT)/keys/%.key,%,$(wildcard $(LAYOUT)/keys/*.key)); do \
+	  key=$(CLONE_BUILD)/layout/keys/$$stage.key; \
+	  if [ ! -f $$key ]; then echo "the merged layout has no $$stage stage"; exit 1; fi; \
 	  if [ "$$(grep -v -e '  /' $$key)" != \
-	       "$$(grep -v -e '  /' -e '  $(BUILD)/' $(LAYOUT)/keys/$$(basename $$key))" ]; then \
-	    echo "the two layouts differ in the flow files of $$(basename $$key)"; exit 1; fi; \
+	       "$$(grep -v -e '  /' -e '  $(BUILD)/' $(LAYOUT)/keys/$$stage.key)" ]; then \
+	    echo "the two layouts differ in the flow files of $$stage.key"; exit 1; fi; \
 	done
 endef
 
 .PHONY: clone-record
-clone-record: clone-layout $(REPORT_LAYOUT)
-	$(if $(REPORT_SIGNOFF),,$(same_flow_files))
-	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_before \
-	  CLONE_DEF=$(CLONE_BUILD)/layout/$(REPORT_STAGE).def \
-	  CLONE_PARASITICS=$(REPORT_WIRES) CLONE_CLOCKS=$(REPORT_CLOCKS) \
+clone-record: clone-layout
+	@test -f $(LAYOUT)/keys/final.key || { echo "$(LAYOUT) has no final stage"; exit 1; }
+	@$(same_flow_files)
+	@grep -qs $$(sha256sum $(LAYOUT)/final.def | cut -c1-64) $(CLONE_AFTER)/report.json || \
+	  { echo "$(CLONE_AFTER) is not the sign-off run of $(LAYOUT)/final.def"; exit 1; }
+	$(MAKE) --no-print-directory BUILD=$(BUILD) $(CLONE_EXTRACT)/parasitics/SS.spef
+	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_before CLONE_SIGNOFF=$(CLONE_EXTRACT) \
 	  CLONE_TSV=$(CLONE_DIR)/before.tsv \
 	  > $(CLONE_DIR)/clone_before.log 2>&1 || { tail -n 20 $(CLONE_DIR)/clone_before.log; exit 1; }
-	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_after $(addprefix CLONE_,$(REPORT_INPUTS)) \
-	  CLONE_TSV=$(CLONE_DIR)/after.tsv CLONE_BEFORE=$(CLONE_DIR)/before.tsv \
-	  CLONE_OUTPUT=$(abspath runs/clone_record.rst) \
+	$(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_after CLONE_SIGNOFF=$(CLONE_AFTER) \
+	  CLONE_TSV=$(CLONE_DIR)/after.tsv CLONE_BEFORE=$(CLONE_DIR)/before.tsv CLONE_ECO=$(CLONE_ECO) \
+	  CLONE_RUN=$(RECORD_RUN) CLONE_COMMIT=$(RECORD_COMMIT) CLONE_OUTPUT=$(CLONE_OUTPUT) \
 	  > $(CLONE_DIR)/clone_after.log 2>&1 || { tail -n 20 $(CLONE_DIR)/clone_after.log; exit 1; }
-	sed -n '/^2 Fanout/,$$p' runs/clone_record.rst
+	sed -n '/^2 Fanout/,$$p' $(CLONE_OUTPUT)
 
 # The merge must refuse two registers with different inputs, and the record
-# must refuse a merged layout that still holds the clones
+# must refuse a merged design that still holds the clones, here the signed-off
+# one
 .PHONY: clone-record-selftest
-clone-record-selftest: $(SYNTH_NETLIST) $(LAYOUT)/placed.odb
+clone-record-selftest: $(SYNTH_NETLIST)
 	mkdir -p $(REPORT_SELFTEST)
 	cp tests/clones/clone_groups.tcl $(REPORT_SELFTEST)/unequal_groups.tcl
 	echo 'add_merge {u_edge_detect.orient_q[0]} {u_edge_detect.orient_minus2_q[0]}' \
@@ -130,7 +155,7 @@ clone-record-selftest: $(SYNTH_NETLIST) $(LAYOUT)/placed.odb
 	  MERGE_OUTPUT=$(REPORT_SELFTEST)/unequal.v > $(REPORT_SELFTEST)/merge_unequal.log 2>&1; then \
 	  echo "the merge joined registers with different inputs"; exit 1; fi
 	grep "^FAIL" $(REPORT_SELFTEST)/merge_unequal.log
-	if $(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_unmerged CLONE_DEF=$(abspath $(LAYOUT))/placed.def \
+	if $(CLONE_RECORD) RUN_LOG_NAME_STEM=clone_unmerged CLONE_SIGNOFF=$(CLONE_AFTER) \
 	  CLONE_TSV=$(REPORT_SELFTEST)/unmerged.tsv > $(REPORT_SELFTEST)/clone_unmerged.log 2>&1; then \
 	  echo "clone-record took the cloned layout for the merged one"; exit 1; fi
 	grep -m 3 "^FAIL" $(REPORT_SELFTEST)/clone_unmerged.log

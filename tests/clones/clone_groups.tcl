@@ -89,9 +89,12 @@ foreach window {u_gather.u_prev u_gather.u_next} {
   add_copy swap_$frame $window.swap_row1_q [list $window.swap_row1_q]
   add_merge $window.swap_row1_q $window.swap_row0_q
 
-  # Coefficient selects. The interpolator reads fx from copy 0 and fy from
-  # copy 1, and synthesis removes the unread halves, so the two copies share
-  # no bit and nothing merges.
+  # Coefficient selects. Each interpolator row reads fx (bits 1:0) from a copy
+  # of its own and fy (bits 3:2) from copy 1, so synthesis removes fy of copy
+  # 0, and fx of copy 1 merges onto copy 0.
   add_copy phase_$frame $window.phase_copy0_q [bits $window.phase_copy0_q 0 1]
-  add_copy phase_$frame $window.phase_copy1_q [bits $window.phase_copy1_q 2 3]
+  add_copy phase_$frame $window.phase_copy1_q [bits $window.phase_copy1_q 0 3]
+  foreach register [bits $window.phase_copy1_q 0 1] kept [bits $window.phase_copy0_q 0 1] {
+    add_merge $register $kept
+  }
 }
