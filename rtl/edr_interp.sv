@@ -97,9 +97,10 @@ module edr_interp (
   // ---------------------------------------------------------------------------
 
   // Each row takes fx from its own phase copy, so the two copies share the
-  // coefficient selects evenly
-  logic [1:0]        phase_x [2];
-  logic signed [7:0] hcoef [2][4];
+  // coefficient selects evenly. The copies hold equal values, so the selects
+  // are kept apart, or synthesis would join them onto one copy.
+  (* keep *) logic [1:0] phase_x [2];
+  logic signed [7:0]     hcoef [2][4];
 
   assign phase_x[0] = phase[1:0];
   assign phase_x[1] = phase[5:4];
