@@ -94,3 +94,66 @@ reset-x: $(SYNTH_NETLIST) $(SIM_CELLS)
 	  done; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Internal checks
+# -----------------------------------------------------------------------------
+
+# The runs of the sign-off bench on the RTL, with tb/edr_internal_checks.sv
+# bound into the gather and the stripe control. Files and runs come from
+# design.json. Each run must load both checks, exit 0 and end with BENCH PASS.
+CHECKS_DIR   = $(SIM_DIR)/checks
+CHECKS_FILE  = tb/edr_internal_checks.sv
+BENCH_FILES  = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_RUNS   = $(shell python3 -c 'import json; print(*(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+CHECKS_SIM   = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) $(CHECKS_FILE) +period_ns=1
+
+.PHONY: internal-checks
+internal-checks: $(SIM_CELLS)
+	@[ -n "$(BENCH_FILES)" ] && [ -n "$(BENCH_RUNS)" ] || { echo "no bench files or runs in design.json"; exit 1; }
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(CHECKS_DIR)/$$run.log; \
+	  $(CHECKS_SIM) $(RTL_FILES) +test=$$run > $$log 2>&1; code=$$?; \
+	  bound=$$(grep -c '^internal check ' $$log); \
+	  last="$$(tail -n 1 $$log)"; \
+	  if [ $$code -eq 0 ] && [ $$bound -eq 2 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL (exit $$code, $$bound checks bound, last line '$$last')"; \
+	    grep -m 5 -E '^ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each check must fail on a copy of the RTL that carries the change it is
+# meant to catch: the row-end flag inverted in the last-read flag of a row,
+# and the second-row select also raised in line 1
+.PHONY: internal-checks-selftest
+internal-checks-selftest: $(SIM_CELLS)
+	mkdir -p $(CHECKS_DIR)
+	status=0; \
+	for change in row_end second_row; do \
+	  case $$change in \
+	    row_end)    file=edr_gather.sv; \
+	                edit="s/valid_10 & row_end_10 & ~last_row_10/valid_10 \& ~row_end_10 \& ~last_row_10/"; \
+	                expect="read flags: last read";; \
+	    second_row) file=edr_stripe_control.sv; \
+	                edit="s/(line == 13'd3)/((line | 13'd2) == 13'd3)/"; \
+	                expect="row selects: second-row select";; \
+	  esac; \
+	  copy=$(CHECKS_DIR)/$$change; rm -rf $$copy; mkdir -p $$copy; \
+	  cp $(RTL_FILES) $$copy; \
+	  sed -i -e "$$edit" $$copy/$$file; \
+	  if cmp -s rtl/$$file $$copy/$$file; then \
+	    echo "$$change: the change no longer applies to rtl/$$file"; status=1; continue; \
+	  fi; \
+	  $(CHECKS_SIM) $$copy/*.sv +test=apb_reset > $$copy.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q -F "$$expect" $$copy.log; then \
+	    echo "$$change: caught, as it must be"; grep -m 1 -F "$$expect" $$copy.log; \
+	  else \
+	    echo "$$change: not caught (exit $$code)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
