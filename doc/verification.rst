@@ -15,16 +15,17 @@ one time base.
 
 The files are listed below.
 
-==========================  ===============================================================
-File                        Content
-==========================  ===============================================================
-``tb/avesta_edr_tb.sv``     top level, the block and the bench module
-``tb/edr_bench.sv``         clocks, resets, stimulus plans, APB master, checks and runs
-``tb/edr_model.sv``         reference model (package ``edr_model``)
-``tb/edr_stimulus.sv``      pictures, reference frames and the random source
-``tb/edr_model_check.sv``   hand-computed checks of the model alone
-``tests/orient4/``          second top level with ``NUM_ORIENT`` = 4, and its script
-==========================  ===============================================================
+=============================  ===============================================================
+File                           Content
+=============================  ===============================================================
+``tb/avesta_edr_tb.sv``        top level, the block and the bench module
+``tb/edr_bench.sv``            clocks, resets, stimulus plans, APB master, checks and runs
+``tb/edr_model.sv``            reference model (package ``edr_model``)
+``tb/edr_stimulus.sv``         pictures, reference frames and the random source
+``tb/edr_internal_checks.sv``  checks bound into the RTL (section 1.3)
+``tb/edr_model_check.sv``      hand-computed checks of the model alone
+``tests/orient4/``             second top level with ``NUM_ORIENT`` = 4, and its script
+=============================  ===============================================================
 
 1.1 Clocks and Stimulus
 -----------------------
@@ -73,6 +74,42 @@ stripe that could take it before then.
 A run ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line, after the
 error count and the model's last events. A watchdog ends a run after 500 us of
 simulated time with ``BENCH FAIL``.
+
+1.3 Internal Checks
+-------------------
+
+Two checks watch flags inside the block that never reach the ports. They are
+bound into the RTL modules by ``tb/edr_internal_checks.sv`` and stop a run
+with an assertion error. The bench itself is the same with or without them.
+
+The checks are listed below.
+
+===============  ========================  ==================================================
+Check            Bound into                Rule
+===============  ========================  ==================================================
+read flags       ``edr_gather``            The reads of a row fall on 256 consecutive edges
+                                           from its first read (``row_first_read``).
+                                           ``row_last_read`` or ``stripe_last_read`` marks
+                                           the read of pixel 255, once per row, and no
+                                           other read.
+row selects      ``edr_stripe_control``    ``slot_first_row`` and ``slot_second_row`` are
+                                           high only while the slot record holds row 0 and
+                                           row 1, and every slot of those rows has its
+                                           select.
+===============  ========================  ==================================================
+
+The row selects are checked in every clock, not only at slots, because the
+window register of the line buffer also loads while reset is high.
+
+Sign-off refuses a bench that reaches inside the design, so the file is left
+out of the bench's file list in ``design.json``, and the sign-off runs do not
+contain these checks. A netlist has neither module, so a bind there finds
+nothing. The make rule ``internal-checks`` runs the ten runs on the RTL in the
+simulator with both checks bound, and a run passes only if it loads both,
+exits without error and ends with ``BENCH PASS``. The rule
+``internal-checks-selftest`` makes the two changes of section 6 that the
+checks are meant to catch, each in a copy of the RTL, and requires the
+matching check to fail in ``+test=apb_reset``.
 
 2 Runs
 ======
@@ -293,20 +330,18 @@ Place                           Change                                        Ca
                                 the first
 ``edr_edge_detect.sv:324``      bit 3 of C lost in C + STEP on the 135        ``+test=moving`` (ramp)
                                 degree axis
-``edr_gather.sv:182``           the line window opens after the read of       none
+``edr_gather.sv:182``           the line window opens after the read of       read flags (section 1.3)
                                 pixel 1 instead of pixel 255
-``edr_stripe_control.sv:287``   the second-row select also set in line 1      none
+``edr_stripe_control.sv:287``   the second-row select also set in line 1      row selects (section 1.3)
 ==============================  ============================================  ===========================
 
-The last two mutants cannot be seen at the ports. The first sets the
-window's open flag and clears its beat count at the reads of pixels 1 to 254
-rather than at the read of pixel 255. Every edge between those reads and the
-read of pixel 255 is followed by another read of the same line, so no beat is
-accepted or refused differently, and both values are the same again before
-the first beat of the window can be taken. After a drop the controller is
-quiet and ignores both values until a prefill sets them afresh. The second
-changes the select only while line 1 runs, which carries no pixel slot, and
-the window register takes the select only at slots.
+The last two mutants cannot be seen at the ports. The first opens the line
+window early only at edges that are followed by another read of the same
+line, where no beat can be taken, and the second changes the select while
+line 1 runs, which carries no slot. They are caught by the internal checks
+of section 1.3 (read flags and row selects) in every run. Sign-off's mutant
+check simulates a flattened netlist of the block, in which neither check can
+be bound, so it still reports them as survivors.
 
 7 Running
 =========
@@ -321,6 +356,10 @@ added to the file list as the sign-off configuration gives them.
       MODELS rtl/*.sv tb/edr_model.sv tb/edr_stimulus.sv tb/edr_bench.sv \
       tb/avesta_edr_tb.sv
     obj_dir/Vavesta_edr_tb +test=workload +period_ns=1
+
+The internal checks are added by appending ``tb/edr_internal_checks.sv`` to
+the file list, in Verilator as in the simulator, and ``make internal-checks``
+and ``make internal-checks-selftest`` run them in the simulator.
 
 ``tests/orient4/run.sh`` builds the same bench on a second top level that sets
 ``NUM_ORIENT`` to 4 and runs ``+test=vectors`` and ``+test=edges``. The model

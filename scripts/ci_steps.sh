@@ -57,6 +57,11 @@ step scan-shift make BUILD="$BUILD" scan-shift SCAN_NETLIST="$BUILD/layout/place
 step scan-shift-selftest make BUILD="$BUILD" scan-shift-selftest SCAN_NETLIST="$BUILD/layout/placed.v"
 step reset-x make BUILD="$BUILD" reset-x
 
+# Checks inside the block that the ports cannot show, and their failure on
+# the changes that they must catch
+step internal-checks make BUILD="$BUILD" internal-checks
+step internal-checks-selftest make BUILD="$BUILD" internal-checks-selftest
+
 # Design at the smallest orientation count
 step orient4 tests/orient4/run.sh
 
