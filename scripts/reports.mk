@@ -160,3 +160,34 @@ clone-record-selftest: $(SYNTH_NETLIST)
 	  echo "clone-record took the cloned layout for the merged one"; exit 1; fi
 	grep -m 3 "^FAIL" $(REPORT_SELFTEST)/clone_unmerged.log
 	@echo "the merge and the clone record failed on their bad inputs, as they must"
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+
+# Hold buffers of the final layout by class of end, stage and binding corner.
+# Ends are timed one corner a session on sign-off's parasitics of the same
+# final.def, or on extracted wires where HOLD_PARASITICS is empty.
+HOLD_DIR        = $(LAYOUT)/hold
+HOLD_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+HOLD_SLACK      = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/hold_slack.tcl) \
+                    HOLD_DEF=$(abspath $(LAYOUT))/final.def HOLD_SDC=$(abspath $(FLOW_SDC)) \
+                    HOLD_ENDS=$(abspath $(HOLD_DIR))/ends.txt
+
+.PHONY: hold-table
+hold-table: $(LAYOUT)/final.def
+	mkdir -p $(HOLD_DIR)
+	$(if $(HOLD_PARASITICS),@grep -qs $$(sha256sum $(LAYOUT)/final.def | cut -c1-64) $(HOLD_PARASITICS)/../report.json || \
+	  { echo "$(HOLD_PARASITICS) was not extracted from $(LAYOUT)/final.def"; exit 1; })
+	python3 scripts/hold_buffers.py ends --layout $(LAYOUT) --output $(HOLD_DIR)/ends.txt
+	for corner in SS FF; do \
+	  $(HOLD_SLACK) RUN_LOG_NAME_STEM=hold_$$corner HOLD_CORNER=$$corner \
+	    HOLD_OUTPUT=$(abspath $(HOLD_DIR))/slack_$$corner.tsv \
+	    $(if $(HOLD_PARASITICS),HOLD_SPEF=$(abspath $(HOLD_PARASITICS))/$$corner.spef) \
+	    > $(HOLD_DIR)/slack_$$corner.log 2>&1 || { tail -n 20 $(HOLD_DIR)/slack_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_buffers.py table --layout $(LAYOUT) \
+	  --slack SS=$(HOLD_DIR)/slack_SS.tsv --slack FF=$(HOLD_DIR)/slack_FF.tsv \
+	  --run "$(RECORD_RUN)" --commit "$(RECORD_COMMIT)" \
+	  --rst runs/hold_buffers.rst --text $(HOLD_DIR)/hold_buffers.txt
+	cat $(HOLD_DIR)/hold_buffers.txt
