@@ -347,7 +347,7 @@ SIGNOFF_OUT = $(BUILD)/signoff/avesta_edr
 signoff-scripts:
 	status=0; \
 	for step in "scan-shift SCAN_NETLIST=$(LAYOUT)/routed.v" reset-x clock-report check-floorplan \
-	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" clone-record; do \
+	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" clone-record hold-table; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \

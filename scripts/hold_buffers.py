@@ -337,7 +337,8 @@ def stages_of(layout_dir, final):
 
 
 def short(master):
-    return master.split("_ASAP7")[0]
+    name, _, flavour = master.partition("_ASAP7_75t_")
+    return {"R": name, "L": f"{name} (LVT)", "SL": f"{name} (SLVT)"}.get(flavour, master)
 
 
 # -----------------------------------------------------------------------------
