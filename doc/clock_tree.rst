@@ -79,28 +79,30 @@ registers around it.
 ---------------------------
 
 The stock repair after the tree is skipped. The hook that places the SRAM
-buffers then sets ``::clock_tree_built``, reads ``constraints/flow.sdc`` again
+buffers then orders each scan chain again by clock leaf (Test document,
+section 2), sets ``::clock_tree_built``, reads ``constraints/flow.sdc`` again
 so that the port delays take their reference pin at the mean clock arrival,
-and repairs setup and hold at both corners before detailed placement. Hold is
-repaired with a margin of 5 ps, against a hold uncertainty of 10 ps in the
-constraints. Hold repair is repeated after global routing, and what remains
-after detailed routing is left to the ECO stage.
+and repairs setup and hold at both corners before detailed placement.
 
-Most hold buffers go to three kinds of paths: the SRAM inputs, which have a
-hold time of 50 ps, the scan chains, whose flops are linked across clock
-branches, and direct register-to-register paths across branches. The split
-after routing is listed below.
+Hold is repaired with a margin of 5 ps against a hold uncertainty of 10 ps,
+and only at the ends that miss that margin: the layout tool would otherwise
+pad every end near it for the wires to come. The repair may use the kit's
+delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the platform's pattern
+for weak cells bars. In a trial on the tree database of run 004, the same
+repair took 4,275 delay cells (264.5 um2) where it took 5,221 buffers
+(421.9 um2). The weakest delay cell breaks the slew limit on long nets, such
+as the fill data into two banks, so design repair sizes those up and hold is
+repaired once more. No repair follows global routing. What routing takes back
+is repaired by the ECO stage on sign-off's own parasitics (Floorplan
+document, section 12).
 
-=================================  ========
-First load behind the buffer       Buffers
-=================================  ========
-Logic gate                         2,242
-Register ``D``                     1,762
-Register ``SI``                    1,694
-SRAM input                         1,038
-Register ``SE``                    17
-Total                              6,753
-=================================  ========
+Most hold buffers went to three kinds of paths: the SRAM inputs, which have a
+hold time of 50 ps, the scan links between clock leaves, and direct
+register-to-register paths across leaves. ``make hold-table`` classes every
+buffer by the end that its worst hold path reaches, by the stage that
+inserted it and by the corner where it binds, into
+``runs/hold_buffers.rst``. The run 006 record compares the layout of run 004
+with that of run 006.
 
 3 Results
 =========

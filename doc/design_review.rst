@@ -16,36 +16,36 @@ their plus-arguments (Verification, section 2).
 
 The findings of the first review are listed below.
 
-====  ===================================================  ========  ==============================================  ================================
-No.   Failing case                                         Severity  Fix                                             Covered by
-====  ===================================================  ========  ==============================================  ================================
-R1    Pixel (255, H-1) completes at the last real beat     high      Latency counts from the pixel's slot, which for  every run (``FIGURE
-      but leaves in flush line 2, about 600 clocks later.            the bottom rows is a flush-line slot timed by    latency_clocks``), ``+test=edges``
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Covered by
+====  ===================================================  ========  ================================================  ================================
+R1    Pixel (255, H-1) completes at the last real beat     high      Latency counts from the pixel's slot, which for    every run (``FIGURE
+      but leaves in flush line 2, about 600 clocks later.            the bottom rows is a flush-line slot timed by      latency_clocks``), ``+test=edges``
       No schedule at one pixel a clock meets 32 clocks.              the block. L = 24, so right-edge pixels leave
                                                                      at most 26 clocks after beat 255.
-R2    With the read at stage 12, a fill window that opens  high      Both window ends are derived from R. The window  ``+test=fill``
+R2    With the read at stage 12, a fill window that opens  high      Both window ends are derived from R. The window    ``+test=fill``
       12 clocks after the last beat writes a bank that               opens at the read of pixel 255 and closes at
       pixels 254 and 255 still read.                                 the read of pixel 0 of the next row.
-R3    No window brings reference row H+6, so downward      high      One window follows every output row except the   ``+test=vectors``
+R3    No window brings reference row H+6, so downward      high      One window follows every output row except the     ``+test=vectors``
       vectors on the last row read a stale slot.                     last, flush line 1 included. A stripe takes
                                                                      H + 15 window lines.
-R4    A 2.5 ns ``rst_n`` pulse during an APB write lets    high      After a reset the ``clk`` side answers a         ``+test=core_reset``
+R4    A 2.5 ns ``rst_n`` pulse during an APB write lets    high      After a reset the ``clk`` side answers a           ``+test=core_reset``
       the write land after the reset.                                request only once it has seen it low. A request
                                                                      found high is acknowledged with the abort bit
                                                                      and ends with ``apb_pslverr``.
-R5    Registers behind a clock gate keep old values        high      Every clock-gate enable includes the reset.      ``+test=core_reset``, gate-level
-      after a ``clk`` reset with no write.                                                                            runs from random starts
-R6    ``scan_en`` held in every mode fails sign-off and    high      ``scan_en`` is a timed input in the shift mode,  ``signoff run`` in the shift mode
+R5    Registers behind a clock gate keep old values        high      Every clock-gate enable includes the reset.        ``+test=core_reset``, gate-level
+      after a ``clk`` reset with no write.                                                                              runs from random starts
+R6    ``scan_en`` held in every mode fails sign-off and    high      ``scan_en`` is a timed input in the shift mode,    ``signoff run`` in the shift mode
       leaves gated flops untimed in the flow.                        and the flow's constraints leave it free.
-R7    A missing or short fill line corrupts one output     medium    Fill beats are counted per window. A short       ``+test=errors``
+R7    A missing or short fill line corrupts one output     medium    Fill beats are counted per window. A short         ``+test=errors``
       row with no error.                                             window sets ``FILL_*_SHORT`` and drops the
                                                                      stripe.
-R8    An outline sized from placed area did not fit the    medium    The outline is derived from the synthesized      floorplan check
-      two 84 um line-buffer macros in one column.                    cell area. The line-buffer macros stand side by  (``make check-floorplan``)
+R8    An outline sized from placed area did not fit the    medium    The outline is derived from the synthesized        floorplan check
+      two 84 um line-buffer macros in one column.                    cell area. The line-buffer macros stand side by    (``make check-floorplan``)
                                                                      side in the south-west corner.
-R9    80 ps of skew lets a port register sit 54 ps from    medium    The tree keeps every port register within 25 ps  clock script at each corner,
-      the mean, beyond sign-off's 30 ps window.                      of the port registers' mean arrival.             ``signoff run --only clocks``
-====  ===================================================  ========  ==============================================  ================================
+R9    80 ps of skew lets a port register sit 54 ps from    medium    The tree keeps every port register within 25 ps    clock script at each corner,
+      the mean, beyond sign-off's 30 ps window.                      of the port registers' mean arrival.               ``signoff run --only clocks``
+====  ===================================================  ========  ================================================  ================================
 
 3 Second Review
 ===============
@@ -53,21 +53,21 @@ R9    80 ps of skew lets a port register sit 54 ps from    medium    The tree ke
 The second review worked five more cases through the plan. Each held for the
 plan as written, and is settled in the specification as listed below.
 
-====  ===================================================  ========  ==============================================  ================================
-No.   Failing case                                         Severity  Fix                                             Covered by
-====  ===================================================  ========  ==============================================  ================================
-S1    The sign of the half vector in each frame was not    high      The vector points from the previous to the      ``+test=moving``, with a
-      defined, so an object moving 2 pixels would be                 next frame. The previous frame is sampled at    hand-computed result
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Covered by
+====  ===================================================  ========  ================================================  ================================
+S1    The sign of the half vector in each frame was not    high      The vector points from the previous to the        ``+test=moving``, with a
+      defined, so an object moving 2 pixels would be                 next frame. The previous frame is sampled at      hand-computed result
       averaged from two different points.                            -v/2 and the next at +v/2.
-S2    After a drop or a reset no prefill window was        high      ``fill_*_sof`` marks the first prefill beat.     ``+test=errors``, ``+test=core_reset``
+S2    After a drop or a reset no prefill window was        high      ``fill_*_sof`` marks the first prefill beat.      ``+test=errors``, ``+test=core_reset``
       defined, so the block could lose every later                   After a reset or a drop the controllers discard
       stripe or take line fills as prefill.                          beats without error until ``fill_*_sof``.
-S3    A stripe could start with a half-written             medium    Writes go to a pending set, which is taken only  ``+test=registers``
+S3    A stripe could start with a half-written             medium    Writes go to a pending set, which is taken only   ``+test=registers``
       coefficient set, and settings could change                     at a frame start (``in_frame_start``) after
       between stripes of one frame.                                  software sets ``COMMIT``.
-S4    An APB read acknowledged just before a ``clk``       medium    The held read data and abort bit have no reset,  ``+test=core_reset``
+S4    An APB read acknowledged just before a ``clk``       medium    The held read data and abort bit have no reset,   ``+test=core_reset``
       reset could return 0 without an error.                         so such a read completes with its own data.
-S5    An asynchronously asserted reset reaching the        medium    Each reset synchronizer is followed by two       ``+test=apb_reset``, timing of the
-      bridge's synchronous resets could let a request                flops without an asynchronous clear, so reset   reset paths in sign-off
+S5    An asynchronously asserted reset reaching the        medium    Each reset synchronizer is followed by two        ``+test=apb_reset``, timing of the
+      bridge's synchronous resets could let a request                flops without an asynchronous clear, so reset     reset paths in sign-off
       survive with cleared data.                                     assertion is synchronous and timed.
-====  ===================================================  ========  ==============================================  ================================
+====  ===================================================  ========  ================================================  ================================

@@ -14,16 +14,20 @@ edge under their fill ports, with the previous frame in the west half and the
 next frame in the east half. The gather sits below the gap between the two
 groups, and each interpolator below its group.
 
-The flow derives every figure below from the synthesized netlist each time it
-runs, so the outline follows the design. The values given are those of the
-netlist of 26,684 cells.
+The outline was derived from the first synthesized netlist and frozen with
+the RTL, so it is now a setting (``FROZEN_CORE_SIZE``) and a locked limit of
+the sign-off (die area 25,216 um2). The flow still logs the outline that the
+current netlist would give, for comparison.
 
 2 Outline
 =========
 
-The core is sized for a starting utilization of 53 %, counted as the
+The core was sized for a starting utilization of 53 %, counted as the
 standard-cell area of the synthesized netlist plus the macro area over the core
-area, at a width to height ratio near 1.4. The derivation is listed below.
+area, at a width to height ratio near 1.4. The derivation from the netlist of
+26,684 cells is listed below. A later netlist at the freeze gave a core
+three sites wider, which is the outline that was frozen: core 182.466 x
+130.680 um (23,844.7 um2), die 186.786 x 135.000 um.
 
 ================================  ==========================================  ===============
 Quantity                          Derivation                                  Value
@@ -223,7 +227,38 @@ placement.
 Placement is global, then detailed, and timing-driven with the clock at
 1,000 ps. The slow (SS, 0.63 V, 100 C) and fast (FF) corners are both loaded,
 so setup is judged at SS, and hold, which is repaired after the clock tree, at
-FF. The target density is 0.60.
+FF.
+
+The target density is 0.45. The placed cells take about 4,600 um2, a third of
+the 15,000 um2 that the macros leave in the core. At a density of 0.60 the
+placer covered half of that area and left the east third empty. The output
+registers then stood 25 um inside the east core edge, and the blender's last
+stage and the output wires crossed the empty region. At 0.45 the cells cover
+about two thirds of the core, and the blender and the output registers stand
+at the east edge beside the output pins. Both densities were laid out from
+the netlist of commit 2a32a78 with the flow of run 006, with the results
+below.
+
+=========================================  ==============  ==============
+Figure                                     Density 0.60    Density 0.45
+=========================================  ==============  ==============
+Setup slack at placement, SS, ideal clock  +49.9 ps        +41.5 ps
+Wire length at global placement (HPWL)     161.3 mm        186.1 mm
+Global-route edges over capacity           2               0
+Routed wire length                         203.8 mm        231.3 mm
+Setup slack after routing, SS              +24.4 ps        +21.7 ps
+Mean x of the blender cells                149.2 um        169.3 um
+Mean x of the output registers             159.1 um        178.6 um
+=========================================  ==============  ==============
+
+The denser placement is ahead at placement, but routing takes most of that
+back. The setup slack after routing is within 3 ps, and sign-off read +29.9 ps
+at 0.45 (run 006) against +29.0 ps for run 005 at 0.60. The spread placement
+leaves no global-route edge over its capacity, lowers the static IR drop from
+1.66 % (run 005) to 1.56 % (run 006), and puts the output registers at their
+pins, so that every output has the same short wire to the boundary. It costs
+13 % more wire, which adds about 0.15 mW of switching power to the 65.3 mW
+of the workload (runs 004 and 006), since the ten macros take most of it.
 
 The floorplan check reads the placed layout and the flow settings and fails on
 any of the conditions below.
@@ -249,25 +284,26 @@ Taps                                   every cell within 30 um of a tap in its r
 ============================
 
 The scan chains are stitched by location once global placement has placed the
-cells (``flow/scan_stitch.tcl``, run as the hook after global placement).
-Detailed placement, the clock tree and all later stages see the stitched
-netlist. The clock trees, the SRAM clock pins and the repair that follows them
-are described in the Clock Tree document.
+cells (``flow/scan_stitch.tcl``, run as the hook after global placement), and
+ordered again by clock leaf once the tree is built (``flow/cts_post.tcl``).
+The clock trees, the SRAM clock pins and the repair that follows them are
+described in the Clock Tree document.
 
 10 Routing
 ==========
 
 Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
-the supply straps. Global routing leaves no overflow on any layer, and setup,
-hold, slew and capacitance are repaired once more on its wires before the
-antenna check. Detailed routing ends with no violation of the router's rules.
+the supply straps. Global routing leaves no overflow on any layer, and no
+repair runs on its wires, because their estimate padded about 1,000 ends
+that met hold (run 006 record). Detailed routing ends with no violation of
+the router's rules.
 Every row gap is then filled with filler and decap cells of the three
 threshold voltages, so the taps stay where the floorplan put them.
 
-The results of the run on the netlist of 35,243 cells are listed below, with
-the parasitics extracted from the routed layout. Sign-off's own extraction of
-the same layout gives +44.5 ps of setup slack at SS and +4.7 ps of hold slack
-at FF.
+The results of run 006 after the ECO are listed below, with the parasitics
+extracted from the routed layout by the flow. Sign-off's own extraction of
+the same layout gives +29.9 ps of setup slack at SS and +0.5 ps of hold
+slack at FF.
 
 =====================================  ==================
 Figure                                 Value
@@ -275,19 +311,20 @@ Figure                                 Value
 Global route overflow                  0
 Detailed route violations              0
 Antenna violations                     0
-Worst setup slack, SS                  +31.8 ps
-Worst hold slack, SS                   +16.4 ps
-Worst hold slack, FF                   +5.0 ps
-Standard cells (no taps or fillers)    35,243
-Standard-cell area                     5,577.5 um2
-Utilization (cells, taps and macros)   59.2 %
-Cells in LVT, SLVT and RVT             30.4, 7.2, 62.4 %
-Signal wire length                     204 mm
+Worst setup slack, SS                  +17.7 ps
+Worst hold slack, SS                   +12.1 ps
+Worst hold slack, FF                   +1.4 ps
+Standard cells (no taps or fillers)    30,861
+Standard-cell area                     5,176.9 um2
+Utilization (cells, taps and macros)   57.5 %
+Cells in LVT, SLVT and RVT             34.0, 9.1, 56.9 %
+Signal wire length                     229 mm
 =====================================  ==================
 
 Repair moves logic that has slack to RVT, which leaks less, and uses SLVT
 only on the critical paths. The registers and the clock tree stay in LVT. The
-6,753 hold buffers are RVT, which gives the most delay for their size.
+1,895 hold cells are RVT delay cells and buffers, which give the most delay
+for their size.
 
 11 Finishing
 ============
@@ -307,12 +344,16 @@ them at zero and the drop analysis refuses that.
 12 ECO
 ======
 
-``make eco`` repairs what still fails on the routed layout. It reads the
-parasitics of a sign-off run when that run extracted this very ``final.def``
-(its ``report.json`` holds the file's checksum), and extracts the layout itself
-otherwise. When setup, hold, slew and capacitance all pass, nothing is
-written. Otherwise the fillers are taken out, setup, slew and hold are
-repaired, and only the new and resized cells are legalized. The wires of every
-net whose pins changed or moved are removed and routed again, the fillers are
-put back, and the final report, DEF and GDS are written again. A second
-``make eco`` starts from the result of the first.
+``make eco`` repairs what still fails on the routed layout. ``make signoff``
+first runs sign-off's parasitics check alone on the final DEF, and the ECO
+times the layout on those parasitics (its ``report.json`` must hold the
+DEF's checksum; otherwise the ECO extracts the layout itself). When setup,
+hold, slew and capacitance all pass, nothing is written. Otherwise the
+fillers are taken out, slew, setup and hold are repaired, and only the new
+and resized cells are legalized. Hold is repaired only at the ends under a
+margin of 1 ps. On the same parasitics the layout tool read hold within
+0.1 ps of sign-off and setup 0.8 ps lower (layout of run 004), so the margin
+covers the two timers' difference, and ends that meet it are not padded. The
+wires of every net whose pins changed or moved are removed and routed again,
+the fillers are put back, and the final report, DEF and GDS are written
+again. A second ``make eco`` starts from the result of the first.

@@ -35,6 +35,14 @@ Name                       Value    Meaning
 ``H``                      4..4095  lines per stripe (``FRAME_LINES``)
 =========================  =======  =============================================
 
+The RTL was frozen at commit 2dd6928, and the outline with it (die
+186.786 x 135.000 um). Every later change to the RTL names its reason in
+its commit message. Two have been made since, both for the two hand-made
+copies of the interpolation phase register in the gather, and neither
+visible at the ports: the two interpolator rows select their coefficients
+from different copies (commit 2a32a78), and synthesis keeps the two selects
+apart (commit 6a6d1f7).
+
 2 Stream Timing
 ===============
 
@@ -139,21 +147,21 @@ output register, sampled outside at ``slot + 24``. Latency ``L`` is therefore
 its line. The stage boundaries below are those of the RTL. Only ``L`` and ``R``
 are part of the interface.
 
-=======  =====================  ==================================================
-Stages   Unit                   Work
-=======  =====================  ==================================================
-0 to 2   ``edr_line_buffer``    input and line-buffer read, column shift, 5x5 window
-                                with edge replication
-3 to 6   ``edr_edge_detect``    absolute differences, scores, minimum and maximum,
-                                orientation, flags, blend weight
-7 to 9   ``edr_vector_select``  five vectors along the orientation, medians
-10 to 11 ``edr_gather``         half vectors, positions, clamps, bank addresses
-12 to 14 ``edr_gather``         SRAM read (stage 12), read data, tap multiplexers
-15 to 20 ``edr_interp``         horizontal filter (stages 15 to 17), vertical
-                                filter (18 to 20), one instance a frame
-21 to 23 ``edr_blend``          frame average and difference, weighted difference,
-                                final add and output register
-=======  =====================  ==================================================
+========  =====================  ==================================================
+Stages    Unit                   Work
+========  =====================  ==================================================
+0 to 2    ``edr_line_buffer``    input and line-buffer read, column shift, 5x5 window
+                                 with edge replication
+3 to 6    ``edr_edge_detect``    absolute differences, scores, minimum and maximum,
+                                 orientation, flags, blend weight
+7 to 9    ``edr_vector_select``  five vectors along the orientation, medians
+10 to 11  ``edr_gather``         half vectors, positions, clamps, bank addresses
+12 to 14  ``edr_gather``         SRAM read (stage 12), read data, tap multiplexers
+15 to 20  ``edr_interp``         horizontal filter (stages 15 to 17), vertical
+                                 filter (18 to 20), one instance a frame
+21 to 23  ``edr_blend``          frame average and difference, weighted difference,
+                                 final add and output register
+========  =====================  ==================================================
 
 5 Arithmetic
 ============

@@ -65,13 +65,21 @@ The flops of each clock are ordered as follows.
    followed directly by its own second stage, so its output reaches no other
    flop even while ``scan_en`` is high. No chain ends on a first stage.
 
+Once the clock tree is built, the hook after the tree
+(``flow/cts_post.tcl``) orders each chain again before timing is repaired. A
+chain keeps its flops and its synchronizer pairs, but the flops that share a
+clock leaf net now follow each other, nearest first, and the leaves follow
+each other by distance from the chain's start. A link between two flops of
+one leaf sees almost no skew and needs no hold buffer, while a link between
+leaves can see the full skew of the tree. In run 006 the chains have 7,319
+links within a leaf and 559 between leaves, against 4,334 and 3,540 when the
+order was by location alone (run 004), when those 3,540 links took 3,963
+hold buffers.
+
 ``scan_in[i]`` drives the SI pin of the first flop of chain i. The RTL ties
 ``scan_out`` low, so the tie cell of each output is removed and a
 ``BUFx2_ASAP7_75t_L`` placed beside the last flop drives the port
 (``scan_out_driver_i``). Each SI pin takes the QN net of the flop before it.
-In the current layout the ``clk`` chains measure 1.2 to 1.7 mm each from
-flop centre to flop centre, and chain 8 measures 0.2 mm.
-
 The stage log prints a table of the chains, and
 ``reports/asap7/avesta_edr/base/scan_chains.txt`` in the flow folder lists
 every flop with its chain and position.
@@ -106,8 +114,8 @@ conditions hold.
 
 * The 128 bits after that point equal the bits shifted in, inverted when the
   length is odd.
-* A ``clk`` chain is 932 or 933 flops long (the ``clk`` count divided by
-  eight, rounded either way), and the ``clk`` chains hold every ``clk`` scan
+* A ``clk`` chain is as long as the ``clk`` count divided by eight, rounded
+  either way (975 or 976 flops in run 006), and the ``clk`` chains hold every ``clk`` scan
   flop together.
 * Chain 8 holds every ``pclk`` scan flop.
 * Its output does not move while only the other clock runs.

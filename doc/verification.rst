@@ -27,6 +27,14 @@ File                           Content
 ``tests/orient4/``             second top level with ``NUM_ORIENT`` = 4, and its script
 =============================  ===============================================================
 
+The bench reads no input file. Every picture, vector field, reference frame
+and register sequence is generated in ``tb/edr_stimulus.sv`` from the seed of
+the run, so the project has no ``tests/cases/`` or ``tests/fixtures/``
+folder. The hand-computed values of the directed runs are typed into the
+bench: the eleven pixels of ``+test=moving`` in ``tb/edr_bench.sv``, and the
+checks of the model alone in ``tb/edr_model_check.sv``. No file is taken from
+elsewhere.
+
 1.1 Clocks and Stimulus
 -----------------------
 

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 005: Sign-Off from a Clean Checkout
-======================================
+=======================================
 
 1 Setup
 =======
