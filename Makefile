@@ -326,7 +326,10 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def
 # -----------------------------------------------------------------------------
 
 # The whole sign-off reads the files under build/ that signoff/avesta_edr.toml
-# names, and takes up to 30 GB, so it is refused in continuous integration
+# names, and takes up to 30 GB, so it is refused in continuous integration.
+# With RECORD_RUN set, the run writes its figures to runs/signoff.csv and the
+# generated records name that run; without it, the figures are compared with
+# runs/signoff.csv.
 .PHONY: signoff
 signoff: layout
 	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
@@ -335,7 +338,7 @@ signoff: layout
 	signoff run signoff/avesta_edr.toml --only parasitics --out $(BUILD)/signoff/eco
 	$(MAKE) --no-print-directory BUILD=$(BUILD) eco
 	status=0; \
-	signoff run signoff/avesta_edr.toml --record || status=1; \
+	signoff run signoff/avesta_edr.toml $(if $(RECORD_RUN),--record) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
 	exit $$status
 
