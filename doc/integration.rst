@@ -5,81 +5,502 @@ AVESTA-EDR Integration Notes
 1 Block
 =======
 
-AVESTA-EDR is delivered as one flat hard macro, ``avesta_edr``, for a single
-instance on the chip. It sits between the vector-gather block on its west side
-and the chroma and display path on its east side, with the fetch unit across a
-channel to the north. Ports and registers are given in the Interface document
-and the function in the Specification.
+AVESTA-EDR is delivered as one flat hard macro, ``avesta_edr``, in ASAP7, for a
+single instance on the chip. It sits between the vector-gather block on its
+west side and the chroma and display path on its east side, with the fetch
+unit across a channel to the north. The die is 186.786 x 135.000 um and holds
+ten SRAM macros. Ports and registers are given in the Interface document and
+the function in the Specification.
+
+The figures in this document come from run 006 at commit ``2af4d60``, whose
+layout sign-off passed. The final DEF of that run has sha256
+``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``.
 
 2 Views
 =======
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout. Each timing view comes from a session of its own corner, with
-parasitics extracted from the routed layout by OpenROAD's extractor and the
-platform's rules.
+layout, ``build/layout/final.def`` and the GDS beside it (``HANDOFF_DEF``
+names another layout). Every session reads the routed layout or the views
+written from it, and each timing session holds one corner. The views are
+built, never committed, and ``make check-views`` reads them back and compares
+them with the layout and with the sign-off run of that layout.
 
-==========================  ======================================================
-File                        Contents
-==========================  ======================================================
-``avesta_edr.gds``          layout, with the cells and macros as instances and the
-                            pin shapes on the metal layers
-``avesta_edr.lef``          abstract with pins and obstructions
-``avesta_edr.v``            final netlist, with scan chains stitched
-``avesta_edr_ss.lib``       timing model at SS (0.63 V, 100 C)
-``avesta_edr_ff.lib``       timing model at FF
-``avesta_edr_ss.spef``      parasitics of the routed layout
-``avesta_edr_ff.spef``      parasitics of the routed layout
-``avesta_edr_func.sdc``     functional constraints as the timing models were built,
-                            with propagated clocks
-``func.sdc``, ``shift.sdc`` the block's constraints by mode
-==========================  ======================================================
+The files and the way each is made and checked are listed below, with CORNER
+for ``ss`` or ``ff`` and MODE for ``func`` or ``shift``.
 
-The timing models are written without port drivers, so that no arc counts the
-driver of the clock port. The SRAM macros have typical timing views only, so
-every arc through them is an estimate.
+================================  ===================================  ==============================================
+File                              Made by                              Checked against
+================================  ===================================  ==============================================
+``avesta_edr.gds``                copy of the layout's GDS             checksum of the layout's and sign-off's GDS
+``avesta_edr.lef``                OpenROAD abstract of the DEF         every pin's layer, edge and shapes, and the
+                                                                       macro size, against the DEF
+``avesta_edr.v``                  OpenROAD netlist of the DEF, fill,   checksum of the netlist that sign-off's
+                                  tap and decap cells left out         equivalence checks read
+``avesta_edr_CORNER.spef``        extraction with the platform's       sign-off's extraction of the same layout
+                                  rules and via resistances
+``avesta_edr_CORNER.lib``         timing model of one corner, in a     port arcs of the flat layout with sign-off's
+                                  session of its own                   parasitics and the functional constraints
+``avesta_edr_MODE_CORNER.sdc``    ``scripts/sdc_resolve.tcl`` on the   port slacks of the original constraints
+                                  handed netlist and parasitics
+================================  ===================================  ==============================================
+
+The netlist is written the way sign-off writes its own from the DEF, so the
+two files are equal byte for byte and the netlist needs no second proof. The
+platform has one set of extraction rules, so both parasitics files hold the
+same extraction. The technology LEF gives the cuts no resistance, and they
+take the values of the platform's RC settings before extraction, as in
+sign-off.
+
+2.1 Constraints
+---------------
+
+The block's constraints count the port budgets from the mean clock arrival
+at the registers through a helper of the sign-off installation, which an
+integrator does not have. The handed copies are named
+``avesta_edr_MODE_CORNER.sdc`` and carry the helper's result as plain
+``-reference_pin`` options of ``set_input_delay`` and ``set_output_delay``.
+Each copy is marked at its top as generated, with the script, the source file
+and the checksum of the layout. It needs only the handed netlist, the handed
+parasitics and the kit's cell and SRAM libraries, and it ends with
+``set_propagated_clock [all_clocks]``.
+
+The register nearest the mean arrival differs by corner, so each corner has
+its own copy. The references of run 006, as sign-off chose them on the same
+layout, are listed below.
+
+========  ======  ============  ===========================================================
+Clock     Corner  Mean arrival  Reference pin
+========  ======  ============  ===========================================================
+``clk``   SS      238.3 ps      ``u_edge_detect.g_vector[4].g_used.vector4_q[3]$_DFF_P_/CLK``
+``pclk``  SS      100.5 ps      ``u_bridge.wdata[0]$_DFFE_PP_/CLK``
+``clk``   FF      134.9 ps      ``u_edge_detect.g_vector[2].g_used.vector3_q[10]$_DFF_P_/CLK``
+``pclk``  FF      53.9 ps       ``u_apb_reset.release_n$_DFF_P_/CLK``
+========  ======  ============  ===========================================================
+
+2.2 Timing Models
+-----------------
+
+Each model is written from the functional constraints of its corner without
+the port drivers, because the timer would otherwise count the driver of the
+clock port into every arc. The timer sets the derates of the constraints
+aside when it writes a model, so the session reads early and late copies of
+the cell libraries instead, scaled by the constraints' cell derates (0.95 and
+1.05, and 0.90 and 1.10 on the SRAM macros). The models therefore carry the
+block's on-chip variation, and the top must give the macro's library cell a
+derate of 1.0. Wire derates are not carried.
+
+The insertion delay of the block's own tree is held in clock-tree-path arcs,
+which the timer adds to every arc only when the top's clocks are propagated.
+The model has one clock-to-output arc for each edge, the latest. Hold into
+the receiving blocks must therefore be checked flat, with the handed netlist,
+parasitics and constraints, because the earliest arrival lies up to 53.1 ps
+(SS) and 26.7 ps (FF) before the model's arc (run 006). The clock-to-output tables are
+indexed by the load outside the block and leave out the capacitance of the
+port's own net (up to 7.6 fF on ``apb_prdata``), so they read a few
+picoseconds early for a 10 fF load (4.1 ps at FF in run 006).
+
+2.3 Checks
+----------
+
+``make check-views`` reads each view back in plain OpenROAD or OpenSTA
+sessions, without the sign-off helper, and prints one line for each item,
+with ``FAIL`` lines for every miss. It exits with an error on any miss, on a
+missing file and on a line of the LEF, DEF or session results that it cannot
+parse. The items and their tolerances are listed below.
+
+================  =======================================================  ==================
+Item              Comparison                                               Tolerance
+================  =======================================================  ==================
+LEF pins          name, direction, layer, edge and every shape against     0.001 um
+                  the DEF pin
+LEF size          macro size against the DEF die                           0.001 um
+Netlist           checksum against the netlist of sign-off's equivalence   exact
+                  checks, whose run must be of the same DEF and must have
+                  passed ``equiv`` and ``rtl``
+GDS               checksum against the layout and sign-off's record        exact
+Parasitics        every line against sign-off's extraction of the corner   exact, date aside
+Setup and hold    model arcs of ``in_*``, ``fill_*`` and the ``apb_*``     5 ps or 3 %, the
+                  inputs against the flat layout with sign-off's           larger
+                  parasitics and ``func.sdc`` without port drivers
+Clock-to-output   model arcs of ``out_*``, ``apb_prdata``, ``apb_pready``  8 ps or 5 %, the
+                  and ``apb_pslverr``, as above                            larger
+Constraints       port slacks of each copy against the original file on    1 ps
+                  the handed netlist and parasitics, with no warning
+                  while the copy is read
+================  =======================================================  ==================
+
+The model is timed in a wrapper with the clocks, output loads and port clocks
+of the flat session, with propagated clocks, rise and fall apart. The wider
+tolerance of the clock-to-output arcs covers the output net's capacitance of
+section 2.2. ``make check-views-selftest`` moves the LEF pin of ``in_valid``
+by 0.1 um, raises the SS setup arc of ``in_luma[3]`` by 20 ps and adds one
+byte to the netlist in a copy of the views, and requires a ``FAIL`` line for
+each.
+
+2.4 Check Results
+-----------------
+
+The views of run 006 were checked on its final layout, ``final.def``
+sha256 ``bff9eab2b186237a`` (first 16 digits), against the sign-off run of
+that layout (verdict PASS), whose ``report.json`` records the checksum. The
+handed netlist equals sign-off's ``layout/final.v`` (sha256
+``1fe1ec32a37c26d0``), and the GDS equals the layout's. All 419 LEF pins lie
+exactly on their DEF shapes, and both parasitics files equal sign-off's
+extraction apart from the date.
+
+The largest offset of each kind of model arc is listed below.
+
+======  ===============  ====  ==================  ==========================
+Corner  Arc              Arcs  Largest offset      Port
+======  ===============  ====  ==================  ==========================
+SS      setup            686   1.78 ps             ``in_sof`` rise
+SS      hold             686   2.01 ps             ``in_sof`` rise
+SS      clock-to-output  96    4.20 ps (1.1 %)     ``out_frame_start`` rise
+FF      setup            686   1.78 ps             ``in_sof`` fall
+FF      hold             686   2.00 ps             ``in_mv_y[5]`` rise
+FF      clock-to-output  96    4.09 ps (3.1 %)     ``apb_prdata[7]`` rise
+======  ===============  ====  ==================  ==========================
+
+The setup and hold offsets are the wire derates that the models leave out.
+The four constraint copies give the same slacks as the original files on all
+417 ports, to 0.000 ps. The earliest clock-to-output of run 006 lies up to
+53.1 ps (SS) and 26.7 ps (FF) before the model's arc, at ``out_luma[5]``. On
+4 cores ``make handoff`` takes about 7 minutes and ``make check-views`` about
+4 minutes.
 
 3 Pins and Supplies
 ===================
 
-Pins are placed by interface on the edges listed below, on M2 to M7.
+Signal pins stand on the die edge, on M4 on the west and east edges and on M5
+on the north and south edges. Each group is spread evenly over its stretch and
+every pin is snapped to a free track, so the pitch within a bus varies by one
+track (0.048 um). Locations are pin centres in um, taken along the edge from
+the die's south-west corner, as x on the north and south edges and as y on
+the west and east edges.
 
-=============================================  ==================================
-Pins                                           Edge
-=============================================  ==================================
-``in_*``                                       west, between the line buffers and
-                                               the reference band
-``out_*``                                      east
-``fill_prev_*``                                north, west half
-``fill_next_*``                                north, east half
-``apb_*``, ``pclk``, ``presetn``, ``clk``,     south, with ``clk`` at the centre
-``rst_n``, ``scan_*``, ``test_mode``
-=============================================  ==================================
+The signal pins of run 006 are listed below in their order along each edge.
+
+.. Generated by scripts/pin_table.py from the final DEF of run 006, commit 2af4d60.
+
+=========================  ===  ====  =====  =====  ==========  =========  ==============  ========
+Port                       Dir  Pins  Edge   Layer  First (um)  Last (um)  Pitch (um)      Bit 0 at
+=========================  ===  ====  =====  =====  ==========  =========  ==============  ========
+``in_frame_start``         in   1     west   M4     87.900      87.900     --              --
+``in_luma[9:0]``           in   10    west   M4     89.244      101.148    1.296 to 1.344  first
+``in_mv_x[10:0]``          in   11    west   M4     102.492     115.740    1.296 to 1.344  first
+``in_mv_y[10:0]``          in   11    west   M4     117.084     130.380    1.296 to 1.344  first
+``in_sof``                 in   1     west   M4     131.676     131.676    --              --
+``in_sol``                 in   1     west   M4     133.020     133.020    --              --
+``in_valid``               in   1     west   M4     134.316     134.316    --              --
+``fill_prev_data[127:0]``  in   128   north  M5     10.572      91.116     0.624 to 0.672  first
+``fill_prev_sof``          in   1     north  M5     91.740      91.740     --              --
+``fill_prev_sol``          in   1     north  M5     92.412      92.412     --              --
+``fill_prev_valid``        in   1     north  M5     93.036      93.036     --              --
+``fill_next_data[127:0]``  in   128   north  M5     101.868     182.412    0.624 to 0.672  first
+``fill_next_sof``          in   1     north  M5     183.036     183.036    --              --
+``fill_next_sol``          in   1     north  M5     183.660     183.660    --              --
+``fill_next_valid``        in   1     north  M5     184.332     184.332    --              --
+``out_frame_start``        out  1     east   M4     3.180       3.180      --              --
+``out_luma[9:0]``          out  10    east   M4     9.612       67.212     6.384 to 6.432  first
+``out_sof``                out  1     east   M4     73.644      73.644     --              --
+``out_sol``                out  1     east   M4     80.028      80.028     --              --
+``out_valid``              out  1     east   M4     86.460      86.460     --              --
+``apb_paddr[11:0]``        in   12    south  M5     47.772      53.724     0.528 to 0.576  first
+``apb_penable``            in   1     south  M5     54.252      54.252     --              --
+``apb_prdata[31:0]``       out  32    south  M5     54.780      71.580     0.528 to 0.576  first
+``apb_pready``             out  1     south  M5     72.108      72.108     --              --
+``apb_psel``               in   1     south  M5     72.636      72.636     --              --
+``apb_pslverr``            out  1     south  M5     73.164      73.164     --              --
+``apb_pwdata[31:0]``       in   32    south  M5     73.740      90.492     0.528 to 0.576  first
+``apb_pwrite``             in   1     south  M5     91.020      91.020     --              --
+``pclk``                   in   1     south  M5     91.596      91.596     --              --
+``presetn``                in   1     south  M5     92.124      92.124     --              --
+``clk``                    in   1     south  M5     93.372      93.372     --              --
+``rst_n``                  in   1     south  M5     95.484      95.484     --              --
+``scan_en``                in   1     south  M5     97.596      97.596     --              --
+``scan_in[8:0]``           in   9     south  M5     99.756      116.844    2.112 to 2.160  first
+``scan_out[8:0]``          out  9     south  M5     119.004     136.092    2.112 to 2.160  first
+``test_mode``              in   1     south  M5     138.252     138.252    --              --
+=========================  ===  ====  =====  =====  ==========  =========  ==============  ========
+
+``apb_paddr[1:0]`` are placed but drive nothing, since the address is a byte
+address with bits 1:0 ignored. ``clk`` stands within 0.03 um of the centre of
+the south edge.
 
 ``VDD`` and ``VSS`` are straps on M8 and M9, which are the block's supply
-pins. The top-level grid connects to them from above. The block uses no signal
-routing above M7.
+pins. The top-level grid connects to them from above, and the block uses no
+signal routing above M7. The straps of run 006 are listed below. Locations
+are strap centres, as y for the horizontal M8 straps and as x for the
+vertical M9 straps.
 
-4 Timing at the Boundary
+.. Generated by scripts/pin_table.py from the final DEF of run 006, commit 2af4d60.
+
+=======  =====  ==========  ======  ==========  ==========  =========  ==========
+Pin      Layer  Straps run  Straps  Width (um)  First (um)  Last (um)  Pitch (um)
+=======  =====  ==========  ======  ==========  ==========  =========  ==========
+``VDD``  M8     horizontal  12      1.600       10.760      129.560    10.800
+``VDD``  M9     vertical    17      1.600       10.760      183.560    10.800
+``VSS``  M8     horizontal  12      1.600       7.560       126.360    10.800
+``VSS``  M9     vertical    17      1.600       7.560       180.360    10.800
+=======  =====  ==========  ======  ==========  ==========  =========  ==========
+
+4 Clocks
+========
+
+``clk`` clocks 7,815 registers and the ten SRAM macros, and ``pclk`` clocks
+the 86 registers of the APB side of the register bridge. The insertion delay
+to the latest sink is held to 350 ps, the limit that the abutting
+vector-gather and chroma blocks are built to as well. Those blocks must match
+this block's insertion delay, because the port budgets between the blocks
+count from the clock arrival at their registers (section 5).
+
+The clock report measures the final layout of run 006 with parasitics
+extracted by the platform's rules, at SS and at FF, each corner in a session
+of its own. A sink is a register or SRAM clock pin, and the latency of a
+sink is taken midway between its early and late arrival, with the derates of
+the constraints. A port register takes a timed input port or drives an
+output port (325 on ``clk``, 78 on ``pclk``). The figures are listed below.
+
+=====================================  ==============  ==============  ==========  ==========  ========
+Figure (ps)                            ``clk``, SS     ``clk``, FF     ``pclk``,   ``pclk``,   Limit
+                                                                       SS          FF
+=====================================  ==============  ==============  ==========  ==========  ========
+Earliest sink                          224.8           125.7           99.3        52.5
+Mean of the registers                  238.3           135.0           100.5       53.9
+SRAM clock pins                        240.4 to 261.7  140.9 to 155.2
+Insertion delay, latest sink           261.7           155.2           101.4       54.9        350
+Skew over registers and SRAMs          37.0            29.5            2.1         2.4         80
+Mean of the port registers             237.9           139.0           100.5       54.0
+Port registers from their own mean     13.1            8.9             0.9         1.1         25
+Port registers from the register mean  13.5            11.3            0.9         1.1
+=====================================  ==============  ==============  ==========  ==========  ========
+
+The SRAM clock pins are the latest sinks of ``clk`` at both corners. Each
+SRAM has a buffer of its own beside its clock pin, driven from the net of the
+nearest leaf (Clock Tree, section 2.2).
+
+Sign-off measures the same layout in its own sessions, in both modes and at
+SS, TT and FF. Its clock figures for run 006 are listed below.
+
+==================================================  ======================  ==========
+Figure                                              Run 006                 Limit
+==================================================  ======================  ==========
+Mean ``clk`` arrival at the registers, SS, TT, FF   238.3, 171.5, 134.9 ps
+Mean ``pclk`` arrival at the registers, SS, TT, FF  100.5, 70.2, 53.9 ps
+Register skew                                       24.0 ps
+Port registers from the mean, ``clk``, functional   10.8 ps (SS)            50 ps
+Port registers from the mean, ``clk``, scan shift   13.5 ps (SS)            500 ps
+Port registers from the mean, ``pclk``              1.5 ps (FF, shift)      500 ps
+Clock slew at the sinks, TT                         31.4 ps                 60 ps
+==================================================  ======================  ==========
+
+In the scan shift mode ``scan_en`` is a timed input that reaches every scan
+flop, so all 7,803 ``clk`` scan flops count as port registers there, against
+a limit of 5 % of the 10 ns shift period.
+
+5 Timing at the Boundary
 ========================
 
-Port budgets count from the mean clock arrival at the block's registers. The
-top level must deliver ``in_*`` within 400 ps and ``fill_*`` within 500 ps of
-that arrival, and allow 450 ps after it for ``out_*``. APB ports have 40% of
-the ``pclk`` period. The clock insertion delay inside the block must be
-matched by the abutting blocks, and the clock report gives it for each
-corner.
+Every input is sampled by a register with no logic ahead of it, and every
+output is driven by a register. Each port budget counts from the mean clock
+arrival at the registers of the port's clock, which the constraints take as
+the clock pin of the register nearest that mean. In run 006 the reference is
+238.3 ps for ``clk`` and 100.5 ps for ``pclk`` at SS (section 4). The port
+registers of ``clk`` average 237.9 ps and lie within 13.5 ps of the
+reference, and those of ``pclk`` within 0.9 ps. Inputs are driven by
+``BUFx4_ASAP7_75t_R``, every port carries 10 fF, and minimum delays are 0.
 
-``clk`` and ``pclk`` are asynchronous. The only paths between them are the
-bridge's request, acknowledge and held data, and the reset status of the
-``clk`` domain, each through a two-flop synchronizer.
+The budgets and the worst slack of each port group at SS in run 006 are
+listed below. The functional ports are timed in the functional mode, and the
+scan ports in the shift mode at a 10 ns period.
 
-5 Resets and Test
-=================
+===========================  =======  ===========================  =====  ============  ============
+Ports                        Clock    Budget                       Ports  Setup slack   Hold slack
+===========================  =======  ===========================  =====  ============  ============
+``in_*``                     clk      400 ps input delay           36     +297.4 ps     +28.6 ps
+``fill_prev_*``              clk      500 ps input delay           131    +260.3 ps     +54.5 ps
+``fill_next_*``              clk      500 ps input delay           131    +241.4 ps     +50.6 ps
+``out_*``                    clk      450 ps output delay          14     +325.5 ps     +110.3 ps
+``apb_*`` inputs             pclk     4000 ps (40 % of 10 ns)      47     +5491.8 ps    +61.1 ps
+``apb_*`` outputs            pclk     4000 ps (40 % of 10 ns)      34     +5728.6 ps    +140.3 ps
+``scan_in[7:0]``             clk      4000 ps, shift mode          8      +5779.0 ps    +32.0 ps
+``scan_out[7:0]``            clk      4000 ps, shift mode          8      +5673.0 ps    +124.9 ps
+``scan_in[8]``               pclk     4000 ps, shift mode          1      +5847.4 ps    +47.0 ps
+``scan_out[8]``              pclk     4000 ps, shift mode          1      +5779.7 ps    +150.9 ps
+``scan_en``                  both     4000 ps, shift mode          1      +5053.7 ps    +98.0 ps
+===========================  =======  ===========================  =====  ============  ============
 
-``rst_n`` and ``presetn`` may be asserted asynchronously and are released
-inside the block. ``presetn`` must stay low for at least two ``pclk`` periods.
-``test_mode`` is static. In scan test, nine chains run from ``scan_in[i]`` to
-``scan_out[i]`` with ``scan_en`` high, chains 0 to 7 on ``clk`` and chain 8 on
-``pclk``. Chains 0 and 1 are of odd length, so their patterns come out
-inverted.
+Each port was timed on its own with OpenSTA, from sign-off's netlist, SS
+parasitics and libraries of run 006 and the block's constraints of the mode.
+The per-endpoint results of sign-off's own SS sessions name the same worst
+port in every group, and the table gives sign-off's values, which differ from
+the OpenSTA run by 0.3 ps at most. ``apb_paddr[1:0]`` reach no register and
+are not timed.
+
+``rst_n`` and ``presetn`` are asynchronous. Each is bounded to 1000 ps into
+the clearing flops of its synchronizer and has no hold check. The worst
+recovery slack at SS is +886.6 ps, on ``rst_n``. ``test_mode`` is static.
+``clk`` and ``pclk`` are asynchronous, and the only paths between them are
+the bridge's request, acknowledge and held data, and the reset status of the
+``clk`` domain, each through a two-flop synchronizer inside the block.
+
+6 Resets
+========
+
+Each clock domain has its own reset, and either can be asserted alone. Both
+resets are active low, may be asserted asynchronously and are released inside
+the block through a synchronizer of their own clock. The behaviour of each
+reset alone and the first access after it are listed below.
+
+===========  ==================================  ===========================================  ==========================
+Reset        Clears                              First access after release                   Reference
+===========  ==================================  ===========================================  ==========================
+``rst_n``    the ``clk`` domain: pipeline,       The first input or fill beat accepted is     Specification, section
+             stripe and fill state and both      the one sampled at edge ``k + 3`` when the   8.2. Interface, section 4.
+             copies of every register            release falls between edges ``k - 1`` and
+                                                 ``k``, and the block then waits for an
+                                                 ``in_sof``. An APB transfer in flight or
+                                                 started during the reset ends with
+                                                 ``apb_pslverr = 1`` and no effect, and the
+                                                 ``clk`` side gives no normal answer until
+                                                 31 clocks after its reset ends.
+``presetn``  the APB side of the bridge only,    Must be held low for at least two ``pclk``   Specification, section
+             while the pipeline runs on and the  periods. ``apb_pready`` stays low while the  8.3. Interface, section 4.
+             pending registers keep their        APB side is in reset, so a transfer that
+             values                              starts in the first cycle after release
+                                                 waits and then completes normally.
+===========  ==================================  ===========================================  ==========================
+
+After ``rst_n`` falls, ``out_valid`` and the output flags stay low until the
+first pixel of the next stripe. A short ``rst_n`` pulse can be missed by the
+APB side's synchronizer. The first request seen after it then ends with
+``apb_pslverr = 1`` and no effect, and can be repeated. With ``test_mode``
+high both synchronizers are bypassed and the reset ports drive the resets
+directly (Specification, section 8.4).
+
+7 Registers
+===========
+
+The APB3 register map, with addresses, access types, reset values and the
+``STATUS`` bits, is given in the Interface document, section 3, and the
+outcome of transfers that meet on one register in section 4 of the same
+document. The registers live in the ``clk`` domain and are reached through
+the bridge, so a transfer takes about six ``pclk`` cycles. Settings are held
+in a pending copy and take effect at the next frame start after ``COMMIT``
+is written (Specification, section 9). An address that is not listed
+completes with ``apb_pslverr = 1``.
+
+8 Power and IR Drop
+===================
+
+Power is taken at the typical corner (TT, 0.70 V) in the functional mode, on
+the activity of the testbench's workload, which runs ``clk`` at 1 ns and
+``pclk`` at 10 ns for 22.22 us. The activity comes from a simulation without
+cell delays, so glitch power is left out. The figures of run 006 are listed
+below.
+
+============================  ============
+Figure                        Run 006
+============================  ============
+Total on the workload         65.28 mW
+SRAM macros                   50.29 mW
+Registers                     8.54 mW
+Clock tree                    4.39 mW
+Combinational logic           2.06 mW
+Internal power                37.41 mW
+Switching power               4.54 mW
+Leakage power                 1.34 mW
+Energy of the workload        1,450.8 nJ
+============================  ============
+
+Internal, switching and leakage power split the 43.28 mW that the cell and
+SRAM libraries account for. The remaining 22.00 mW is a fixed macro power
+that sign-off adds from the limits of the block (2.0 mW for each
+``fakeram_256x64`` and 3.0 mW for each ``fakeram_256x128``), and it is
+counted in the SRAM figure. Of the leakage, 1.29 mW is that of the SRAM
+views, and the standard cells leak 0.05 mW.
+
+The static drop is computed at TT with the workload's power and with each
+rail held ideal on its 17 M9 straps. The drop of run 006 is listed below
+with the worst point of each rail, in die coordinates.
+
+=======  ========  =========  =======  ====================================
+Rail     Drop      Drop (mV)  Limit    Worst point
+=======  ========  =========  =======  ====================================
+``VDD``  1.37 %    9.61       2 %      ``clkbuf_sram_7`` (74.898, 132.570)
+``VSS``  1.56 %    10.94      2 %      ``clkbuf_sram_7`` (74.898, 132.300)
+=======  ========  =========  =======  ====================================
+
+The limit of 2 % per rail is the block's share of the chip's budget for
+static drop. Drops of the levels add, since a cell in the block sees the
+chip grid's drop at the block's supply pins plus the block's own drop below
+them. The chip grid above the block must therefore keep its own drop at the
+block's M8 and M9 pins within the chip's limit minus 1.56 % on ``VSS`` and
+minus 1.37 % on ``VDD``, while it carries the block's 65.3 mW. If the chip
+budgets the block its full share, the grid above is held to the chip's limit
+minus 2 %, and the block leaves 0.44 points of that share unused on ``VSS``
+and 0.63 points on ``VDD``. The figures assume that every M9 strap is held
+at its rail, so the chip grid must connect to all 17 straps of each rail.
+
+9 Scan Test
+===========
+
+The block has full scan on both clocks, in nine chains that run from
+``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` is held high for the whole
+test. It bypasses both reset synchronizers, so the tester drives ``rst_n``
+and ``presetn`` directly. ``scan_en`` high selects the scan input of every
+flop and enables every clock gate, so the flops behind a clock gate shift
+with the others. Shift runs at 10 ns on both clocks, and the scan ports have
+40 % of that period (section 5). ``scan_en`` and ``test_mode`` are held low
+in functional operation.
+
+The chains of run 006, as the scan-shift simulation of the routed netlist
+measured them, are listed below.
+
+=====  ========  ======  ========
+Chain  Clock     Flops   Output
+=====  ========  ======  ========
+0      ``clk``   976     true
+1      ``clk``   976     true
+2      ``clk``   976     true
+3      ``clk``   975     inverted
+4      ``clk``   975     inverted
+5      ``clk``   975     inverted
+6      ``clk``   975     inverted
+7      ``clk``   975     inverted
+8      ``pclk``  84      true
+=====  ========  ======  ========
+
+The scan flops have a QN output only, so every flop inverts. Chains 3 to 7
+hold an odd number of flops and deliver the shifted bits inverted, and
+chains 0 to 2 and 8 deliver them true. No chain crosses clocks. A load of the
+``clk`` chains takes 976 shift clocks and chain 8 takes 84. The chains are
+ordered by location, and the Scan Test document describes the order and the
+checks.
+
+10 Estimates
+============
+
+The SRAM macros (``fakeram_256x64`` and ``fakeram_256x128``) have typical
+Liberty views only, and no layout. Every figure that passes through them is
+therefore an estimate, as listed below for run 006.
+
+==============================  ==========================================================
+Figure                          How the SRAM views enter it
+==============================  ==========================================================
+Timing through the macros       The typical arcs stand in at SS and FF, derated by 10 %
+                                (0.90 early, 1.10 late) in place of corner views. The worst
+                                hold slack of run 006, +0.5 ps at FF, ends on an SRAM write
+                                data pin (``u_line_buffer.u_rows1.u_macro/wd_in[127]``).
+Macro power                     50.29 of the 65.28 mW, of which 28.29 mW come from the
+                                typical tables and 22.00 mW from the fixed figures of
+                                section 8.
+IR drop                         The macros' share of the current follows from that power,
+                                and the worst point of both rails is the clock buffer of an
+                                SRAM in the reference band.
+==============================  ==========================================================
+
+The port budgets of section 5 do not depend on these views, because every
+port path starts or ends at a register.
+
