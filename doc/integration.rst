@@ -12,8 +12,8 @@ unit across a channel to the north. The die is 186.786 x 135.000 um and holds
 ten SRAM macros. Ports and registers are given in the Interface document and
 the function in the Specification.
 
-The figures in this document come from run 006 at commit ``2af4d60``, whose
-layout sign-off passed. The final DEF of that run has sha256
+The figures in this document come from run 006, the layout of commit
+``6a6d1f7``, which sign-off passed. The final DEF of that run has sha256
 ``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``.
 
 2 Views
@@ -42,7 +42,7 @@ File                              Made by                              Checked a
 ``avesta_edr_CORNER.lib``         timing model of one corner, in a     port arcs of the flat layout with sign-off's
                                   session of its own                   parasitics and the functional constraints
 ``avesta_edr_MODE_CORNER.sdc``    ``scripts/sdc_resolve.tcl`` on the   port slacks of the original constraints
-                                  handed netlist and parasitics
+                                  DEF and the handed parasitics
 ================================  ===================================  ==============================================
 
 The netlist is written the way sign-off writes its own from the DEF, so the
