@@ -718,7 +718,7 @@ def report(arguments):
                  for name, counts in leaves.items() if counts["paths"]]
 
     # Plain text
-    source = f"run {arguments.run}, commit {arguments.commit}"
+    source = f"run {arguments.run}, commit {arguments.commit}" if arguments.run else f"commit {arguments.commit}"
     text = [f"Hold buffers of avesta_edr, {source}", ""]
     text += wrap(f"{len(final):,} hold buffers on {len(trees):,} trees serve {len(ends):,} ends. "
                  f"{shares}. Hold is timed with {constraints} and {timing}.")
@@ -809,14 +809,14 @@ def main():
     table.add_argument("--layout", required=True, help="folder of cts.def, routed.def and final.def")
     table.add_argument("--slack", action="append", default=[], metavar="CORNER=TSV",
                        help="output of hold_slack.tcl, once for SS and once for FF")
-    table.add_argument("--run", required=True, help="run number, such as 006")
+    table.add_argument("--run", default="", help="run number, such as 006; none for an unnumbered run")
     table.add_argument("--commit", required=True)
     table.add_argument("--rst", required=True)
     table.add_argument("--text", required=True)
 
     arguments = parser.parse_args()
     if arguments.command == "table":
-        if not re.fullmatch(r"\d{3}", arguments.run):
+        if arguments.run and not re.fullmatch(r"\d{3}", arguments.run):
             parser.error(f"--run takes a run number such as 006, not {arguments.run}")
         if not re.fullmatch(r"[0-9a-f]{7,40}", arguments.commit):
             parser.error(f"--commit takes a commit hash, not {arguments.commit}")
