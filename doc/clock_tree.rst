@@ -107,28 +107,31 @@ with that of run 006.
 3 Results
 =========
 
-The figures below were measured by ``scripts/clock_report.tcl`` after the
-tree, on estimated wires, and after routing, on parasitics extracted from the
-routed layout.
+The figures below were measured by ``scripts/clock_report.tcl`` on the final
+layout of run 006, with parasitics extracted from the routed layout, each
+corner in a session of its own.
 
-=====================================  =========  =========  =========  =========
-Figure (ps)                            Tree, SS   Tree, FF   Routed,    Routed,
-                                                             SS         FF
-=====================================  =========  =========  =========  =========
-Mean register latency, ``clk``                               227.3      129.1
-Insertion delay, ``clk``               278.7      170.8      244.2      145.3
-Skew over registers and SRAMs          42.2       38.8       31.0       24.0
-SRAM clock pins, earliest                                    231.6      137.7
-Port registers from their mean         17.9       20.0       9.4        9.7
-Port registers from register mean      20.8       24.3       9.4        12.7
-Insertion delay, ``pclk``              110.5      59.8       102.6      55.1
-Skew, ``pclk``                         2.3        2.2        1.8        1.8
-=====================================  =========  =========  =========  =========
+=====================================  ==============  ==============
+Figure (ps)                            SS              FF
+=====================================  ==============  ==============
+Mean register latency, ``clk``         238.3           135.0
+Earliest sink, ``clk``                 224.8           125.7
+SRAM clock pins                        240.4 to 261.7  140.9 to 155.2
+Insertion delay, ``clk``               261.7           155.2
+Skew over registers and SRAMs          37.0            29.5
+Port registers from their mean         13.1            8.9
+Port registers from register mean      13.5            11.3
+Insertion delay, ``pclk``              101.4           54.9
+Skew, ``pclk``                         2.1             2.4
+=====================================  ==============  ==============
 
-Sign-off's reading of the same layout agrees. It gives a mean register latency of
-227.3 ps at SS and 129.0 ps at FF, a register skew of 23.7 ps, port registers
-within 14.1 ps of the mean (against its bar of 50 ps) and a clock slew of
-26.4 ps at the typical corner (limit 60 ps).
+The SRAM clock pins are the latest sinks, 3 to 23 ps after the mean of the
+registers, because each SRAM buffer hangs on the leaf net that is nearest
+its pin. Sign-off's reading of the same layout agrees. It gives a mean
+register latency of 238.3 ps at SS and 134.9 ps at FF, a register skew of
+24.0 ps, port registers within 10.8 ps of the mean in the functional mode
+(against its bar of 50 ps) and a clock slew of 31.4 ps at the typical corner
+(limit 60 ps).
 
 4 Clock Report
 ==============
