@@ -10,7 +10,7 @@ edge and clocks about 7,800 registers, 47 clock gates and the ten SRAM macros.
 ``pclk`` enters on the south edge west of the centre and clocks the 86
 registers of the APB side of the register bridge. Both trees are built after
 detailed placement, from buffers of the base threshold voltage (LVT), and the
-SRAM clock pins are put on the register tree by the flow's own hook rather
+SRAM clock pins are put on the register tree by a hook of the flow rather
 than by the tree builder.
 
 The targets below hold at SS and at FF, each corner timed on its own. A sink
@@ -19,7 +19,7 @@ taken midway between its early and late arrival, with the derates of the
 constraints. A port register is a register that takes a timed input port or
 drives an output port (``in_*``, ``fill_*``, ``out_*``, ``apb_*`` and the scan
 ports). The resets and test controls reach every register and do not make a
-port register.
+port register. The targets are listed below.
 
 =====================================  ========  ================================================
 Figure                                 Limit     Reason
@@ -55,7 +55,7 @@ Branches and leaves        ``BUFx8_ASAP7_75t_L``       212
 SRAM clock buffers         as the leaf beside it       10
 =========================  ==========================  ================
 
-The skew of the tree builder is bounded at 40 ps, which includes its own
+The skew of the tree builder is bounded at 40 ps, which includes a
 reserve for legalization and routing, so that no skew is spent on data paths.
 The builder balances the branches behind the clock gates against the
 ungated ones. It reaches the clock gates up to 160 ps before the registers,
@@ -68,32 +68,32 @@ cells, and its 355 leaves drive at most 64 pins at a slew of at most 38 ps.
 Left to the tree builder, the SRAMs would get a tree of their own and be
 clocked well ahead of the registers around them. The SRAM clock pins are
 therefore taken off ``clk`` before the tree is built. Afterwards each SRAM
-gets a buffer of its own, of the same size as the nearest ungated leaf buffer
+gets a separate buffer, of the same size as the nearest ungated leaf buffer
 and driven from the same net, placed beside the macro's clock pin outside the
 row halo. An SRAM clock pin (25 fF) loads a leaf as much as about 50 register
 clock pins, so hanging it on an existing leaf delayed that leaf's registers by
-20 to 40 ps. With its own buffer, each SRAM is clocked within the skew of the
+20 to 40 ps. With a separate buffer, each SRAM is clocked within the skew of the
 registers around it.
 
 2.3 Port budgets and repair
 ---------------------------
 
 The stock repair after the tree is skipped. The hook that places the SRAM
-buffers then orders each scan chain again by clock leaf (Test document,
+buffers then orders each scan chain again by clock leaf (Scan Test document,
 section 2), sets ``::clock_tree_built``, reads ``constraints/flow.sdc`` again
 so that the port delays take their reference pin at the mean clock arrival,
 and repairs setup and hold at both corners before detailed placement.
 
 Hold is repaired with a margin of 5 ps against a hold uncertainty of 10 ps,
-and only at the ends that miss that margin: the layout tool would otherwise
-pad every end near it for the wires to come. The repair may use the kit's
+and only at the ends that miss that margin. Otherwise the layout tool would
+pad every end near the margin for the wires to come. The repair may use the kit's
 delay cells (``HB1xp67`` to ``HB4xp67``, RVT), which the platform's pattern
 for weak cells bars. In a trial on the tree database of run 004, the same
 repair took 4,275 delay cells (264.5 um2) where it took 5,221 buffers
 (421.9 um2). The weakest delay cell breaks the slew limit on long nets, such
 as the fill data into two banks, so design repair sizes those up and hold is
 repaired once more. No repair follows global routing. What routing takes back
-is repaired by the ECO stage on sign-off's own parasitics (Floorplan
+is repaired by the ECO stage on sign-off's parasitics (Floorplan
 document, section 12).
 
 Most hold buffers went to three kinds of paths: the SRAM inputs, which have a

@@ -17,11 +17,11 @@ File                   Mode              ``clk``    ``pclk``   Case analysis
 ``flow.sdc``           layout flow       1000 ps    10000 ps   none
 =====================  ================  =========  =========  ==========================================
 
-Every file sets an uncertainty of 30 ps for setup and 10 ps for hold on both
+Each file sets an uncertainty of 30 ps for setup and 10 ps for hold on both
 clocks, derates cells and nets by 5% (0.95 early, 1.05 late), and derates the
-two SRAM macros by 10% because their Liberty has a typical view only. Every
-input is driven by ``BUFx4_ASAP7_75t_R`` and every port, the clocks included,
-carries a load of 10 fF.
+two SRAM macros by 10% because their Liberty has a typical view only. All
+inputs are driven by ``BUFx4_ASAP7_75t_R``, and all ports, the clocks
+included, carry a load of 10 fF.
 
 In the shift mode ``scan_en`` is a timed input, so that shift and capture
 paths are both timed and every clock gate passes the clock. ``test_mode``
@@ -63,7 +63,7 @@ the 10 ns shift period. The functional ports have no budget in the shift
 mode, because the tester holds them steady during scan test, and each of them
 is bounded instead to the 6000 ps that a 40% share leaves of the shift period.
 In the functional mode the chains stay stitched, so their ports are timed at
-40% of the period of their own clock.
+40% of the period of their clock.
 
 3 Exceptions
 ============

@@ -5,10 +5,11 @@ AVESTA-EDR Design Review
 1 Scope
 =======
 
-The plan of the block was reviewed before any design work, and again later
-from the requirements and the plan alone. Each finding below was shown with a
-concrete failing case. The specification was then changed, and each fix has a
-run of the testbench or a flow run that covers it. Testbench runs are named by
+The block's design description went through two design reviews, the first
+before any design work and the second later, from the requirements and the
+description alone. Each finding below comes with a concrete failing case.
+The Specification was changed for each finding, and each fix is checked by a
+run of the testbench or a flow run. Testbench runs are named by
 their plus-arguments (Verification, section 2).
 
 2 First Review
@@ -17,7 +18,7 @@ their plus-arguments (Verification, section 2).
 The findings of the first review are listed below.
 
 ====  ===================================================  ========  ================================================  ================================
-No.   Failing case                                         Severity  Fix                                               Covered by
+No.   Failing case                                         Severity  Fix                                               Checked by
 ====  ===================================================  ========  ================================================  ================================
 R1    Pixel (255, H-1) completes at the last real beat     high      Latency counts from the pixel's slot, which for    every run (``FIGURE
       but leaves in flush line 2, about 600 clocks later.            the bottom rows is a flush-line slot timed by      latency_clocks``), ``+test=edges``
@@ -50,11 +51,12 @@ R9    80 ps of skew lets a port register sit 54 ps from    medium    The tree ke
 3 Second Review
 ===============
 
-The second review worked five more cases through the plan. Each held for the
-plan as written, and is settled in the specification as listed below.
+The second review found five more failing cases in the design description.
+Each held for the description as written, and is settled in the
+Specification as listed below.
 
 ====  ===================================================  ========  ================================================  ================================
-No.   Failing case                                         Severity  Fix                                               Covered by
+No.   Failing case                                         Severity  Fix                                               Checked by
 ====  ===================================================  ========  ================================================  ================================
 S1    The sign of the half vector in each frame was not    high      The vector points from the previous to the        ``+test=moving``, with a
       defined, so an object moving 2 pixels would be                 next frame. The previous frame is sampled at      hand-computed result

@@ -25,8 +25,8 @@ current netlist would give, for comparison.
 The core was sized for a starting utilization of 53 %, counted as the
 standard-cell area of the synthesized netlist plus the macro area over the core
 area, at a width to height ratio near 1.4. The derivation from the netlist of
-26,684 cells is listed below. A later netlist at the freeze gave a core
-three sites wider, which is the outline that was frozen: core 182.466 x
+26,684 standard cells is listed below. A later netlist at the freeze gave a core
+1.08 um (20 sites) wider, which is the outline that was frozen: core 182.466 x
 130.680 um (23,844.7 um2), die 186.786 x 135.000 um.
 
 ================================  ==========================================  ===============
@@ -205,21 +205,22 @@ drive and threshold voltage, as listed below. Clock gates and the
 asynchronous-clear flops of the two reset synchronizers have no twin and are
 kept. Until the chains are stitched, each SE pin is on ``scan_en`` and each SI
 pin on the flop's own D net, so the function does not depend on ``scan_en``.
+The counts of run 006 are listed below.
 
 ====================  ====================  =======
 Flop                  Scan twin             Count
 ====================  ====================  =======
-``DFFHQNx1``          ``SDFHx1``            7,504
-``DFFHQNx2``          ``SDFHx2``            5
-``DFFHQNx3``          ``SDFHx3``            1
+``DFFHQNx1`` (LVT)    ``SDFHx1`` (LVT)      7,834
+``DFFHQNx1`` (SLVT)   ``SDFHx1`` (SLVT)     25
+``DFFHQNx2``          ``SDFHx2``            28
 ``DFFLQNx1..3``       ``SDFLx1..3``         0
 ``DFFASRHQNx1``       kept                  4
-``ICGx1``             kept                  43
+``ICGx1``             kept                  47
 ====================  ====================  =======
 
-A scan flop is 0.27 um wider than its plain twin, so the swap adds 548 um2 and
-the taps 117 um2, which raises the utilization from 53.0 % to 55.8 % before
-placement.
+A scan flop is 0.27 um wider than its plain twin, so the swap adds about
+575 um2 and the taps 117 um2, which raises the utilization from 53 % to about
+56 % before placement.
 
 8 Placement and Checks
 ======================
@@ -296,9 +297,9 @@ Signals are routed on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
 the supply straps. Global routing leaves no overflow on any layer, and no
 repair runs on its wires, because their estimate padded about 1,000 ends
 that met hold (run 006 record). Detailed routing ends with no violation of
-the router's rules.
-Every row gap is then filled with filler and decap cells of the three
-threshold voltages, so the taps stay where the floorplan put them.
+the router's rules. Every row gap is then filled with filler and decap cells
+of the three threshold voltages, so the taps stay where the floorplan put
+them.
 
 The results of run 006 after the ECO are listed below, with the parasitics
 extracted from the routed layout by the flow. Sign-off's own extraction of
@@ -347,7 +348,7 @@ them at zero and the drop analysis refuses that.
 ``make eco`` repairs what still fails on the routed layout. ``make signoff``
 first runs sign-off's parasitics check alone on the final DEF, and the ECO
 times the layout on those parasitics (its ``report.json`` must hold the
-DEF's checksum; otherwise the ECO extracts the layout itself). When setup,
+DEF's checksum, or else the ECO extracts the layout itself). When setup,
 hold, slew and capacitance all pass, nothing is written. Otherwise the
 fillers are taken out, slew, setup and hold are repaired, and only the new
 and resized cells are legalized. Hold is repaired only at the ends under a

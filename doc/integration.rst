@@ -56,9 +56,9 @@ sign-off.
 ---------------
 
 The block's constraints count the port budgets from the mean clock arrival
-at the registers through a helper of the sign-off installation, which an
+at the registers through a procedure of the sign-off installation, which an
 integrator does not have. The handed copies are named
-``avesta_edr_MODE_CORNER.sdc`` and carry the helper's result as plain
+``avesta_edr_MODE_CORNER.sdc`` and carry its result as plain
 ``-reference_pin`` options of ``set_input_delay`` and ``set_output_delay``.
 Each copy is marked at its top as generated, with the script, the source file
 and the checksum of the layout. It needs only the handed netlist, the handed
@@ -95,16 +95,16 @@ which the timer adds to every arc only when the top's clocks are propagated.
 The model has one clock-to-output arc for each edge, the latest. Hold into
 the receiving blocks must therefore be checked flat, with the handed netlist,
 parasitics and constraints, because the earliest arrival lies up to 53.1 ps
-(SS) and 26.7 ps (FF) before the model's arc (run 006). The clock-to-output tables are
-indexed by the load outside the block and leave out the capacitance of the
-port's own net (up to 7.6 fF on ``apb_prdata``), so they read a few
+(SS) and 26.7 ps (FF) before the model's arc (run 006). The clock-to-output
+tables are indexed by the load outside the block and leave out the
+capacitance of the port's own net (up to 7.6 fF on ``apb_prdata``), so they read a few
 picoseconds early for a 10 fF load (4.1 ps at FF in run 006).
 
 2.3 Checks
 ----------
 
 ``make check-views`` reads each view back in plain OpenROAD or OpenSTA
-sessions, without the sign-off helper, and prints one line for each item,
+sessions, without the sign-off procedure, and prints one line for each item,
 with ``FAIL`` lines for every miss. It exits with an error on any miss, on a
 missing file and on a line of the LEF, DEF or session results that it cannot
 parse. The items and their tolerances are listed below.
@@ -333,7 +333,7 @@ Ports                        Clock    Budget                       Ports  Setup 
 
 Each port was timed on its own with OpenSTA, from sign-off's netlist, SS
 parasitics and libraries of run 006 and the block's constraints of the mode.
-The per-endpoint results of sign-off's own SS sessions name the same worst
+The per-endpoint results of sign-off's SS sessions name the same worst
 port in every group, and the table gives sign-off's values, which differ from
 the OpenSTA run by 0.3 ps at most. ``apb_paddr[1:0]`` reach no register and
 are not timed.

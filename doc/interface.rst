@@ -2,14 +2,14 @@
 AVESTA-EDR Interface
 ==========================
 
-1 Overview
-==========
+1 Interfaces
+============
 
 AVESTA-EDR has four interfaces on ``clk`` (input stream, output stream and two
 reference fill ports), an APB3 register interface on ``pclk``, and the test
 pins. Every input is sampled by a register with no logic ahead of it, and every
 output is driven by a register. The function behind the ports is defined in the
-Specification, which this document cites by section.
+Specification.
 
 2 Ports
 =======
@@ -68,9 +68,10 @@ bits read 0 and ignore writes. An address that is not listed completes with
 ========  ================  ======  ==============  =====================================================
 Address   Name              Access  Reset           Fields
 ========  ================  ======  ==============  =====================================================
-0x000     ``ID``            RO      0x4544521N      N = ``NUM_ORIENT``; writes ignored without error
-0x004     ``CTRL``          RW      0x00000001      [0] ``ENABLE``; [1] ``COMMIT``, write 1 to set, reads 1
-                                                    until the set is taken; writing 0 has no effect
+0x000     ``ID``            RO      0x4544521N      N = ``NUM_ORIENT``, writes ignored without error
+0x004     ``CTRL``          RW      0x00000001      [0] ``ENABLE``. [1] ``COMMIT``, write 1 to set, reads
+                                                    1 until the set is taken, and writing 0 has no
+                                                    effect
 0x008     ``STATUS``        W1C     0x00000000      sticky errors, bits below
 0x00C     ``FRAME_LINES``   RW      0x00000870      [11:0] lines per stripe, 2160
 0x010     ``EDGE_THRESH``   RW      0x00400010      [9:0] ``AGREE`` 16, [25:16] ``STEP`` 64
@@ -137,7 +138,7 @@ one clock
                                                     acknowledge has fallen.
 APB access in the first cycle after ``presetn``     ``apb_pready`` stays low until the APB side leaves reset, and
 rises                                               the transfer then completes normally.
-Input beat in the first cycles after ``rst_n``      Ignored up to the beat sampled at edge ``k + 2``; the beat at
+Input beat in the first cycles after ``rst_n``      Ignored up to the beat sampled at edge ``k + 2``. The beat at
 rises                                               ``k + 3`` is accepted (Specification, section 8.2).
 ``in_sof`` and a fill ``sof`` beat in one clock     Independent. The prefill may begin while the block is idle or
                                                     in lines 0 and 1 of the stripe.

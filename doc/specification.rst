@@ -7,8 +7,8 @@ AVESTA-EDR Motion-Compensated Edge Refinement Specification
 
 AVESTA-EDR is the edge refinement stage of the frame-rate converter. It
 receives each interpolated frame from the vector-gather block as vertical
-stripes 256 pixels wide. Every pixel carries 10-bit luma and a motion vector
-of two signed 11-bit quarter-pel components. For every pixel the block finds
+stripes 256 pixels wide. Each pixel carries 10-bit luma and a motion vector
+of two signed 11-bit quarter-pel components. For each pixel the block finds
 the local edge orientation in a 5x5 window, takes the median of the five
 neighbour vectors along that orientation, fetches motion-compensated luma from
 the previous and the next reference frame at half that vector, interpolates at
@@ -18,9 +18,9 @@ pixel by edge confidence.
 The block is one flat hard macro (``avesta_edr``) in ASAP7 with ten SRAM
 macros. The core clock ``clk`` runs at 1.0 GHz and the register interface at
 100 MHz on ``pclk``. Ports and registers are given in the Interface
-document. This document defines the function, the timing of the streams and
-every arithmetic step, so that the reference model and the RTL agree bit for
-bit.
+document. The function, the stream timing and the arithmetic are defined
+here to the bit, and the reference model and the RTL must agree with them
+bit for bit.
 
 The main constants are listed below.
 
@@ -104,11 +104,11 @@ the last line, which is 608 clocks after its last beat.
 
 The checks below run at every edge while the block is not in reset. Each sets
 its bit in ``STATUS`` (Interface, section 3). Several bits may be set at one
-edge. Every error, also one while the block is idle, puts both fill
-controllers in ``QUIET`` (section 7.3). Every error also drops the current
-stripe: the line in progress (input or flush line, or the last one started
-when the error falls between lines) runs to position 257, no later line of
-that stripe starts, and the block becomes idle 288 clocks after the start of
+edge. Any error, also one while the block is idle, puts both fill
+controllers in ``QUIET`` (section 7.3) and drops the current stripe. The
+line in progress (input or flush line, or the last one started when the
+error falls between lines) runs to position 257, no later line of that
+stripe starts, and the block becomes idle 288 clocks after the start of
 that line. Pixels of that line leave with
 their flags and timing, but their luma is unspecified. Until the next accepted
 ``in_sof`` the block is resynchronizing. It then sets none of the bits below,
@@ -229,7 +229,7 @@ its perpendicular angle, and ``M = rne(A + B, 1)``:
 The blend weight ``w`` (0 to 64) follows from the confidence
 ``conf = smax - smin`` (13 bits) and ``GAIN``:
 
-``wb = min(64, rne(conf * GAIN, 8))``; ``w = 64`` for a broken edge,
+``wb = min(64, rne(conf * GAIN, 8))``. Then ``w = 64`` for a broken edge,
 ``w = rne(wb, 1)`` for a thin line, and ``w = wb`` otherwise. ``w = 0`` while
 ``ENABLE`` is 0.
 
@@ -251,7 +251,7 @@ next frame at ``+h``.
 
 Positions are in quarter pixels of the reference window (section 6), whose
 column 0 is stripe column -64 and whose row 0 is row ``y - 8``. For the previous
-frame ``px = 4 * (x + 64) - hx`` and ``py = 32 - hy``; for the next frame
+frame ``px = 4 * (x + 64) - hx`` and ``py = 32 - hy``, and for the next frame
 ``px = 4 * (x + 64) + hx`` and ``py = 32 + hy``. Each is clamped so that every
 tap lies in the window: ``px = sat(px, 4, 1527)`` and ``py = sat(py, 0, 59)``.
 Then ``c = px >> 2``, ``fx = px & 3``, ``j = py >> 2`` and ``fy = py & 3``. The

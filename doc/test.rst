@@ -10,33 +10,33 @@ synthesized netlist is a rising-edge ``DFFHQNx1`` to ``DFFHQNx3``, which the
 floorplan step replaces with its scan twin ``SDFHx1`` to ``SDFHx3``. These
 cells have a QN output only, so a value is inverted at every flop of a chain.
 The four clearing flops of the two reset synchronizers (``DFFASRHQNx1``) have
-no scan twin and stay out of the chains, as do the 43 clock gates and the ten
+no scan twin and stay out of the chains, as do the 47 clock gates and the ten
 SRAM macros. The netlist has no falling-edge flop and no latch.
 
 With ``test_mode`` high, each reset synchronizer is bypassed by its reset
 port, so the tester drives ``rst_n`` and ``presetn`` directly. ``scan_en``
 selects the SI input of every scan flop and is wired to the SE pin of every
-clock gate, so the flops behind a clock gate (6923 of the 7542) shift with
-the others.
+clock gate, so the flops behind a clock gate (7,264 of the 7,887 in run 006)
+shift with the others.
 
-The nine chains are listed below for the current netlist (7542 scan flops).
+The nine chains of run 006 (7,887 scan flops) are listed below.
 
 =====  =======  ======  ===============  ================  ========
 Chain  Clock    Flops   Input            Output            Polarity
 =====  =======  ======  ===============  ================  ========
-0      clk      933     ``scan_in[0]``   ``scan_out[0]``   inverted
-1      clk      933     ``scan_in[1]``   ``scan_out[1]``   inverted
-2      clk      932     ``scan_in[2]``   ``scan_out[2]``   true
-3      clk      932     ``scan_in[3]``   ``scan_out[3]``   true
-4      clk      932     ``scan_in[4]``   ``scan_out[4]``   true
-5      clk      932     ``scan_in[5]``   ``scan_out[5]``   true
-6      clk      932     ``scan_in[6]``   ``scan_out[6]``   true
-7      clk      932     ``scan_in[7]``   ``scan_out[7]``   true
+0      clk      976     ``scan_in[0]``   ``scan_out[0]``   true
+1      clk      976     ``scan_in[1]``   ``scan_out[1]``   true
+2      clk      976     ``scan_in[2]``   ``scan_out[2]``   true
+3      clk      975     ``scan_in[3]``   ``scan_out[3]``   inverted
+4      clk      975     ``scan_in[4]``   ``scan_out[4]``   inverted
+5      clk      975     ``scan_in[5]``   ``scan_out[5]``   inverted
+6      clk      975     ``scan_in[6]``   ``scan_out[6]``   inverted
+7      clk      975     ``scan_in[7]``   ``scan_out[7]``   inverted
 8      pclk     84      ``scan_in[8]``   ``scan_out[8]``   true
 =====  =======  ======  ===============  ================  ========
 
 No chain crosses clocks. The ``clk`` chains differ in length by one flop at
-most, so a load of the ``clk`` chains takes 933 shift clocks. Chains of odd
+most, so a load of the ``clk`` chains takes 976 shift clocks. Chains of odd
 length deliver their bits inverted. Shift runs at 10 ns on both clocks, and
 the scan ports have 40% of that period (Interface, section 5).
 
@@ -62,7 +62,7 @@ The flops of each clock are ordered as follows.
    the south edge where the scan ports are placed.
 3. The first stage of each synchronizer (``u_regs.u_req_sync.meta``,
    ``u_bridge.u_ack_sync.meta`` and ``u_bridge.u_core_reset_sync.meta``) is
-   followed directly by its own second stage, so its output reaches no other
+   followed directly by its second stage, so its output reaches no other
    flop even while ``scan_en`` is high. No chain ends on a first stage.
 
 Once the clock tree is built, the hook after the tree
@@ -71,8 +71,8 @@ chain keeps its flops and its synchronizer pairs, but the flops that share a
 clock leaf net now follow each other, nearest first, and the leaves follow
 each other by distance from the chain's start. A link between two flops of
 one leaf sees almost no skew and needs no hold buffer, while a link between
-leaves can see the full skew of the tree. In run 006 the chains have 7,319
-links within a leaf and 559 between leaves, against 4,334 and 3,540 when the
+leaves can see the full skew of the tree. In run 006 the chains have 7,381
+links within a leaf and 497 between leaves, against 4,334 and 3,540 when the
 order was by location alone (run 004), when those 3,540 links took 3,963
 hold buffers.
 

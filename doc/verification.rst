@@ -51,12 +51,12 @@ Each run plans the input stream and both fill ports beat by beat, by ``clk``
 edge, from line starts that it chooses. The prefill window and the line
 windows are derived from those line starts (Specification, section 7.2), and
 the 32 beats of a window are placed at its start, at its end, at both ends or
-scattered. APB transfers run in the run's own thread while the planned beats
+scattered. APB transfers run in a thread of the run while the planned beats
 play. Between planned beats the data and flag inputs carry random values with
 the valid signal low, except in the workload, where the flags are low and the
 data hold.
 
-Random values come from the bench's own generator, seeded from ``+seed``
+Random values come from a generator in the bench, seeded from ``+seed``
 (default 1) and the run name. A simulator that reseeds ``$urandom`` or
 randomizes variables therefore does not change the stimulus.
 
@@ -270,7 +270,7 @@ No.   Reading
 1     In ``WAIT``, a beat without ``fill_*_sof`` sets ``FILL_*_BEAT``, as the
       Specification now states (section 7.3).
 2     A prefill window that closes while a controller is in ``QUIET`` or ``WAIT``
-      sets ``FILL_*_SHORT``. ``+test=no_prefill`` covers both states.
+      sets ``FILL_*_SHORT``. ``+test=no_prefill`` exercises both states.
 3     The luma of every pixel of a dropped line is open, also for pixels that
       left before the error.
 4     Errors while the block is idle drop nothing, but every error, a stray beat
@@ -298,7 +298,7 @@ corrected and the run now passes.
 5 Review Cases
 ==============
 
-The review cases of the Design Review document are covered by the runs below.
+The cases of the Design Review document are checked by the runs below.
 
 ====  ==========================================================  ======================================
 Case  Failing case                                                Run
@@ -372,8 +372,8 @@ and ``make internal-checks-selftest`` run them in the simulator.
 ``tests/orient4/run.sh`` builds the same bench on a second top level that sets
 ``NUM_ORIENT`` to 4 and runs ``+test=vectors`` and ``+test=edges``. The model
 alone is checked by ``tb/edr_model_check.sv`` as its own top level. The
-bench also runs in the four-state simulator, whose command is given in
-``tools/README.rst``.
+bench also runs in the four-state simulator, whose command is given in the
+Tool Setup document, section 5.
 
 8 Not Covered
 =============

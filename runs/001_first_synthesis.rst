@@ -33,7 +33,7 @@ total              7,514   19,118  43     10      26,694
 =================  ======  ======  =====  ======  ======
 
 The standard cells cover 4,136 um2 by their LEF sizes, and the macros
-8,427 um2. SLVT cells were 5.6% of the total. The synthesis tool's own layout
+8,427 um2. SLVT cells were 5.6% of the total. The synthesis tool's layout
 estimate put the worst path 16.6 ps short of 1.0 ns (``u_regs.cfg_gain`` to
 ``u_edge_detect.edge_weight``), while OpenSTA on the same netlist with ideal
 wires gave +127.8 ps.
@@ -45,9 +45,9 @@ Trial synthesis of the edge detector gave 6,958 cells at four orientations and
 9,273 at eight, so the whole block spans about 24,000 to 26,700 cells over the
 range, and about 28,000 placed cells at eight orientations. Every value in the
 range stays below 50,000 placed cells, so ``NUM_ORIENT`` stays at 8, the
-largest value and the nearest to the target. The block is smaller than the
-plan's estimate because most of its area is in the 7,500 flops, not in logic.
+largest value and the nearest to the target. The block is smaller than first
+estimated because most of its area is in the 7,500 flops, not in logic.
 
-The outline was derived from this netlist at 53% utilization and 1.39:1:
-(4,136 + 8,427) / 0.53 = 23,704 um2, a core of 181.4 x 130.7 um. The plan's
-first estimate of 190 x 135 um assumed more logic.
+The outline was derived from this netlist at 53% utilization and 1.39:1,
+which gives (4,136 + 8,427) / 0.53 = 23,704 um2 and a core of
+181.4 x 130.7 um. The first estimate of 190 x 135 um assumed more logic.

@@ -8,7 +8,7 @@ Run 003: First Whole Sign-Off
 The design of commit 3a10087 was rebuilt from synthesis to the GDS in
 ``build/`` (``make layout``, about 2 minutes on 8 threads) and the whole
 sign-off was run on it (``signoff run signoff/avesta_edr.toml --record``,
-11 minutes). The pending list held only the project's own rows.
+11 minutes). The pending list held only rows of the project.
 
 2 Result
 ========

@@ -5,7 +5,7 @@ Run 004: ECO and Whole Sign-Off Pass
 1 ECO
 =====
 
-``make eco`` read sign-off's own parasitics of run 003, which matched the
+``make eco`` read sign-off's parasitics of run 003, which matched the
 checksum of the final DEF, and repaired hold on the routed database:
 
 .. code-block:: text

@@ -8,9 +8,9 @@ Run 005: Sign-Off from a Clean Checkout
 Commit f149b29 was cloned into an empty scratch folder, and ``make signoff``
 was run there with an empty home folder (17 min 42 s on the 15 cores of the
 machine). The target rebuilt synthesis, the layout and the GDS, ran the ECO
-stage on the flow's own extraction, then the whole sign-off with
+stage on the flow's extraction, then the whole sign-off with
 ``--record``, then the project's checks. The lock check could not apply in
-that folder, because the locked limits are compared from the project's own
+that folder, because the locked limits are compared from the project's usual
 place only.
 
 2 Result

@@ -77,21 +77,20 @@ Total                                        7,417     6,378     1,895     1,934
 ===========================================  ========  ========  ========  ========
 
 By stage, run 004 took 5,233 buffers after the tree, 1,029 after global
-routing and 1,155 in the ECO; run 006 took 1,872, none and 23. The causes
+routing and 1,155 in the ECO. Run 006 took 1,872, none and 23. The causes
 and fixes were these.
 
 * Scan links between clock leaves took 3,963 buffers in run 004. Links
   within a leaf took none. The chains are now ordered by clock leaf after the
-  tree, which leaves 497 links between leaves instead of 3,540 (Test
-  document, section 2).
+  tree, which leaves 497 links between leaves instead of 3,540 (Scan
+  Test document, section 2).
 * The layout tool padded every end near the 5 ps margin for the wires to
   come, after the tree and again after global routing, where 43 failing ends
   brought 1,029 buffers. Hold repair now fixes only the ends under the
   margin, and the repair after global routing is skipped.
 * The ECO of run 005 padded every end under 5 ps on the flow's extraction
-  (1,432 buffers for one miss). It now times the layout on sign-off's own
-  parasitics and repairs only the ends under 1 ps: 166 ends, mended with 23
-  buffers. It also sized up 68 cells that broke the slew limit.
+  (1,432 buffers for one miss). It now times the layout on sign-off's
+  parasitics and repairs only the 166 ends under 1 ps, with 23 buffers. It also sized up 68 cells that broke the slew limit.
 * Delay cells replace one or two buffers each (section 4).
 
 The SRAM inputs still take the most buffers per end, because the macros'
@@ -103,7 +102,7 @@ typical-only views ask 50 ps of hold at every corner.
 The platform's pattern ``*xp*_ASAP7*`` bars the kit's delay cells
 (``HB1xp67`` to ``HB4xp67``) with its weak cells. The pattern is lifted for
 hold repair alone. On the tree database of run 004, with every hold buffer
-taken out, the same repair was run twice.
+taken out, the same repair was run twice, with the results below.
 
 ===================  ========  ===========  ====================
 Cells allowed        Cells     Area         Worst hold after
@@ -128,7 +127,7 @@ onto copy 0 (52 sinks against 13 in the first layout of this run), because
 the two copies hold equal values, so the select wires are kept apart
 (commit 6a6d1f7). The record (``runs/clone_record.rst``) now times both the
 design as built and the merged design on sign-off's extraction of its own
-final layout.
+final layout, as listed below.
 
 ============================  =========  =========  ===============  ===============
 Copy                          Sinks      Sinks      Worst slack out  Worst slack out
@@ -164,8 +163,8 @@ stand at x = 169 and 179 um (149 and 159 um at 0.60). Stage 23 reads
 
 On the layout of run 004 the layout tool, reading sign-off's parasitics, gave
 +6.01 ps of hold and +28.16 ps of setup, where sign-off gave +6.02 ps and
-+28.99 ps. The ECO margin of 1 ps covers that difference. The ECO's own
-rerouting then cost 0.5 ps: it left every end at 1 ps or more on the
++28.99 ps. The ECO margin of 1 ps covers that difference. The rerouting
+of the ECO then cost 0.5 ps. It left every end at 1 ps or more on the
 parasitics before it, and sign-off read +0.5 ps after it.
 
 8 Open and Unchecked
@@ -175,7 +174,7 @@ parasitics before it, and sign-off read +0.5 ps after it.
   needs the ECO again.
 * The merged design of the clone record is not put through the ECO, so its
   layout lacks the ECO's 23 buffers and 68 resized cells.
-* The comparison of the two densities rests on the flow's own extraction
+* The comparison of the two densities rests on the flow's extraction
   after routing. Only the layout at 0.45 went through sign-off.
 * Run 004 was timed for the hold table with the flow's extraction, which
   reads the SRAM data inputs about 20 ps lower than sign-off's. Its SRAM

@@ -21,7 +21,8 @@ between them from the input pins (west) to the output pins (east). Drawn by
 Figures come from run 006 (`make signoff` on the working build of commit
 6a6d1f7). Run 007 rebuilt the same layout, byte for byte, from a clean clone
 of commit c0dd7a6, and run 008 passed the release sign-off on it. Sign-off ran
-with the locked limits in all three.
+with the locked limits in all three. The targets and results are listed
+below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -59,15 +60,15 @@ Closed:
   clean checkout (runs 007 and 008) as on the working build (run 006).
 - The RTL was frozen at commit 2dd6928 with the outline; the two later RTL
   changes serve the phase copies and name their reasons.
-- Hold is repaired at its cause: 1,895 hold cells against 7,417 in run 004
-  (`runs/hold_buffers.rst`, run 006 record).
+- Hold is repaired at its cause, with 1,895 hold cells against 7,417 in
+  run 004 (`runs/hold_buffers.rst`, run 006 record).
 - Hand-off views are built by `make handoff` and checked against the layout
-  by `make check-views` (`doc/integration.rst`).
+  by `make check-views` (Integration Notes, section 2).
 
 Open:
 
-- The block holds 30,861 placed cells, below the requested 50,000. Every
-  orientation count is below it, and the largest (8) is used (run 001).
+- The block holds 30,861 placed cells, below the requested 50,000. All
+  orientation counts stay below it, and the largest (8) is used (run 001).
 - Hold at FF has 0.5 ps in hand after the ECO.
 - Sign-off counts one mutant as a survivor (`edr_gather.sv:182`). The
   internal checks of the bench catch it and the second port-invisible mutant,
@@ -83,17 +84,18 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the bench, coverage and mutants in the sign-off command, the flow
 through global placement, the equivalence of its netlist to the RTL, the early
-sign-off on the placed DEF, the floorplan and scan check with its own failing
-case, the scan shift through every chain with its failing case, the
+sign-off on the placed DEF, the floorplan and scan check with its failing
+case, the scan shift through all chains with its failing case, the
 four-state reset test, the internal checks with their failing cases, and the
 bench at four orientations (about 14 minutes).
 
 `make signoff` rebuilds the layout from the RTL to the GDS, extracts it with
 the sign-off command, runs the ECO stage on those parasitics, the whole
-sign-off and then the project's own checks and records (`signoff-scripts`).
+sign-off and then the project's checks and records (`signoff-scripts`).
 With `RECORD_RUN=N` it records the figures in `runs/signoff.csv`; without it
 they are compared with that file. `make handoff` writes the views for chip
-integration and `make check-views` checks them (`doc/integration.rst`).
+integration and `make check-views` checks them (Integration Notes,
+section 2).
 Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
 `clock-report`, `stage-table`, `clone-record`, `hold-table`, `picture`,
 `picture-final`. Results go to `build/`.
@@ -105,6 +107,8 @@ versions are described in `tools/README.rst`.
 
 ## Layout of the repository
 
+The folders are listed below.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
@@ -114,7 +118,7 @@ versions are described in `tools/README.rst`.
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO and view scripts |
 | `tools/` | synthesis script, tool make includes and tool notes |
-| `scripts/` | checks and reports of the project's own |
+| `scripts/` | the project's checks and reports |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, floorplan, clock tree, constraints, verification, test, integration, review |
 | `runs/` | run table, run records, per-stage table, clone record, hold-buffer table, recorded sign-off figures |
