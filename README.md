@@ -87,7 +87,7 @@ through global placement, the equivalence of its netlist to the RTL, the early
 sign-off on the placed DEF, the floorplan and scan check with its failing
 case, the scan shift through all chains with its failing case, the
 four-state reset test, the internal checks with their failing cases, and the
-bench at four orientations (about 14 minutes).
+bench at four orientations (about 13 minutes).
 
 `make signoff` rebuilds the layout from the RTL to the GDS, extracts it with
 the sign-off command, runs the ECO stage on those parasitics, the whole
