@@ -157,3 +157,36 @@ internal-checks-selftest: $(SIM_CELLS)
 	  fi; \
 	done; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Bench runs
+# -----------------------------------------------------------------------------
+
+# Every run of the bench in design.json, on RTL_FILES. Each run must exit 0
+# and end with BENCH PASS, or, where BENCH_DIFF names a script, fail only in
+# the way that the script accepts from its log. With the patched RTL of
+# release 1.1 this is the release 1.0 bench on the new design, which differs
+# only where a run writes CTRL bit 2 and reads it back.
+RUNS_DIR   = $(SIM_DIR)/runs
+BENCH_DIFF ?=
+BENCH_SIM  = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) +period_ns=1
+
+.PHONY: bench-runs
+bench-runs: $(SIM_CELLS)
+	@[ -n "$(BENCH_FILES)" ] && [ -n "$(BENCH_RUNS)" ] || { echo "no bench files or runs in design.json"; exit 1; }
+	mkdir -p $(RUNS_DIR)
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(RUNS_DIR)/$$run.log; \
+	  $(BENCH_SIM) $(RTL_FILES) +test=$$run > $$log 2>&1; code=$$?; \
+	  last="$$(tail -n 1 $$log)"; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$$run: pass"; \
+	  elif [ -n "$(BENCH_DIFF)" ] && $(BENCH_DIFF) $$log; then \
+	    echo "$$run: differs as allowed"; \
+	  else \
+	    echo "$$run: FAIL (exit $$code, last line '$$last')"; \
+	    grep -m 5 -E '^ERROR' $$log; status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -65,3 +65,20 @@ equivalence: $(SYNTH_NETLIST)
 	cd $$(realpath $(EQ_DIR)) && start=$$(date +%s) && \
 	  { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; } ; \
 	  tail -n 1 eqcheck.log; echo "eqcheck: exit $$status after $$(( $$(date +%s) - start )) s"; exit $$status
+
+# -----------------------------------------------------------------------------
+# Gates of the limited-range change
+# -----------------------------------------------------------------------------
+
+# The logic that the layout change of release 1.1 splices in, mapped alone to
+# the cells of the main synthesis
+LIMITED_LOGIC = $(BUILD)/eco/gates/limited_logic.v
+
+$(LIMITED_LOGIC): tools/limited_synth.tcl flow/limited_logic.sv constraints/limited_logic.sdc
+	mkdir -p $(@D)
+	SYNTH_LIBS="$(SYNTH_VT_LIBS)" gatesyn tools/limited_synth.tcl $(@D) constraints/limited_logic.sdc \
+	  flow/limited_logic.sv > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+.PHONY: eco-gates
+eco-gates: $(LIMITED_LOGIC)
