@@ -340,6 +340,7 @@ signoff: layout
 	status=0; \
 	signoff run signoff/avesta_edr.toml $(if $(RECORD_RUN),--record) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-eco || status=1; \
 	exit $$status
 
 # The project's own checks of what sign-off does not measure, on the same
@@ -350,7 +351,8 @@ SIGNOFF_OUT = $(BUILD)/signoff/avesta_edr
 signoff-scripts:
 	status=0; \
 	for step in "scan-shift SCAN_NETLIST=$(LAYOUT)/routed.v" reset-x clock-report check-floorplan \
-	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT)" clone-record hold-table; do \
+	            "stage-table REPORT_SIGNOFF=$(SIGNOFF_OUT) STAGE_TABLE_RST=runs/stage_table_1.0.rst" \
+	            clone-record hold-table; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory BUILD=$(BUILD) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
@@ -378,6 +380,7 @@ timing-placed: $(LAYOUT)/placed.odb
 
 include scripts/reports.mk
 include scripts/handoff.mk
+include scripts/limited.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet
 .PHONY: vt-share-selftest

@@ -73,3 +73,33 @@ S5    An asynchronously asserted reset reaching the        medium    Each reset 
       bridge's synchronous resets could let a request                flops without an asynchronous clear, so reset     reset paths in sign-off
       survive with cleared data.                                     assertion is synchronous and timed.
 ====  ===================================================  ========  ================================================  ================================
+
+4 Review of the Release 1.1 Change
+==================================
+
+The limited-range output of release 1.1 (Specification, sections 5.8 and 9)
+was reviewed once, from the requirements and the description of the change
+alone, for ordinary operation, mode changes and resets, and budgets. Its five
+findings are listed below with the fix now in the description.
+
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Checked by
+====  ===================================================  ========  ================================================  ================================
+E1    A take on every ``in_sof`` would let ``COMMIT``      high      ``LIMITED`` is taken only at the ``in_sof`` beat  ``+test=limited`` (mid-frame
+      with ``LIMITED`` written in stripe 5 of a frame                that carries ``in_frame_start``, with the rest    write in stripe 1 of a 3-stripe
+      clamp stripes 6 to 14 and leave 0 to 5.                        of the set.                                       frame, every stripe of the next
+                                                                                                                       frame clamped)
+E2    Stitching the new flops into the chain that passes   medium    Both flops join a ``clk`` chain next to a flop    scan shift simulation of the
+      nearest could put a ``clk`` flop into the                      of their own clock gate, never chain 8.           release 1.1 layout, sign-off
+      ``pclk`` chain 8.                                                                                                crossings and shift-mode slack
+E3    A clamp on the finished sum of stage 23 adds 60 to   medium    Both range tests are taken from the operands of   stage-23 paths in the run 009
+      90 ps to a path with +55.3 ps, and a compare                   the final add in parallel with it and act on the  record, ``+test=limited``
+      before rounding passes 940.75.                                 rounded value, so the path gains the select.      (values 0 to 1023, sums of
+                                                                                                                       940.5 and 940.75)
+E4    A new flop placed beside the clamp would hang a      low       Both flops stand beside their clock gates in the  clock report on the release 1.1
+      long branch on a gated clock and slow its other                register file, and ``LIMITED`` runs to the clamp  layout, sign-off clocks and
+      sinks.                                                         as data.                                          electrical
+E5    With the documents in the patch, the checkout        low       The documents are edited in place, with           read of the Interface document
+      would describe release 1.0 while the views are of              ``LIMITED`` marked as a release 1.1 field.        against the ``CTRL`` checks of
+      release 1.1.                                                                                                     ``+test=limited``
+====  ===================================================  ========  ================================================  ================================

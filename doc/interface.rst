@@ -71,7 +71,8 @@ Address   Name              Access  Reset           Fields
 0x000     ``ID``            RO      0x4544521N      N = ``NUM_ORIENT``, writes ignored without error
 0x004     ``CTRL``          RW      0x00000001      [0] ``ENABLE``. [1] ``COMMIT``, write 1 to set, reads
                                                     1 until the set is taken, and writing 0 has no
-                                                    effect
+                                                    effect. [2] ``LIMITED`` (release 1.1), output
+                                                    luma clamped to 64..940, reset 0
 0x008     ``STATUS``        W1C     0x00000000      sticky errors, bits below
 0x00C     ``FRAME_LINES``   RW      0x00000870      [11:0] lines per stripe, 2160
 0x010     ``EDGE_THRESH``   RW      0x00400010      [9:0] ``AGREE`` 16, [25:16] ``STEP`` 64
@@ -85,9 +86,17 @@ Address   Name              Access  Reset           Fields
 0x034     ``VCOEF23``       RW      0x30102020      phase 2 (32, 32) and phase 3 (16, 48), as above
 ========  ================  ======  ==============  =====================================================
 
-``ENABLE``, ``FRAME_LINES``, ``EDGE_THRESH``, ``BLEND_GAIN``, ``HCOEF*`` and
-``VCOEF*`` form the set that is taken at a frame start. Coefficients have six
-fraction bits.
+``ENABLE``, ``LIMITED``, ``FRAME_LINES``, ``EDGE_THRESH``, ``BLEND_GAIN``,
+``HCOEF*`` and ``VCOEF*`` form the set that is taken at a frame start.
+Coefficients have six fraction bits.
+
+``LIMITED`` is a field of release 1.1. A ``CTRL`` write sets the pending copy
+of ``ENABLE`` and ``LIMITED`` from bits 0 and 2 of the data, and a ``CTRL`` read
+returns both pending copies with ``COMMIT`` in bit 1. While the active
+``LIMITED`` is 1, every output luma is clamped to 64..940 (Specification,
+section 5.8), whatever ``ENABLE`` is. While it is 0, the output is that of
+release 1.0 bit for bit. A ``clk`` reset clears both copies, and a ``presetn``
+reset alone leaves them.
 
 The ``STATUS`` bits are listed below.
 
@@ -120,6 +129,10 @@ set is taken at a frame start                       write stays pending. Softwar
                                                     free. ``COMMIT`` decides what is taken.
 ``COMMIT`` write in the clock of a take             ``COMMIT`` stays set and the set is taken at the next frame
                                                     start.
+``CTRL`` write in the clock of a take               The take copies ``ENABLE`` and ``LIMITED`` from before the
+                                                    write, and the written values stay pending. If the write
+                                                    sets ``COMMIT``, they are taken at the next frame start.
+                                                    Which side of the take the write lands is free, as above.
 Error event and ``STATUS`` write-one-to-clear of    The bit stays set.
 the same bit in one clock
 Fill beat and a read of the same bank               The read wins. The beat is outside its window, is not

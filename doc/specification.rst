@@ -41,7 +41,13 @@ its commit message. Two have been made since, both for the two hand-made
 copies of the interpolation phase register in the gather, and neither
 visible at the ports: the two interpolator rows select their coefficients
 from different copies (commit 2a32a78), and synthesis keeps the two selects
-apart (commit 6a6d1f7).
+apart (commit 6a6d1f7). Release 1.0 is commit 297a539.
+
+Release 1.1 adds the limited-range output (``CTRL.LIMITED``, section 5.8). It
+is made as a functional change on the routed layout of release 1.0, whose RTL
+stays as it is. The change to the RTL and the testbench is the patch in
+``eco/``, and its layout change is described in the Floorplan document,
+section 13.
 
 2 Stream Timing
 ===============
@@ -273,7 +279,19 @@ coefficients of section 9, for each frame:
 
 With ``Sp`` and ``Sn`` the samples of the previous and the next frame:
 ``avg = rne(Sp + Sn, 1)``, ``d = avg - C`` (signed 11 bits),
-``out = sat(C + rne(d * w, 6), 0, 1023)``.
+``b = sat(C + rne(d * w, 6), 0, 1023)``.
+
+The output luma is ``b`` while the active ``LIMITED`` is 0. While it is 1
+(release 1.1), the output is ``b`` clamped to the 10-bit video range,
+``out = min(max(b, 64), 940)``, so a value below 64 leaves as 64 and a value
+above 940 as 940. The clamp acts on the rounded 10-bit value: a sum of 940.5
+before rounding gives 940 (round to even) and stays, and 940.75 gives 941 and
+leaves as 940. It applies to every output pixel whatever ``ENABLE`` is, so
+with ``ENABLE`` at 0 (``w = 0``, ``b = C``) the gathered pixel is clamped too.
+``LIMITED`` changes only at the take of section 9, and a stripe in flight
+when it is written keeps the value of its frame. The pipeline is empty when
+the next ``in_sof`` is accepted (section 2.4), so every pixel of a frame
+leaves with one value of ``LIMITED``.
 
 6 Memories
 ==========
@@ -444,7 +462,10 @@ copy, which the pipeline uses, is taken from the pending copy at the edge that
 accepts an ``in_sof`` beat with ``in_frame_start`` high, when ``COMMIT`` is set.
 That edge also clears ``COMMIT``. Software therefore writes the whole set and
 then ``COMMIT``, and a frame is always processed with one set of values. A
-stripe without ``in_frame_start`` keeps the set of its frame.
+stripe without ``in_frame_start`` keeps the set of its frame. ``LIMITED``
+(release 1.1) belongs to the set like ``ENABLE``: a reset of the ``clk``
+domain clears both of its copies, and a reset of the ``pclk`` domain alone
+leaves them as they are.
 
 The APB side holds address, data and direction stable and raises a request,
 which crosses to ``clk`` through a two-flop synchronizer. The ``clk`` side does the

@@ -65,6 +65,13 @@ step internal-checks-selftest make BUILD="$BUILD" internal-checks-selftest
 # Design at the smallest orientation count
 step orient4 tests/orient4/run.sh
 
+# Release 1.1: bench, coverage and mutants of the patched sources, and the
+# release 1.0 bench on the patched RTL
+step eco-source make BUILD="$BUILD" eco-source
+step eco-bench signoff run signoff/avesta_edr_eco.toml --out "$BUILD/signoff/ci_eco_bench" \
+  --only lock,design,bench,coverage,mutants
+step eco-release-bench make BUILD="$BUILD" eco-release-bench
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

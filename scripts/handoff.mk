@@ -3,12 +3,14 @@
 # =============================================================================
 
 # The views are written from HANDOFF_DEF and its GDS beside it, and checked
-# against the sign-off run of that layout in HANDOFF_SIGNOFF
-HANDOFF         = $(BUILD)/handoff
-HANDOFF_WORK    = $(BUILD)/handoff_work
-HANDOFF_DEF    ?= $(LAYOUT)/final.def
+# against the sign-off run of that layout in HANDOFF_SIGNOFF. They are those
+# of release 1.1 unless both name the layout and sign-off run of release 1.0
+# (build/layout/final.def and build/signoff/avesta_edr).
+HANDOFF        ?= $(BUILD)/handoff
+HANDOFF_WORK   ?= $(BUILD)/handoff_work
+HANDOFF_DEF    ?= $(ECO_LAYOUT)/final.def
 HANDOFF_GDS    ?= $(HANDOFF_DEF:.def=.gds)
-HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF)
 HANDOFF_CORES  ?= 4
 HANDOFF_LOGS    = $(WORK)/logs/asap7/avesta_edr/base
 

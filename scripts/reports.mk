@@ -26,6 +26,9 @@ REPORT_INPUTS    = DEF=$(abspath $(LAYOUT))/$(REPORT_STAGE).def \
                    PARASITICS=$(REPORT_WIRES) CLOCKS=$(REPORT_CLOCKS)
 endif
 
+# The table of the current release; release 1.0's layout writes its own
+STAGE_TABLE_RST ?= runs/stage_table.rst
+
 # Run and commit named in the first line of both records
 RECORD_RUN    ?=
 RECORD_COMMIT ?= $(shell git rev-parse --short HEAD)
@@ -41,9 +44,9 @@ STAGE_TABLE = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/stage_table.tcl) \
 .PHONY: stage-table
 stage-table: $(REPORT_LAYOUT)
 	mkdir -p $(LAYOUT)
-	$(STAGE_TABLE) RUN_LOG_NAME_STEM=stage_table STAGE_OUTPUT=$(abspath runs/stage_table.rst) \
+	$(STAGE_TABLE) RUN_LOG_NAME_STEM=stage_table STAGE_OUTPUT=$(abspath $(STAGE_TABLE_RST)) \
 	  > $(abspath $(LAYOUT))/stage_table.log 2>&1 || { tail -n 40 $(LAYOUT)/stage_table.log; exit 1; }
-	sed -n '/^2 Stages/,$$p' runs/stage_table.rst
+	sed -n '/^2 Stages/,$$p' $(STAGE_TABLE_RST)
 	grep "^Stage table" $(LAYOUT)/stage_table.log
 
 # The table must fail on a map whose output stage matches no register, and on
