@@ -358,3 +358,54 @@ covers the two timers' difference, and ends that meet it are not padded. The
 wires of every net whose pins changed or moved are removed and routed again,
 the fillers are put back, and the final report, DEF and GDS are written
 again. A second ``make eco`` starts from the result of the first.
+
+13 Release 1.1 Layout Change
+============================
+
+Release 1.1 adds ``CTRL.LIMITED`` (Specification, section 5.8) to the routed
+layout of release 1.0 without moving any of its cells. ``make eco-layout``
+starts from the released database, the output of the release's ECO stage,
+and runs ``flow/limited_eco.tcl`` on it, then the repair of section 12 on
+sign-off's parasitics of the changed layout. The RTL of release 1.0 and every
+script that builds its layout stay as they are, so ``make signoff`` still
+rebuilds release 1.0 byte for byte before it makes the change.
+
+The change consists of the parts below. Every object is found by query:
+registers by their RTL name, clock gates and the reset bypass by instance
+name, and nets through the pins of those cells.
+
+==========================  =========================================================================
+Part                        Layout
+==========================  =========================================================================
+``LIMITED`` flops           Two ``SDFHx1`` flops named as synthesis names them in the patched RTL
+                            (``u_regs.limited_pending``, ``u_regs.cfg_limited``). Each is clocked by
+                            the leaf of its clock gate's tree that lies nearest the gate, placed
+                            beside a flop of that leaf, and stitched behind it in its chain. The
+                            register file's gates clock only ``clk`` flops, so the chain is one of 0
+                            to 7, never chain 8. The reset and the next-state logic of both flops
+                            come from the added logic.
+Added logic                 ``flow/limited_logic.sv``, mapped alone to the cells of the main
+                            synthesis under ``constraints/limited_logic.sdc``: the two range tests
+                            of stage 23, the clamp select in front of each ``out_luma`` D pin, bit
+                            2 of the ``CTRL`` read data, and the next state of both flops.
+Operand taps                The range tests read the ``centre``, ``product_high`` and
+                            ``product_low`` registers of stage 22 through one ``BUFx2`` beside each
+                            flop, so that each flop gains one input pin of load.
+Reset tap                   One ``BUFx2`` beside the ``clk`` reset bypass feeds the added logic.
+==========================  =========================================================================
+
+The range tests come from the operands of the final add, each as its own
+carry chain, so that the path of stage 23 gains only the select. Two
+placements were measured on sign-off's parasitics before the taps were
+added. Connecting the added logic to the register outputs directly raised
+their load from 2.2 to 3.8 fF, which cost stage 23 21 ps. Connecting it to
+the reset bypass raised that output from 2.0 to 7.8 fF, which cost the fill
+controllers' reset path 37 ps. With one buffer at each place, both costs
+fell to a few picoseconds.
+
+Each added cell starts at the mean place of the cells that it connects to,
+and the legalizer then moves it to the nearest free site. Every start cell is
+locked during legalization. The fillers are taken out first and put back
+afterwards. The wires of every net whose pins changed are removed, and those
+nets are routed again incrementally. The added cells, the nets routed again
+and the stage-23 delays of the change are given in the run 009 record.

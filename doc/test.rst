@@ -40,6 +40,26 @@ most, so a load of the ``clk`` chains takes 976 shift clocks. Chains of odd
 length deliver their bits inverted. Shift runs at 10 ns on both clocks, and
 the scan ports have 40% of that period (Interface, section 5).
 
+Release 1.1 adds the two ``LIMITED`` flops as scan flops of their clock gates'
+chains (Floorplan, section 13). ``u_regs.limited_pending`` follows
+``u_regs.vcoef_pending[9]`` in chain 5 (flop 430), and ``u_regs.cfg_limited``
+follows ``u_regs.cfg_vcoef[62]`` in chain 6 (flop 162). The chains of release
+1.1 (7,889 scan flops) are listed below. A load still takes 976 shift clocks.
+
+=====  =======  ======  ========
+Chain  Clock    Flops   Polarity
+=====  =======  ======  ========
+0      clk      976     true
+1      clk      976     true
+2      clk      976     true
+3      clk      975     inverted
+4      clk      975     inverted
+5      clk      976     true
+6      clk      976     true
+7      clk      975     inverted
+8      pclk     84      true
+=====  =======  ======  ========
+
 2 Stitching
 ===========
 
@@ -115,7 +135,7 @@ conditions hold.
 * The 128 bits after that point equal the bits shifted in, inverted when the
   length is odd.
 * A ``clk`` chain is as long as the ``clk`` count divided by eight, rounded
-  either way (975 or 976 flops in run 006), and the ``clk`` chains hold every ``clk`` scan
+  either way (975 or 976 flops in runs 006 and 009), and the ``clk`` chains hold every ``clk`` scan
   flop together.
 * Chain 8 holds every ``pclk`` scan flop.
 * Its output does not move while only the other clock runs.

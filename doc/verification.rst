@@ -382,3 +382,105 @@ The bench holds ``scan_en`` at 0, so the scan chains are left to the scan
 shift simulation, and it raises ``test_mode`` only around one ``rst_n``
 pulse. Clock-domain crossings are exercised only at the phases of the runs.
 Errors that meet on one edge are not exercised, except the case of reading 8.
+
+9 Release 1.1
+=============
+
+9.1 Bench of the Change
+-----------------------
+
+Release 1.1 adds ``CTRL.LIMITED`` (Specification, section 5.8). Its model and
+bench changes are part of ``eco/limited_range.patch`` and apply to a copy of
+``tb/``. The model holds ``LIMITED`` in both copies, and each pixel records the
+active ``ENABLE`` and ``LIMITED`` at its slot with its blended value ``b``, so
+every pixel of a frame leaves with the value of its frame. With ``LIMITED`` at 0
+the model computes what release 1.0 did.
+
+The patched bench has twelve runs (``eco/design.json``). The ten runs of
+section 2 are unchanged, except that the workload runs as
+``+test=workload +limited=1``, which writes ``CTRL = 0x7`` before the first
+frame, so that line clocks, latency and the activity for power are those of
+the clamped output. The two new runs are listed below. Each compares every
+output with the model, and each fails if a listed case does not occur, so a
+changed picture cannot drop a case silently.
+
+=========================  ======================================================================  =======  =====
+Run                        Content                                                                 Clocks   Time
+=========================  ======================================================================  =======  =====
+``+test=limited``          Read-back of ``CTRL`` after writes of bits 2 to 0 in twelve             47,800   0.8 s
+                           combinations, upper bits random. Four frames with (``LIMITED``,
+                           ``ENABLE``) at (0, 1), (0, 0), (1, 0) and (1, 1), each with blended
+                           values 0, 63, 64, 65, 939, 940, 941 and 1023, and sums of 940.5 and
+                           940.75 before rounding with ``LIMITED`` 1. ``LIMITED`` and ``COMMIT``
+                           written in line 1 of stripe 1 of a 3-stripe frame: stripes 1 and 2
+                           unclamped, every stripe of the next frame clamped. A ``CTRL`` write
+                           that flips ``ENABLE`` and ``LIMITED`` with ``COMMIT``, moved over 11
+                           edges around a take: both outcomes must occur, and each frame must
+                           follow the outcome that ``COMMIT`` reads back.
+``+test=limited_reset``    ``LIMITED`` set and committed. A ``presetn`` pulse alone in line 2 of   13,700   0.2 s
+                           stripe 0 and a ``CTRL`` read in the first ``pclk`` cycle after it
+                           (reads 0x5, output stays clamped). A 40-clock ``rst_n`` pulse in
+                           stripe 2 with reads in flight: pixels leaving before the reset edge
+                           keep the clamp, a ``CTRL`` read in the first ``pclk`` cycle after it
+                           ends with ``apb_pslverr`` or 0x1, every register reads its reset
+                           value, and a stripe started at edge k + 3 is not clamped.
+=========================  ======================================================================  =======  =====
+
+A sum of 940.5 before rounding gives 940 and stays, and 940.75 gives 941 and
+leaves as 940. The directed values with ``ENABLE`` at 1 count only for pixels
+whose weight is above 0.
+
+9.2 Release 1.0 Bench on the Patched RTL
+----------------------------------------
+
+``make eco-release-bench`` runs the ten runs of section 2, unchanged, on the
+patched RTL. Nine pass. ``+test=registers`` writes random data to ``CTRL`` and
+reads bit 2 back as an unused bit of release 1.0, which release 1.1 defines
+as the pending ``LIMITED``, so that run fails on exactly those reads (two in
+seed 1). ``tests/release/ctrl_bit2_only.py`` accepts a failed run only when
+every error is such a read and the bench printed every error it counted, and
+it fails on a log whose read differs in another bit. That run never commits
+``LIMITED`` to a frame.
+
+9.3 Checks of the New Runs
+--------------------------
+
+Run on the release 1.0 RTL, which has no ``LIMITED``, ``+test=limited`` fails
+with 4,017 errors, ``+test=limited_reset`` with 1,203 and the clamped workload
+with 4,420, in the simulator and in Verilator. Six altered copies of a
+stand-in for the change were each caught by one of the new runs: an upper
+limit of 939, the clamp before the rounding increment (940.75 leaves as 941),
+the clamp only where the weight is not 0, the clamp following the pending
+copy, a take that copies a ``CTRL`` write of its own clock, and a ``rst_n`` that
+does not clear the active copy.
+
+The take sweep lands the write 17 ``clk`` edges after the ``pclk`` edge at which
+it is set up, which holds for a 1 ns period only. At another period the run
+fails with a message that the writes did not fall on both sides of the take.
+
+9.4 Review Cases of the Change
+------------------------------
+
+The findings of the change's review (Design Review, section 4) are checked as
+listed below.
+
+====  ==========================================================  ======================================
+Case  Failing case                                                Run or check
+====  ==========================================================  ======================================
+E1    ``LIMITED`` taken at a stripe other than a frame start      ``+test=limited`` (mid-frame write)
+E2    a new ``clk`` flop stitched into the ``pclk`` chain         scan shift simulation of the release
+                                                                  1.1 layout, sign-off crossings and
+                                                                  shift-mode slack
+E3    clamp on the finished sum, clamp before rounding            ``+test=limited`` (values and sums),
+                                                                  stage-23 paths in the run 009 record
+E4    a long branch of a gated clock to the clamp                 clock report of the release 1.1
+                                                                  layout, sign-off clocks and electrical
+E5    documents that describe release 1.0                         read of the Interface document against
+                                                                  the ``CTRL`` checks of ``+test=limited``
+====  ==========================================================  ======================================
+
+For E5 the ``CTRL`` row and the transfer table of the Interface document were
+read against the checks of ``+test=limited`` and ``+test=limited_reset``: bit 2
+reads the pending copy, ``COMMIT`` reads 1 until the take, unlisted bits read
+0, a write in the clock of a take has either outcome, and only a ``clk`` reset
+clears the copies. They agree.

@@ -143,3 +143,16 @@ eco-scripts:
 .PHONY: eco-release-bench
 eco-release-bench: $(ECO_SOURCE)/patched
 	$(ECO_MAKE) bench-runs BENCH_DIFF=tests/release/ctrl_bit2_only.py
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The layout of release 1.1 with its added cells in red
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT)/change.png
+
+$(ECO_LAYOUT)/change.png: $(ECO_LAYOUT)/final.gds $(LAYOUT)/final.def flow/change_picture.py
+	klayout -zz -r flow/change_picture.py -rd gds_in=$(ECO_LAYOUT)/final.gds \
+	  -rd def_start=$(LAYOUT)/final.def -rd def_final=$(ECO_LAYOUT)/final.def \
+	  -rd marked=$(ECO_BUILD)/marked.gds -rd png_out=$@
