@@ -379,8 +379,8 @@ timing-placed: $(LAYOUT)/placed.odb
 	done
 
 include scripts/reports.mk
-include scripts/handoff.mk
 include scripts/limited.mk
+include scripts/handoff.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet
 .PHONY: vt-share-selftest
