@@ -12,16 +12,23 @@ unit across a channel to the north. The die is 186.786 x 135.000 um and holds
 ten SRAM macros. Ports and registers are given in the Interface document and
 the function in the Specification.
 
-The figures in this document come from run 006, the layout of commit
-``6a6d1f7``, which sign-off passed. The final DEF of that run has sha256
+This document describes release 1.1, which adds the limited-range output
+(``CTRL.LIMITED``, section 7) to the routed layout of release 1.0 without
+moving its cells, pins or outline. The figures come from run 009, a clean
+rebuild of commit ``42e0720`` that sign-off passed for both releases. The
+final DEF of release 1.1 has sha256
+``828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f``, and
+that of release 1.0, whose figures are those of run 006, has sha256
 ``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``.
 
 2 Views
 =======
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout, ``build/layout/final.def`` and the GDS beside it (``HANDOFF_DEF``
-names another layout). Every session reads the routed layout or the views
+layout of release 1.1, ``build/eco/layout/final.def`` and the GDS beside it.
+The views of release 1.0 come from ``HANDOFF_DEF=build/layout/final.def``
+with ``HANDOFF_SIGNOFF=build/signoff/avesta_edr``, and ``HANDOFF`` and
+``HANDOFF_WORK`` name folders of their own. Every session reads the routed layout or the views
 written from it, and each timing session holds one corner. The views are
 built, never committed, and ``make check-views`` reads them back and compares
 them with the layout and with the sign-off run of that layout.
@@ -66,15 +73,16 @@ parasitics and the kit's cell and SRAM libraries, and it ends with
 ``set_propagated_clock [all_clocks]``.
 
 The register nearest the mean arrival differs by corner, so each corner has
-its own copy. The references of run 006, as sign-off chose them on the same
-layout, are listed below.
+its own copy. The references of run 009, as sign-off chose them on the same
+layout, are listed below. Release 1.0 has references of its own, with the
+same mean arrivals.
 
 ========  ======  ============  ===========================================================
 Clock     Corner  Mean arrival  Reference pin
 ========  ======  ============  ===========================================================
-``clk``   SS      238.3 ps      ``u_edge_detect.g_vector[4].g_used.vector4_q[3]$_DFF_P_/CLK``
-``pclk``  SS      100.5 ps      ``u_bridge.wdata[0]$_DFFE_PP_/CLK``
-``clk``   FF      134.9 ps      ``u_edge_detect.g_vector[2].g_used.vector3_q[10]$_DFF_P_/CLK``
+``clk``   SS      238.3 ps      ``u_edge_detect.g_vector[23].g_used.vector3_q[1]$_DFF_P_/CLK``
+``pclk``  SS      100.5 ps      ``u_bridge.wdata[9]$_DFFE_PP_/CLK``
+``clk``   FF      134.9 ps      ``u_edge_detect.g_vector[9].g_used.vector3_q[4]$_DFF_P_/CLK``
 ``pclk``  FF      53.9 ps       ``u_apb_reset.release_n$_DFF_P_/CLK``
 ========  ======  ============  ===========================================================
 
@@ -94,11 +102,11 @@ The insertion delay of the block's own tree is held in clock-tree-path arcs,
 which the timer adds to every arc only when the top's clocks are propagated.
 The model has one clock-to-output arc for each edge, the latest. Hold into
 the receiving blocks must therefore be checked flat, with the handed netlist,
-parasitics and constraints, because the earliest arrival lies up to 53.1 ps
-(SS) and 26.7 ps (FF) before the model's arc (run 006). The clock-to-output
+parasitics and constraints, because the earliest arrival lies up to 53.2 ps
+(SS) and 26.7 ps (FF) before the model's arc (run 009). The clock-to-output
 tables are indexed by the load outside the block and leave out the
 capacitance of the port's own net (up to 7.6 fF on ``apb_prdata``), so they read a few
-picoseconds early for a 10 fF load (4.1 ps at FF in run 006).
+picoseconds early for a 10 fF load (4.1 ps at FF in run 009).
 
 2.3 Checks
 ----------
@@ -141,13 +149,16 @@ each.
 2.4 Check Results
 -----------------
 
-The views of run 006 were checked on its final layout, ``final.def``
-sha256 ``bff9eab2b186237a`` (first 16 digits), against the sign-off run of
-that layout (verdict PASS), whose ``report.json`` records the checksum. The
-handed netlist equals sign-off's ``layout/final.v`` (sha256
-``1fe1ec32a37c26d0``), and the GDS equals the layout's. All 419 LEF pins lie
+The views of release 1.1 were built and checked in the folder of run 009 on
+its final layout, ``build/eco/layout/final.def`` sha256 ``828c6e1d30deb796``
+(first 16 digits), against the sign-off run of that layout (verdict PASS),
+whose ``report.json`` records the checksum. The handed netlist equals
+sign-off's ``layout/final.v`` (sha256 ``c38063315cf2a689``), which sign-off
+proved against the resynthesized patched RTL and the patched RTL, and the
+GDS equals the layout's (sha256 ``ab284fd93656e580``). All 419 LEF pins lie
 exactly on their DEF shapes, and both parasitics files equal sign-off's
-extraction apart from the date.
+extraction apart from the date. The views of release 1.0 (run 006) passed
+the same checks.
 
 The largest offset of each kind of model arc is listed below.
 
@@ -156,7 +167,7 @@ Corner  Arc              Arcs  Largest offset      Port
 ======  ===============  ====  ==================  ==========================
 SS      setup            686   1.78 ps             ``in_sof`` rise
 SS      hold             686   2.01 ps             ``in_sof`` rise
-SS      clock-to-output  96    4.20 ps (1.1 %)     ``out_frame_start`` rise
+SS      clock-to-output  96    4.19 ps (1.1 %)     ``out_frame_start`` rise
 FF      setup            686   1.78 ps             ``in_sof`` fall
 FF      hold             686   2.00 ps             ``in_mv_y[5]`` rise
 FF      clock-to-output  96    4.09 ps (3.1 %)     ``apb_prdata[7]`` rise
@@ -164,10 +175,10 @@ FF      clock-to-output  96    4.09 ps (3.1 %)     ``apb_prdata[7]`` rise
 
 The setup and hold offsets are the wire derates that the models leave out.
 The four constraint copies give the same slacks as the original files on all
-417 ports, to 0.000 ps. The earliest clock-to-output of run 006 lies up to
-53.1 ps (SS) and 26.7 ps (FF) before the model's arc, at ``out_luma[5]``. On
-4 cores ``make handoff`` takes about 7 minutes and ``make check-views`` about
-4 minutes.
+417 ports, to 0.000 ps. The earliest clock-to-output of run 009 lies up to
+53.2 ps (SS) and 26.7 ps (FF) before the model's arc, at ``out_luma[5]``. On
+4 cores ``make handoff`` and ``make check-views`` took 10.5 minutes together
+in run 009, beside a sign-off run.
 
 3 Pins and Supplies
 ===================
@@ -180,6 +191,8 @@ the die's south-west corner, as x on the north and south edges and as y on
 the west and east edges.
 
 The signal pins of run 006 are listed below in their order along each edge.
+Release 1.1 keeps every pin shape and the order (sign-off's ``frozen`` check
+of run 009).
 
 .. Generated by scripts/pin_table.py from the final DEF of run 006, commit 2af4d60.
 
@@ -248,14 +261,14 @@ Pin      Layer  Straps run  Straps  Width (um)  First (um)  Last (um)  Pitch (um
 4 Clocks
 ========
 
-``clk`` clocks 7,815 registers and the ten SRAM macros, and ``pclk`` clocks
+``clk`` clocks 7,817 registers and the ten SRAM macros, and ``pclk`` clocks
 the 86 registers of the APB side of the register bridge. The insertion delay
 to the latest sink is held to 350 ps, the limit that the abutting
 vector-gather and chroma blocks are built to as well. Those blocks must match
 this block's insertion delay, because the port budgets between the blocks
 count from the clock arrival at their registers (section 5).
 
-The clock report measures the final layout of run 006 with parasitics
+The clock report measures the final layout of run 009 with parasitics
 extracted by the platform's rules, at SS and at FF, each corner in a session
 of its own. A sink is a register or SRAM clock pin, and the latency of a
 sink is taken midway between its early and late arrival, with the derates of
@@ -281,13 +294,13 @@ SRAM has a buffer of its own beside its clock pin, driven from the net of the
 nearest leaf (Clock Tree, section 2.2).
 
 Sign-off measures the same layout in its own sessions, in both modes and at
-SS, TT and FF. Its clock figures for run 006 are listed below.
+SS, TT and FF. Its clock figures for run 009 are listed below.
 
 ==================================================  ======================  ==========
-Figure                                              Run 006                 Limit
+Figure                                              Run 009                 Limit
 ==================================================  ======================  ==========
 Mean ``clk`` arrival at the registers, SS, TT, FF   238.3, 171.5, 134.9 ps
-Mean ``pclk`` arrival at the registers, SS, TT, FF  100.5, 70.2, 53.9 ps
+Mean ``pclk`` arrival at the registers, SS, TT, FF  100.5, 70.3, 53.9 ps
 Register skew                                       24.0 ps
 Port registers from the mean, ``clk``, functional   10.8 ps (SS)            50 ps
 Port registers from the mean, ``clk``, scan shift   13.5 ps (SS)            500 ps
@@ -296,7 +309,7 @@ Clock slew at the sinks, TT                         31.4 ps                 60 p
 ==================================================  ======================  ==========
 
 In the scan shift mode ``scan_en`` is a timed input that reaches every scan
-flop, so all 7,803 ``clk`` scan flops count as port registers there, against
+flop, so all 7,805 ``clk`` scan flops count as port registers there, against
 a limit of 5 % of the 10 ns shift period.
 
 5 Timing at the Boundary
@@ -305,37 +318,35 @@ a limit of 5 % of the 10 ns shift period.
 Every input is sampled by a register with no logic ahead of it, and every
 output is driven by a register. Each port budget counts from the mean clock
 arrival at the registers of the port's clock, which the constraints take as
-the clock pin of the register nearest that mean. In run 006 the reference is
+the clock pin of the register nearest that mean. In run 009 the reference is
 238.3 ps for ``clk`` and 100.5 ps for ``pclk`` at SS (section 4). The port
 registers of ``clk`` average 237.9 ps and lie within 13.5 ps of the
 reference, and those of ``pclk`` within 0.9 ps. Inputs are driven by
 ``BUFx4_ASAP7_75t_R``, every port carries 10 fF, and minimum delays are 0.
 
-The budgets and the worst slack of each port group at SS in run 006 are
+The budgets and the worst slack of each port group at SS in run 009 are
 listed below. The functional ports are timed in the functional mode, and the
 scan ports in the shift mode at a 10 ns period.
 
 ===========================  =======  ===========================  =====  ============  ============
 Ports                        Clock    Budget                       Ports  Setup slack   Hold slack
 ===========================  =======  ===========================  =====  ============  ============
-``in_*``                     clk      400 ps input delay           36     +297.4 ps     +28.6 ps
-``fill_prev_*``              clk      500 ps input delay           131    +260.3 ps     +54.5 ps
-``fill_next_*``              clk      500 ps input delay           131    +241.4 ps     +50.6 ps
-``out_*``                    clk      450 ps output delay          14     +325.5 ps     +110.3 ps
-``apb_*`` inputs             pclk     4000 ps (40 % of 10 ns)      47     +5491.8 ps    +61.1 ps
-``apb_*`` outputs            pclk     4000 ps (40 % of 10 ns)      34     +5728.6 ps    +140.3 ps
-``scan_in[7:0]``             clk      4000 ps, shift mode          8      +5779.0 ps    +32.0 ps
-``scan_out[7:0]``            clk      4000 ps, shift mode          8      +5673.0 ps    +124.9 ps
-``scan_in[8]``               pclk     4000 ps, shift mode          1      +5847.4 ps    +47.0 ps
-``scan_out[8]``              pclk     4000 ps, shift mode          1      +5779.7 ps    +150.9 ps
-``scan_en``                  both     4000 ps, shift mode          1      +5053.7 ps    +98.0 ps
+``in_*``                     clk      400 ps input delay           36     +297.5 ps     +28.7 ps
+``fill_prev_*``              clk      500 ps input delay           131    +260.4 ps     +54.6 ps
+``fill_next_*``              clk      500 ps input delay           131    +241.6 ps     +50.7 ps
+``out_*``                    clk      450 ps output delay          14     +325.4 ps     +110.7 ps
+``apb_*`` inputs             pclk     4000 ps (40 % of 10 ns)      47     +5492.1 ps    +61.2 ps
+``apb_*`` outputs            pclk     4000 ps (40 % of 10 ns)      34     +5728.5 ps    +140.3 ps
+``scan_in[7:0]``             clk      4000 ps, shift mode          8      +5779.1 ps    +32.2 ps
+``scan_out[7:0]``            clk      4000 ps, shift mode          8      +5672.9 ps    +124.8 ps
+``scan_in[8]``               pclk     4000 ps, shift mode          1      +5847.5 ps    +46.9 ps
+``scan_out[8]``              pclk     4000 ps, shift mode          1      +5779.6 ps    +151.0 ps
+``scan_en``                  both     4000 ps, shift mode          1      +5053.8 ps    +98.0 ps
 ===========================  =======  ===========================  =====  ============  ============
 
-Each port was timed on its own with OpenSTA, from sign-off's netlist, SS
-parasitics and libraries of run 006 and the block's constraints of the mode.
-The per-endpoint results of sign-off's SS sessions name the same worst
-port in every group, and the table gives sign-off's values, which differ from
-the OpenSTA run by 0.3 ps at most. ``apb_paddr[1:0]`` reach no register and
+The table gives the worst of sign-off's per-endpoint results in its SS
+session of each mode for run 009. In release 1.0 (run 006) each group's
+worst slack lay within 0.4 ps of these. ``apb_paddr[1:0]`` reach no register and
 are not timed.
 
 ``rst_n`` and ``presetn`` are asynchronous. Each is bounded to 1000 ps into
@@ -391,30 +402,38 @@ in a pending copy and take effect at the next frame start after ``COMMIT``
 is written (Specification, section 9). An address that is not listed
 completes with ``apb_pslverr = 1``.
 
+Release 1.1 adds ``CTRL.LIMITED`` (bit 2, reset 0), part of the set taken at
+a frame start. While its active copy is 1, every output luma is clamped to
+64..940, whatever ``ENABLE`` is. Software writes it with ``ENABLE`` and
+``COMMIT`` in one ``CTRL`` write, reads the pending copy back in bit 2, and
+sees the clamp from the first pixel of the next frame. A ``clk`` reset clears
+both copies, and a ``presetn`` reset alone leaves them.
+
 8 Power and IR Drop
 ===================
 
 Power is taken at the typical corner (TT, 0.70 V) in the functional mode, on
 the activity of the testbench's workload, which runs ``clk`` at 1 ns and
 ``pclk`` at 10 ns for 22.22 us. The activity comes from a simulation without
-cell delays, so glitch power is left out. The figures of run 006 are listed
-below.
+cell delays, so glitch power is left out. In release 1.1 the workload runs
+with ``LIMITED`` at 1. The figures of run 009 (release 1.1) and run 006
+(release 1.0) are listed below.
 
-============================  ============
-Figure                        Run 006
-============================  ============
-Total on the workload         65.28 mW
-SRAM macros                   50.29 mW
-Registers                     8.54 mW
-Clock tree                    4.39 mW
-Combinational logic           2.06 mW
-Internal power                37.41 mW
-Switching power               4.54 mW
-Leakage power                 1.34 mW
-Energy of the workload        1,450.8 nJ
-============================  ============
+============================  ============  ============
+Figure                        Run 009       Run 006
+============================  ============  ============
+Total on the workload         65.30 mW      65.28 mW
+SRAM macros                   50.29 mW      50.29 mW
+Registers                     8.55 mW       8.54 mW
+Clock tree                    4.39 mW       4.39 mW
+Combinational logic           2.08 mW       2.06 mW
+Internal power                37.41 mW      37.41 mW
+Switching power               4.54 mW       4.54 mW
+Leakage power                 1.34 mW       1.34 mW
+Energy of the workload        1,451.2 nJ    1,450.8 nJ
+============================  ============  ============
 
-Internal, switching and leakage power split the 43.28 mW that the cell and
+Internal, switching and leakage power split the 43.30 mW that the cell and
 SRAM libraries account for. The remaining 22.00 mW is a fixed macro power
 that sign-off adds from the limits of the block (2.0 mW for each
 ``fakeram_256x64`` and 3.0 mW for each ``fakeram_256x128``), and it is
@@ -422,7 +441,8 @@ counted in the SRAM figure. Of the leakage, 1.29 mW is that of the SRAM
 views, and the standard cells leak 0.05 mW.
 
 The static drop is computed at TT with the workload's power and with each
-rail held ideal on its 17 M9 straps. The drop of run 006 is listed below
+rail held ideal on its 17 M9 straps. The drop of run 009, the same as that of
+run 006, is listed below
 with the worst point of each rail, in die coordinates.
 
 =======  ========  =========  =======  ====================================
@@ -455,8 +475,10 @@ with the others. Shift runs at 10 ns on both clocks, and the scan ports have
 40 % of that period (section 5). ``scan_en`` and ``test_mode`` are held low
 in functional operation.
 
-The chains of run 006, as the scan-shift simulation of the routed netlist
-measured them, are listed below.
+The chains of run 009 (release 1.1), as the scan-shift simulation of the
+final netlist measured them, are listed below. Release 1.1 added one flop to
+chain 5 and one to chain 6, which were 975 flops long and inverted in release
+1.0.
 
 =====  ========  ======  ========
 Chain  Clock     Flops   Output
@@ -466,15 +488,15 @@ Chain  Clock     Flops   Output
 2      ``clk``   976     true
 3      ``clk``   975     inverted
 4      ``clk``   975     inverted
-5      ``clk``   975     inverted
-6      ``clk``   975     inverted
+5      ``clk``   976     true
+6      ``clk``   976     true
 7      ``clk``   975     inverted
 8      ``pclk``  84      true
 =====  ========  ======  ========
 
-The scan flops have a QN output only, so every flop inverts. Chains 3 to 7
-hold an odd number of flops and deliver the shifted bits inverted, and
-chains 0 to 2 and 8 deliver them true. No chain crosses clocks. A load of the
+The scan flops have a QN output only, so every flop inverts. Chains 3, 4 and
+7 hold an odd number of flops and deliver the shifted bits inverted, and
+chains 0 to 2, 5, 6 and 8 deliver them true. No chain crosses clocks. A load of the
 ``clk`` chains takes 976 shift clocks and chain 8 takes 84. The chains are
 ordered by location, and the Scan Test document describes the order and the
 checks.
@@ -484,16 +506,16 @@ checks.
 
 The SRAM macros (``fakeram_256x64`` and ``fakeram_256x128``) have typical
 Liberty views only, and no layout. Every figure that passes through them is
-therefore an estimate, as listed below for run 006.
+therefore an estimate, as listed below for run 009.
 
 ==============================  ==========================================================
 Figure                          How the SRAM views enter it
 ==============================  ==========================================================
 Timing through the macros       The typical arcs stand in at SS and FF, derated by 10 %
                                 (0.90 early, 1.10 late) in place of corner views. The worst
-                                hold slack of run 006, +0.5 ps at FF, ends on an SRAM write
+                                hold slack of run 009, +0.5 ps at FF, ends on an SRAM write
                                 data pin (``u_line_buffer.u_rows1.u_macro/wd_in[127]``).
-Macro power                     50.29 of the 65.28 mW, of which 28.29 mW come from the
+Macro power                     50.29 of the 65.30 mW, of which 28.29 mW come from the
                                 typical tables and 22.00 mW from the fixed figures of
                                 section 8.
 IR drop                         The macros' share of the current follows from that power,
