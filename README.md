@@ -38,7 +38,7 @@ and the release's ECO stage then repairs on sign-off's parasitics.
 `signoff/avesta_edr_eco.toml` signs off the result with a `[frozen]` table
 that starts at the released DEF.
 
-Release 1.1 is the first commit that carries this section. Run 009 (`make signoff RECORD_RUN=009`
+Release 1.1 is commit e3bbee4. Run 009 (`make signoff RECORD_RUN=009`
 from a clean clone of commit 42e0720) gave SIGNOFF PASS on both
 configurations, release 1.0 with 28 checks and release 1.1 with 29, and
 every project script passed on both layouts. Run 010
