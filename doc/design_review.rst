@@ -7,7 +7,7 @@ AVESTA-EDR Design Review
 
 The block's design description went through two design reviews, the first
 before any design work and the second later, from the requirements and the
-description alone. Each finding below comes with a concrete failing case.
+description alone. The change of release 1.1 had a review of its own. Each finding below comes with a concrete failing case.
 The Specification was changed for each finding, and each fix is checked by a
 run of the testbench or a flow run. Testbench runs are named by
 their plus-arguments (Verification, section 2).
