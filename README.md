@@ -22,8 +22,8 @@ at the east edge. Drawn from the GDS by `make eco-picture`.
 
 Release 1.1 adds a limited-range output mode: `CTRL` bit 2, `LIMITED`,
 clamps every output luma to the 10-bit video range 64..940 from the next
-frame start after `COMMIT` (Specification, section 5.8; Interface, section
-3). With `LIMITED` at 0 the output is release 1.0's bit for bit. Ports,
+frame start after `COMMIT` (Specification, section 5.8, and Interface,
+section 3). With `LIMITED` at 0 the output is release 1.0's bit for bit. Ports,
 latency, throughput and every other field are unchanged.
 
 The change was made as a functional ECO on the routed layout of release 1.0,
@@ -126,7 +126,7 @@ makes release 1.1 (`signoff-eco`): the patched sources and their synthesis,
 the layout change and its repair, the whole sign-off of
 `signoff/avesta_edr_eco.toml` and the project's checks on that layout
 (`eco-scripts`). With `RECORD_RUN=N` it records the figures of both in
-`runs/signoff.csv`; without it they are compared with that file. `make
+`runs/signoff.csv`, and without it they are compared with that file. `make
 handoff` writes the views of release 1.1 for chip integration and `make
 check-views` checks them (Integration Notes, section 2).
 Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
