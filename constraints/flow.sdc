@@ -8,7 +8,14 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000  [get_ports clk]
+# Core clock period. The 1.1 GHz grade sets CLK_PERIOD_PS to 909, and every
+# bound below that is one clk period follows it.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # This file is read again once the clock tree is built
@@ -84,6 +91,17 @@ set_output_delay {*}$pclk_ref -min 0    [get_ports {scan_out[8]}]
 set_input_delay {*}$pclk_ref 0 [get_ports presetn]
 set_input_delay {*}$pclk_ref 0 -add_delay [get_ports {scan_en test_mode}]
 
+# Each test control is timed against the clock of the register that it
+# reaches. Where the clk period does not divide the pclk period (909 ps), a
+# launch by one clock and a capture by the other fall 1 ps apart, so those
+# pairs are not timed. At 1000 ps they are a full clk period apart, like a
+# launch by the capturing clock, and stay in.
+if {fmod(10000.0, $clk_period) != 0.0} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_false_path -from [get_clocks pclk] -through $test_ports -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -through $test_ports -to [get_clocks pclk]
+}
+
 # -----------------------------------------------------------------------------
 # Clock crossings
 # -----------------------------------------------------------------------------
@@ -96,17 +114,17 @@ set_input_delay {*}$pclk_ref 0 -add_delay [get_ports {scan_en test_mode}]
 # First synchronizer stages (request, acknowledge, clk-domain reset). Only the
 # D pins are named, so that scan paths into these flops keep their checks.
 set sync_inputs [get_pins {u_regs.u_req_sync.meta*/D u_bridge.u_ack_sync.meta*/D u_bridge.u_core_reset_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
+set_max_delay $clk_period -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # Held address, direction and write data
 set held_request [get_cells {u_bridge.write* u_bridge.addr* u_bridge.wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # Held read data, error and abort
 set held_answer [get_cells {u_regs.rdata* u_regs.error* u_regs.abort*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
 set_false_path -hold -from $held_answer -to [get_clocks pclk]
 
 # -----------------------------------------------------------------------------

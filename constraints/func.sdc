@@ -8,7 +8,14 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000  [get_ports clk]
+# Core clock period. The 1.1 GHz grade sets CLK_PERIOD_PS to 909, and every
+# bound below that is one clk period follows it.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -82,12 +89,12 @@ set_output_delay {*}$pclk_ref -min 0    [get_ports {apb_prdata* apb_pready apb_p
 # and reaches nothing else in this mode. The bound holds the wire to one clk
 # period, and hold is false because the release is resynchronized.
 set core_reset_flops [get_cells {u_core_reset.meta* u_core_reset.sync*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_flops
 set_false_path -hold -from [get_ports rst_n] -to $core_reset_flops
 
 # presetn asserts asynchronously into its synchronizer in the same way
 set apb_reset_flops [get_cells {u_apb_reset.meta* u_apb_reset.sync*}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_flops
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn] -to $apb_reset_flops
 set_false_path -hold -from [get_ports presetn] -to $apb_reset_flops
 
 # -----------------------------------------------------------------------------
@@ -102,19 +109,19 @@ set_false_path -hold -from [get_ports presetn] -to $apb_reset_flops
 # First synchronizer stages (request, acknowledge, clk-domain reset). Only the
 # D pins are named, so that scan paths into these flops keep their checks.
 set sync_inputs [get_pins {u_regs.u_req_sync.meta*/D u_bridge.u_ack_sync.meta*/D u_bridge.u_core_reset_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
+set_max_delay $clk_period -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # Held address, direction and write data, read by clk registers once the
 # request has been synchronized
 set held_request [get_cells {u_bridge.write* u_bridge.addr* u_bridge.wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # Held read data, error and abort, read by pclk registers once the
 # acknowledge has been synchronized
 set held_answer [get_cells {u_regs.rdata* u_regs.error* u_regs.abort*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
 set_false_path -hold -from $held_answer -to [get_clocks pclk]
 
 # -----------------------------------------------------------------------------

@@ -8,6 +8,14 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
+# Core clock period of the func mode. The 1.1 GHz grade sets CLK_PERIOD_PS to
+# 909, and the reset and crossing bounds below, which are one such period,
+# follow it.
+set clk_period 1000
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+}
+
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -77,7 +85,7 @@ set_input_delay  {*}$pclk_ref -min 0    -add_delay [get_ports scan_en]
 # flow, and have no hold check because the tester keeps them steady around
 # capture.
 set reset_ports [get_ports {rst_n presetn}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # The tester holds the stream, fill and APB inputs steady in scan test, and
@@ -97,7 +105,7 @@ set_false_path -hold -to $unstrobed_outputs
 # -----------------------------------------------------------------------------
 
 # clk and pclk stay asynchronous in this mode. Every crossing is bounded to
-# 1000 ps from the launching register, without clock latency, and has no hold
+# one clk period from the launching register, without clock latency, and has no hold
 # check. The bound keeps each held word settled before its qualifier has passed
 # the two synchronizer flops on the other side.
 
@@ -105,17 +113,17 @@ set_false_path -hold -to $unstrobed_outputs
 # reset comes from rst_n through the bypass. Only the D pins are named, so that
 # scan paths into these flops keep their checks.
 set sync_inputs [get_pins {u_regs.u_req_sync.meta*/D u_bridge.u_ack_sync.meta*/D u_bridge.u_core_reset_sync.meta*/D}]
-set_max_delay 1000 -ignore_clock_latency -to $sync_inputs
+set_max_delay $clk_period -ignore_clock_latency -to $sync_inputs
 set_false_path -hold -to $sync_inputs
 
 # Held address, direction and write data
 set held_request [get_cells {u_bridge.write* u_bridge.addr* u_bridge.wdata*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 # Held read data, error and abort
 set held_answer [get_cells {u_regs.rdata* u_regs.error* u_regs.abort*}]
-set_max_delay 1000 -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $held_answer -to [get_clocks pclk]
 set_false_path -hold -from $held_answer -to [get_clocks pclk]
 
 # -----------------------------------------------------------------------------
