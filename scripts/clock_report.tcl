@@ -5,6 +5,7 @@
 set latency_limit   350.0
 set skew_limit      80.0
 set spread_limit    25.0
+set shift_limit     10.0
 
 set corner $::env(CLOCK_CORNER)
 set libraries [dict get {SS WC_LIB_FILES FF BC_LIB_FILES} $corner]
@@ -127,8 +128,60 @@ proc judge {report name value limit} {
   line $report [format "  %-34s %8.1f ps  (limit %5.1f)  %s" $name $value $limit $verdict]
 }
 
+# -----------------------------------------------------------------------------
+# Reference arrivals
+# -----------------------------------------------------------------------------
+
+# A layout that must drop in where another stood keeps its mean clk arrivals,
+# at the registers and at the port registers, within shift_limit of that
+# layout's own report at the same corner
+set reference [dict create]
+if {[info exists ::env(CLOCK_REFERENCE)] && $::env(CLOCK_REFERENCE) ne ""} {
+  set input [open $::env(CLOCK_REFERENCE)]
+  set clock ""
+  foreach text [split [read $input] \n] {
+    if {[regexp {^Clock report, (\w+) corner} $text -> reference_corner]} {
+      dict set reference corner $reference_corner
+    }
+    regexp {^(\w+): \d+ registers} $text -> clock
+    if {[regexp {^  mean of registers +(-?[0-9.]+) ps} $text -> value]} {
+      dict set reference $clock,registers $value
+    }
+    if {[regexp {^  mean of \d+ port registers +(-?[0-9.]+) ps} $text -> value]} {
+      dict set reference $clock,ports $value
+    }
+  }
+  close $input
+  foreach key {corner clk,registers clk,ports} {
+    if {![dict exists $reference $key]} {
+      puts "FAIL  $::env(CLOCK_REFERENCE) gives no $key"
+      exit 1
+    }
+  }
+  if {[dict get $reference corner] ne $corner} {
+    puts "FAIL  $::env(CLOCK_REFERENCE) is of the [dict get $reference corner] corner, not $corner"
+    exit 1
+  }
+}
+
+proc judge_shift {report name value key} {
+  if {![dict exists $::reference $key]} {
+    return
+  }
+  set shift [expr {$value - [dict get $::reference $key]}]
+  line $report [format "  %-34s %8.1f ps" "reference $name" [dict get $::reference $key]]
+  judge $report "shift of $name" [expr {abs($shift)}] $::shift_limit
+}
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+
 line $report "Clock report, $corner corner, $::env(CLOCK_PARASITICS) parasitics"
 line $report "  $::env(CLOCK_DEF)"
+if {[dict size $reference] > 0} {
+  line $report "  reference $::env(CLOCK_REFERENCE)"
+}
 
 foreach clock [lsort [dict keys $registers]] {
   set flops  [dict get $registers $clock]
@@ -145,6 +198,7 @@ foreach clock [lsort [dict keys $registers]] {
     line $report [format "  %-34s %8.1f to %.1f ps" "macro clock pins" \
       [tcl::mathfunc::min {*}[dict values $blocks]] [tcl::mathfunc::max {*}[dict values $blocks]]]
   }
+  judge_shift $report "registers mean" $sink_mean $clock,registers
   judge $report "insertion delay" [tcl::mathfunc::max {*}$times] $latency_limit
   judge $report "skew, registers and macros" \
     [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] $skew_limit
@@ -171,6 +225,7 @@ foreach clock [lsort [dict keys $registers]] {
     set worst_sink [expr {max($worst_sink, abs($time - $sink_mean))}]
   }
   line $report [format "  %-34s %8.1f ps" "mean of [expr {[llength $ports] / 2}] port registers" $port_mean]
+  judge_shift $report "port registers mean" $port_mean $clock,ports
   judge $report "port registers from their mean" $worst_gap $spread_limit
   line $report [format "  %-34s %8.1f ps" "port registers from register mean" $worst_sink]
   line $report "  farthest port register: $worst_pin"

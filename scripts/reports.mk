@@ -5,17 +5,22 @@
 # The stage table reads a layout of BUILD at REPORT_STAGE (placed, cts, routed
 # or final), or the output folder of a sign-off run where REPORT_SIGNOFF names
 # one (build/signoff/avesta_edr), with its netlist, slow-corner parasitics and
-# its own copies of the libraries. Placed layouts are timed with ideal clocks
+# its own copies of the libraries, or a synthesized netlist without wires where
+# REPORT_NETLIST names one. Placed layouts are timed with ideal clocks
 # on estimated wires, later ones with propagated clocks, and routed ones on
 # extracted wires. The clone record always reads sign-off runs.
 REPORT_SIGNOFF  ?=
+REPORT_NETLIST  ?=
 REPORT_STAGE    ?= $(if $(REPORT_SIGNOFF),final,placed)
 REPORT_SDC       = $(abspath constraints/func.sdc)
 REPORT_CLOCKS    = $(if $(filter placed,$(REPORT_STAGE)),ideal,propagated)
 REPORT_WIRES     = $(if $(filter placed cts,$(REPORT_STAGE)),placement,extract)
 REPORT_SELFTEST  = $(abspath $(LAYOUT))/selftest
 
-ifneq ($(REPORT_SIGNOFF),)
+ifneq ($(REPORT_NETLIST),)
+REPORT_LAYOUT    =
+REPORT_INPUTS    = NETLIST=$(abspath $(REPORT_NETLIST)) CLOCKS=ideal PARASITICS=none
+else ifneq ($(REPORT_SIGNOFF),)
 REPORT_LAYOUT    =
 REPORT_INPUTS    = NETLIST=$(abspath $(REPORT_SIGNOFF))/layout/final.v \
                    SPEF=$(abspath $(REPORT_SIGNOFF))/parasitics/SS.spef \

@@ -190,8 +190,8 @@ set stage_map {
   }
 }
 
-# The interpolator and blender stages must lie within this many ps of each
-# other (30% of the 1000 ps clk period)
+# The interpolator and blender stages must lie within this share of the clk
+# period of each other
 set stage_spread_first 15
 set stage_spread_last  23
-set stage_spread_limit 300.0
+set stage_spread_share 0.30

@@ -52,6 +52,11 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
+# Spread limit from the clk period of the constraints, in ps with a tenth
+# shown only where it is not zero
+set stage_spread_limit [expr {$stage_spread_share * [get_property [get_clocks clk] period]}]
+set spread_limit_text [regsub {\.0$} [format %.1f $stage_spread_limit] {}]
+
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
@@ -60,6 +65,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$spef ne ""} {
   read_spef $spef
   set wires "wires from [file tail $spef]"
+} elseif {[setting STAGE_PARASITICS placement] eq "none"} {
+  set wires "no wires"
 } elseif {[setting STAGE_PARASITICS placement] eq "extract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set wires "extracted wires"
@@ -218,8 +225,8 @@ if {[llength $spread_stages] > 0} {
   lassign [lindex $delays end] longest_stage longest
   set spread [expr {$longest - $shortest}]
   if {$spread > $stage_spread_limit} {
-    lappend failures [format "stages %d to %d spread %.1f ps, over %.0f ps" \
-      $stage_spread_first $stage_spread_last $spread $stage_spread_limit]
+    lappend failures [format "stages %d to %d spread %.1f ps, over %s ps" \
+      $stage_spread_first $stage_spread_last $spread $spread_limit_text]
   }
 }
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
@@ -298,8 +305,8 @@ lappend text ""
 if {[llength $spread_stages] > 0} {
   lappend text [format "Stages %d to %d range from %.1f ps (stage %d) to %.1f ps (stage %d). The" \
     $stage_spread_first $stage_spread_last $shortest $shortest_stage $longest $longest_stage]
-  lappend text [format "spread of %.1f ps is %s the limit of %.0f ps." $spread \
-    [expr {$spread > $stage_spread_limit ? "over" : "within"}] $stage_spread_limit]
+  lappend text [format "spread of %.1f ps is %s the limit of %s ps." $spread \
+    [expr {$spread > $stage_spread_limit ? "over" : "within"}] $spread_limit_text]
   lappend text ""
 }
 if {$verdict eq "PASS"} {
@@ -323,8 +330,8 @@ close $output
 foreach failure $failures {
   puts "FAIL  $failure"
 }
-puts [format "Stage table: %s, stages %d to %d spread %.1f ps (limit %.0f)" \
-  $verdict $stage_spread_first $stage_spread_last $spread $stage_spread_limit]
+puts [format "Stage table: %s, stages %d to %d spread %.1f ps (limit %s)" \
+  $verdict $stage_spread_first $stage_spread_last $spread $spread_limit_text]
 if {$verdict eq "FAIL"} {
   exit 1
 }
