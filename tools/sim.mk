@@ -101,12 +101,15 @@ reset-x: $(SYNTH_NETLIST) $(SIM_CELLS)
 
 # The runs of the sign-off bench on the RTL, with tb/edr_internal_checks.sv
 # bound into the gather and the stripe control. Files and runs come from
-# design.json. Each run must load both checks, exit 0 and end with BENCH PASS.
+# BENCH_DESIGN. A run's plus-arguments travel joined by @ and name its log,
+# and the clock period is the bench's own unless they set it, as sign-off
+# runs them. Each run must load both checks, exit 0 and end with BENCH PASS.
 CHECKS_DIR   = $(SIM_DIR)/checks
 CHECKS_FILE  = tb/edr_internal_checks.sv
-BENCH_FILES  = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
-BENCH_RUNS   = $(shell python3 -c 'import json; print(*(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-CHECKS_SIM   = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) $(CHECKS_FILE) +period_ns=1
+BENCH_DESIGN ?= design.json
+BENCH_FILES  = $(shell python3 -c 'import json; print(*json.load(open("$(BENCH_DESIGN)"))["bench"]["files"])')
+BENCH_RUNS   = $(shell python3 -c 'import json; print(*(a.replace(" ", "@") for a in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+CHECKS_SIM   = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) $(CHECKS_FILE)
 
 .PHONY: internal-checks
 internal-checks: $(SIM_CELLS)
@@ -114,14 +117,15 @@ internal-checks: $(SIM_CELLS)
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(CHECKS_DIR)/$$run.log; \
-	  $(CHECKS_SIM) $(RTL_FILES) +test=$$run > $$log 2>&1; code=$$?; \
+	  name=$$(echo $$run | sed 's/^+test=//; s/@+/_/g; s/=/_/g'); \
+	  log=$(CHECKS_DIR)/$$name.log; \
+	  $(CHECKS_SIM) $(RTL_FILES) $$(echo $$run | tr @ ' ') > $$log 2>&1; code=$$?; \
 	  bound=$$(grep -c '^internal check ' $$log); \
 	  last="$$(tail -n 1 $$log)"; \
 	  if [ $$code -eq 0 ] && [ $$bound -eq 2 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "$$run: pass"; \
+	    echo "$$name: pass"; \
 	  else \
-	    echo "$$run: FAIL (exit $$code, $$bound checks bound, last line '$$last')"; \
+	    echo "$$name: FAIL (exit $$code, $$bound checks bound, last line '$$last')"; \
 	    grep -m 5 -E '^ERROR' $$log; status=1; \
 	  fi; \
 	done; \
@@ -169,7 +173,7 @@ internal-checks-selftest: $(SIM_CELLS)
 # only where a run writes CTRL bit 2 and reads it back.
 RUNS_DIR   = $(SIM_DIR)/runs
 BENCH_DIFF ?=
-BENCH_SIM  = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES) +period_ns=1
+BENCH_SIM  = $(SIM) --top avesta_edr_tb $(SIM_CELLS) $(SIM_MACROS) $(BENCH_FILES)
 
 .PHONY: bench-runs
 bench-runs: $(SIM_CELLS)
@@ -177,15 +181,16 @@ bench-runs: $(SIM_CELLS)
 	mkdir -p $(RUNS_DIR)
 	status=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(RUNS_DIR)/$$run.log; \
-	  $(BENCH_SIM) $(RTL_FILES) +test=$$run > $$log 2>&1; code=$$?; \
+	  name=$$(echo $$run | sed 's/^+test=//; s/@+/_/g; s/=/_/g'); \
+	  log=$(RUNS_DIR)/$$name.log; \
+	  $(BENCH_SIM) $(RTL_FILES) $$(echo $$run | tr @ ' ') > $$log 2>&1; code=$$?; \
 	  last="$$(tail -n 1 $$log)"; \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "$$run: pass"; \
+	    echo "$$name: pass"; \
 	  elif [ -n "$(BENCH_DIFF)" ] && $(BENCH_DIFF) $$log; then \
-	    echo "$$run: differs as allowed"; \
+	    echo "$$name: differs as allowed"; \
 	  else \
-	    echo "$$run: FAIL (exit $$code, last line '$$last')"; \
+	    echo "$$name: FAIL (exit $$code, last line '$$last')"; \
 	    grep -m 5 -E '^ERROR' $$log; status=1; \
 	  fi; \
 	done; \
