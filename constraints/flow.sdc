@@ -91,15 +91,16 @@ set_output_delay {*}$pclk_ref -min 0    [get_ports {scan_out[8]}]
 set_input_delay {*}$pclk_ref 0 [get_ports presetn]
 set_input_delay {*}$pclk_ref 0 -add_delay [get_ports {scan_en test_mode}]
 
-# Each test control is timed against the clock of the register that it
-# reaches. Where the clk period does not divide the pclk period (909 ps), a
-# launch by one clock and a capture by the other fall 1 ps apart, so those
-# pairs are not timed. At 1000 ps they are a full clk period apart, like a
-# launch by the capturing clock, and stay in.
+# Where the clk period does not divide the pclk period (909 ps), a setup
+# check between a test-control launch by one clock and a capture by the other
+# has a window of 1 ps, so those pairs are not timed for setup. The launch by
+# the capturing clock still is. Hold between the two clocks stays, because
+# the shift mode runs both at 10 ns and checks it. At 1000 ps the pairs are a
+# full clk period apart and stay in.
 if {fmod(10000.0, $clk_period) != 0.0} {
   set test_ports [get_ports {scan_en test_mode}]
-  set_false_path -from [get_clocks pclk] -through $test_ports -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -through $test_ports -to [get_clocks pclk]
+  set_false_path -setup -from [get_clocks pclk] -through $test_ports -to [get_clocks clk]
+  set_false_path -setup -from [get_clocks clk] -through $test_ports -to [get_clocks pclk]
 }
 
 # -----------------------------------------------------------------------------
