@@ -22,8 +22,11 @@ WORK     = $(abspath $(LAYOUT))/flow
 RESULTS  = $(WORK)/results/asap7/avesta_edr/base
 FLOW_SDC = constraints/flow.sdc
 
+# Flow settings. The 1.1 GHz grade names its own file, which reads these.
+FLOW_CONFIG ?= flow/config.mk
+
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-              DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
+              DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) FLOW_HOME=$(FLOW_HOME) \
               WORK_HOME=$(WORK)
 FLOW      = $(FLOW_MAKE) $(PNR_VARIABLES)
 OPENROAD  = $(FLOW_MAKE) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(PNR_CORES)
@@ -36,19 +39,19 @@ OPENROAD  = $(FLOW_MAKE) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(P
 # constraints of the stage before, its own scripts and the settings. The key is
 # rewritten only when they change, and stages depend on keys rather than on
 # dates, so a file that is rewritten unchanged reruns nothing.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/floorplan.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl
 PDN_INPUTS       = $(LAYOUT)/floorplan.odb $(RESULTS)/2_1_floorplan.sdc \
-                   flow/config.mk flow/pdn.tcl
+                   $(FLOW_CONFIG) flow/pdn.tcl
 GLOBAL_INPUTS    = $(LAYOUT)/pdn.odb $(RESULTS)/2_floorplan.sdc \
-                   flow/config.mk flow/write_views.tcl flow/scan_stitch.tcl
+                   $(FLOW_CONFIG) flow/write_views.tcl flow/scan_stitch.tcl
 PLACE_INPUTS     = $(LAYOUT)/global.odb $(RESULTS)/2_floorplan.sdc \
-                   flow/config.mk flow/write_views.tcl
+                   $(FLOW_CONFIG) flow/write_views.tcl
 CTS_INPUTS       = $(LAYOUT)/placed.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) \
-                   flow/config.mk tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl
-GRT_INPUTS       = $(LAYOUT)/cts.odb $(RESULTS)/4_cts.sdc flow/config.mk tools/pnr.mk
-ROUTE_INPUTS     = $(LAYOUT)/grt.odb $(RESULTS)/5_1_grt.sdc flow/config.mk tools/pnr.mk
-FINAL_INPUTS     = $(LAYOUT)/routed.odb $(RESULTS)/5_route.sdc flow/config.mk \
+                   $(FLOW_CONFIG) tools/pnr.mk flow/cts_pre.tcl flow/cts_post.tcl
+GRT_INPUTS       = $(LAYOUT)/cts.odb $(RESULTS)/4_cts.sdc $(FLOW_CONFIG) tools/pnr.mk
+ROUTE_INPUTS     = $(LAYOUT)/grt.odb $(RESULTS)/5_1_grt.sdc $(FLOW_CONFIG) tools/pnr.mk
+FINAL_INPUTS     = $(LAYOUT)/routed.odb $(RESULTS)/5_route.sdc $(FLOW_CONFIG) \
                    flow/final_pre.tcl flow/gds_pins.py
 
 define write_key
@@ -224,6 +227,10 @@ $(LAYOUT)/reports/%.rpt: $(LAYOUT)/%.odb flow/stage_report.tcl
 # session, in OpenROAD on the DEF of CLOCK_STAGE (cts, routed, final or eco)
 CLOCK_STAGE ?= final
 CLOCK_DEF   ?= $(LAYOUT)/$(CLOCK_STAGE).def
+
+# CLOCK_REFERENCE names the reports of the layout whose mean arrivals this one
+# must keep, without the corner and suffix (build/layout/reports/clock_limited)
+CLOCK_REFERENCE ?=
 CLOCK_REPORT = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/clock_report.tcl) \
                  CLOCK_SDC=$(abspath constraints/func.sdc) \
                  CLOCK_PARASITICS=$(if $(filter cts,$(CLOCK_STAGE)),placement,extract)
@@ -237,6 +244,7 @@ clock-report: $(CLOCK_DEF)
 	status=0; for corner in SS FF; do \
 	  $(CLOCK_REPORT) RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner CLOCK_CORNER=$$corner \
 	    CLOCK_DEF=$(abspath $(CLOCK_DEF)) \
+	    $(if $(CLOCK_REFERENCE),CLOCK_REFERENCE=$(abspath $(CLOCK_REFERENCE))_$$corner.rpt) \
 	    CLOCK_OUTPUT=$(abspath $(LAYOUT))/reports/clock_$(CLOCK_STAGE)_$$corner.rpt \
 	    > /dev/null || status=1; \
 	  cat $(LAYOUT)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt; \
@@ -325,8 +333,9 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off reads the files under build/ that signoff/avesta_edr.toml
-# names, and takes up to 30 GB, so it is refused in continuous integration.
+# The whole sign-off of releases 1.0, 1.1 and 1.2, one after the other. Each
+# reads the files under build/ that its configuration names, and takes up to
+# 30 GB, so it is refused in continuous integration.
 # With RECORD_RUN set, the run writes its figures to runs/signoff.csv and the
 # generated records name that run; without it, the figures are compared with
 # runs/signoff.csv.
@@ -341,7 +350,24 @@ signoff: layout
 	signoff run signoff/avesta_edr.toml $(if $(RECORD_RUN),--record) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-eco || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) release-layouts || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-grade || status=1; \
 	exit $$status
+
+# Final DEF checksums of the released layouts, from runs 006 and 009. A clean
+# rebuild must give them again, since neither release may change.
+RELEASE_1_0_DEF ?= bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2
+RELEASE_1_1_DEF ?= 828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f
+
+.PHONY: release-layouts
+release-layouts:
+	@status=0; \
+	for pair in "1.0 $(LAYOUT)/final.def $(RELEASE_1_0_DEF)" "1.1 $(ECO_LAYOUT)/final.def $(RELEASE_1_1_DEF)"; do \
+	  set -- $$pair; \
+	  built=$$(sha256sum $$2 2>/dev/null | cut -c1-64); \
+	  if [ "$$built" = "$$3" ]; then echo "release $$1: $$2 sha256 $$(echo $$3 | cut -c1-16), as released"; \
+	  else echo "FAIL  release $$1: $$2 sha256 $${built:-missing}, released $$3"; status=1; fi; \
+	done; exit $$status
 
 # The project's own checks of what sign-off does not measure, on the same
 # layout and on sign-off's own extraction
@@ -380,6 +406,7 @@ timing-placed: $(LAYOUT)/placed.odb
 
 include scripts/reports.mk
 include scripts/limited.mk
+include scripts/grade.mk
 include scripts/handoff.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet

@@ -72,6 +72,17 @@ step eco-bench signoff run signoff/avesta_edr_eco.toml --out "$BUILD/signoff/ci_
   --only lock,design,bench,coverage,mutants
 step eco-release-bench make BUILD="$BUILD" eco-release-bench
 
+# Release 1.2: bench of the grade's sources with the workload at 909 ps, the
+# internal checks bound into them, and the grade's layout through placement
+# with its flow checks and early sign-off
+step grade-source make BUILD="$BUILD" grade-source
+step grade-internal-checks make BUILD="$BUILD" grade-internal-checks
+step grade-bench signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_bench" \
+  --only lock,design,bench
+step grade-place make BUILD="$BUILD" grade-place
+step grade-early signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_early" \
+  --early "$BUILD/grade/layout/placed.def"
+
 echo
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

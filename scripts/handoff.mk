@@ -2,19 +2,22 @@
 # handoff.mk : views handed to chip integration
 # =============================================================================
 
-# The views are written from HANDOFF_DEF and its GDS beside it, and checked
-# against the sign-off run of that layout in HANDOFF_SIGNOFF. They are those
-# of release 1.1 unless both name the layout and sign-off run of release 1.0
-# (build/layout/final.def and build/signoff/avesta_edr).
-HANDOFF        ?= $(BUILD)/handoff
-HANDOFF_WORK   ?= $(BUILD)/handoff_work
-HANDOFF_DEF    ?= $(ECO_LAYOUT)/final.def
-HANDOFF_GDS    ?= $(HANDOFF_DEF:.def=.gds)
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF)
-HANDOFF_CORES  ?= 4
-HANDOFF_LOGS    = $(WORK)/logs/asap7/avesta_edr/base
+# The views are written from HANDOFF_DEF and its GDS beside it, timed with the
+# clk period HANDOFF_PERIOD_PS, and checked against the sign-off run of that
+# layout in HANDOFF_SIGNOFF. They are those of release 1.2 at 909 ps unless
+# the three name an earlier release (release 1.1: build/eco/layout/final.def,
+# build/signoff/avesta_edr_eco and 1000).
+HANDOFF           ?= $(BUILD)/handoff
+HANDOFF_WORK      ?= $(BUILD)/handoff_work
+HANDOFF_DEF       ?= $(GRADE_LAYOUT)/final.def
+HANDOFF_GDS       ?= $(HANDOFF_DEF:.def=.gds)
+HANDOFF_SIGNOFF   ?= $(GRADE_SIGNOFF)
+HANDOFF_PERIOD_PS ?= $(GRADE_PERIOD_PS)
+HANDOFF_CORES     ?= 4
+HANDOFF_LOGS       = $(WORK)/logs/asap7/avesta_edr/base
 
-VIEW_TOOL = $(FLOW_MAKE) NUM_CORES=$(HANDOFF_CORES)
+HANDOFF_MAKE = $(FLOW_MAKE) CLK_PERIOD_PS=$(HANDOFF_PERIOD_PS)
+VIEW_TOOL    = $(HANDOFF_MAKE) NUM_CORES=$(HANDOFF_CORES)
 VIEW_RUN  = $(VIEW_TOOL) OPENROAD_EXE=$(shell command -v openroad) run \
               RUN_SCRIPT=$(abspath flow/views.tcl) \
               VIEW_DIR=$(abspath $(HANDOFF)) VIEW_DEF=$(abspath $(HANDOFF_DEF))
@@ -90,8 +93,8 @@ $(HANDOFF)/avesta_edr_%.lib: $(HANDOFF)/avesta_edr_func_%.sdc $(HANDOFF_WORK)/fu
 # the netlist of its sign-off run and the timing of sign-off's parasitics.
 # The sessions run single-threaded, HANDOFF_CORES of them at a time, in
 # OpenSTA, or in OpenROAD where the original constraints are read on the DEF.
-CHECK_STA      = $(FLOW_MAKE) NUM_CORES=1 OPENROAD_EXE=$(shell command -v sta) run
-CHECK_OPENROAD = $(FLOW_MAKE) NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) run
+CHECK_STA      = $(HANDOFF_MAKE) NUM_CORES=1 OPENROAD_EXE=$(shell command -v sta) run
+CHECK_OPENROAD = $(HANDOFF_MAKE) NUM_CORES=1 OPENROAD_EXE=$(shell command -v openroad) run
 CHECK_VIEWS    = python3 scripts/check_views.py --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
                    --signoff $(HANDOFF_SIGNOFF) --constraints constraints \
                    --sta-run '$(CHECK_STA)' --layout-run '$(CHECK_OPENROAD)' \

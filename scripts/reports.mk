@@ -177,6 +177,7 @@ clone-record-selftest: $(SYNTH_NETLIST)
 # Ends are timed one corner a session on sign-off's parasitics of the same
 # final.def, or on extracted wires where HOLD_PARASITICS is empty.
 HOLD_DIR        = $(LAYOUT)/hold
+HOLD_RST        ?= runs/hold_buffers.rst
 HOLD_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HOLD_SLACK      = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/hold_slack.tcl) \
                     HOLD_DEF=$(abspath $(LAYOUT))/final.def HOLD_SDC=$(abspath $(FLOW_SDC)) \
@@ -197,5 +198,5 @@ hold-table: $(LAYOUT)/final.def
 	python3 scripts/hold_buffers.py table --layout $(LAYOUT) \
 	  --slack SS=$(HOLD_DIR)/slack_SS.tsv --slack FF=$(HOLD_DIR)/slack_FF.tsv \
 	  --run "$(RECORD_RUN)" --commit "$(RECORD_COMMIT)" \
-	  --rst runs/hold_buffers.rst --text $(HOLD_DIR)/hold_buffers.txt
+	  --rst $(HOLD_RST) --text $(HOLD_DIR)/hold_buffers.txt
 	cat $(HOLD_DIR)/hold_buffers.txt
