@@ -116,3 +116,17 @@ grade-clock-selftest: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	  echo "clock-report passed a reference shifted by 11 ps"; exit 1; fi
 	grep "shift of .*FAIL" $(GRADE_SELFTEST)/shifted.log
 	@echo "clock-report failed against the shifted reference, as it must"
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The layout of release 1.2, drawn from its GDS as release 1.1's is. Every
+# cell is new in a new layout, so none is marked: the DEF is its own start.
+.PHONY: grade-picture
+grade-picture: $(GRADE_LAYOUT)/layout.png
+
+$(GRADE_LAYOUT)/layout.png: $(GRADE_LAYOUT)/final.gds $(GRADE_LAYOUT)/final.def flow/change_picture.py
+	klayout -zz -r flow/change_picture.py -rd gds_in=$(GRADE_LAYOUT)/final.gds \
+	  -rd def_start=$(GRADE_LAYOUT)/final.def -rd def_final=$(GRADE_LAYOUT)/final.def \
+	  -rd marked=$(GRADE_BUILD)/unmarked.gds -rd png_out=$@
