@@ -281,7 +281,12 @@ def check_signoff_files(report, views, def_path, gds_path, signoff):
     record = json.loads((signoff / "report.json").read_text())
     inputs = record["inputs"]
     layout_sum = sha256(def_path)
-    recorded = next((value for key, value in inputs.items() if key.endswith("layout/final.def")), None)
+
+    # A run with a frozen start records that DEF too, so the layout's own
+    # path is looked up first
+    recorded = inputs.get(Path(def_path).as_posix())
+    if recorded is None:
+        recorded = next((value for key, value in inputs.items() if key.endswith("layout/final.def")), None)
     report.item(recorded == layout_sum, "signoff",
                 f"run {signoff} was made on this layout (final.def sha256 {layout_sum[:16]}, "
                 f"recorded {str(recorded)[:16]}), verdict {record.get('verdict')}")
