@@ -277,14 +277,14 @@ def check_lef(report, views, def_path):
 # Netlist, GDS and parasitics against sign-off
 # -----------------------------------------------------------------------------
 
-def check_signoff_files(report, views, def_path, gds_path, signoff):
+def check_signoff_files(report, views, def_path, gds_path, signoff, def_given):
     record = json.loads((signoff / "report.json").read_text())
     inputs = record["inputs"]
     layout_sum = sha256(def_path)
 
-    # A run with a frozen start records that DEF too, so the layout's own
-    # path is looked up first
-    recorded = inputs.get(Path(def_path).as_posix())
+    # A run with a frozen start records that DEF too, so the layout is looked
+    # up first by the path that it was given by, from the project's root
+    recorded = inputs.get(def_given)
     if recorded is None:
         recorded = next((value for key, value in inputs.items() if key.endswith("layout/final.def")), None)
     report.item(recorded == layout_sum, "signoff",
@@ -540,6 +540,7 @@ def main():
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
     options = parser.parse_args()
+    def_given = options.def_path.as_posix()
     for name in ("views", "def_path", "gds", "signoff", "constraints", "work"):
         setattr(options, name, getattr(options, name).resolve())
     options.work.mkdir(parents=True, exist_ok=True)
@@ -554,7 +555,7 @@ def main():
 
     guarded(report, "LEF", lambda: check_lef(report, options.views, options.def_path))
     guarded(report, "netlist", lambda: check_signoff_files(report, options.views, options.def_path,
-                                                           options.gds, options.signoff))
+                                                           options.gds, options.signoff, def_given))
 
     # Timer sessions, a few at a time
     sessions = Sessions(options)
