@@ -146,3 +146,37 @@ layout folder and fails when any figure of section 1 is over its limit.
 ``make clock-report-selftest`` moves the clock pin of the ``in_valid`` input
 register from its leaf onto the ``clk`` port net, in a copy of the final DEF,
 and requires the report to fail on it.
+
+5 Release 1.2 Clock Arrivals
+============================
+
+The gather and chroma blocks are matched to the mean ``clk`` arrival of
+release 1.1, and the smallest port hold slack (``in_*``, +28.7 ps at SS)
+would not absorb a shift of it, so the 909 ps grade keeps the mean arrival
+at the registers and at the port registers within 10 ps of release 1.1 at SS
+and at FF. Its tree is built by the same scripts and settings as that of
+release 1.1, and no useful skew is used. Where ``CLOCK_REFERENCE`` names
+another layout's reports, the clock report reads that layout's means at the
+same corner and fails on a shift of more than 10 ps. ``make grade-scripts``
+runs it on the grade against release 1.1's report, which the same build
+makes from release 1.1's final layout, and ``make grade-clock-selftest``
+requires it to fail against a copy of that report with every mean moved by
+11 ps. It did, with shifts of the register mean of 10.4 ps at SS and 10.7 ps
+at FF. The ``pclk`` means are compared in the same way.
+
+The figures below were measured on the final layout of the grade (run 013,
+which run 014 rebuilt byte for byte), with release 1.1's final layout as the
+reference.
+
+=====================================  ======================  ======================
+Figure (ps)                            SS                      FF
+=====================================  ======================  ======================
+Mean register latency, ``clk``         238.9 (238.3, +0.6)     135.3 (135.0, +0.3)
+Mean of the 323 port registers         240.9 (237.9, +3.0)     140.5 (139.0, +1.5)
+Insertion delay, ``clk``               263.0                   157.5
+Skew over registers and SRAMs          35.5                    31.1
+Port registers from their mean         10.8                    11.0
+Mean register latency, ``pclk``        101.9 (100.5, +1.4)     55.5 (53.9, +1.6)
+=====================================  ======================  ======================
+
+Each bracket holds release 1.1's figure and the shift from it.

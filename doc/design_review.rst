@@ -7,7 +7,9 @@ AVESTA-EDR Design Review
 
 The block's design description went through two design reviews, the first
 before any design work and the second later, from the requirements and the
-description alone. The change of release 1.1 had a review of its own. Each finding below comes with a concrete failing case.
+description alone. The change of release 1.1 and the 1.1 GHz grade of
+release 1.2 each had a review of their own. Each finding below comes with a
+concrete failing case.
 The Specification was changed for each finding, and each fix is checked by a
 run of the testbench or a flow run. Testbench runs are named by
 their plus-arguments (Verification, section 2).
@@ -102,4 +104,36 @@ E4    A new flop placed beside the clamp would hang a      low       Both flops 
 E5    With the documents in the patch, the checkout        low       The documents are edited in place, with           read of the Interface document
       would describe release 1.0 while the views are of              ``LIMITED`` marked as a release 1.1 field.        against the ``CTRL`` checks of
       release 1.1.                                                                                                     ``+test=limited``
+====  ===================================================  ========  ================================================  ================================
+
+5 Review of the Release 1.2 Speed Grade
+=======================================
+
+The 1.1 GHz grade (Floorplan, section 14, and Timing Constraints, section 6)
+was reviewed once, against the requirements, the rest of the description and
+the released project, for ordinary operation, mode changes and budgets. Its
+five findings are listed below with the fix now in the description.
+
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Checked by
+====  ===================================================  ========  ================================================  ================================
+G1    A rebuilt tree whose mean ``clk`` arrival lands      high      The mean arrival at the registers and at the      ``make grade-scripts`` clock
+      30 ps later passes the block's own sign-off, but               port registers stays within 10 ps of release      report at SS and FF against
+      in the chip ``in_*`` hold (+28.7 ps) fails and                 1.1 at SS and FF, with no useful skew at the      release 1.1's report;
+      ``out_*`` gives setup away.                                    port registers, and the M8 and M9 straps stay.    ``make grade-clock-selftest``;
+                                                                                                                       sign-off frozen (layers)
+G2    Useful skew and logic moved inside stages 15 to 23   high      Each failing stage is closed by its own logic.    stage tables of run 011 (release
+      cannot carry a chain about 290 ps short, and stage             Skew and moved logic may only lend across the     1.1 at 909 ps, trial synthesis),
+      23 ends on port registers.                                     2/3, 6/7 and 14/15 boundaries. A trial            of placement and of sign-off
+                                                                     synthesis at 909 ps gives the stage figures       (runs 013 and 014)
+                                                                     first.
+G3    Moving a stage boundary could move the SRAM read     medium    The SRAM read stays at stage 12 and the           locked bench runs on the grade's
+      to stage 13, and with a 32-clock gap every line                line-buffer read at its release timing.           sources (``+test=fill``, 32-clock
+      would then drop its stripe.                                                                                      gaps), latency goal of exactly 24
+G4    Synthesis at 909 ps, clones and moved flops all      medium    Synthesized cell area stays within the 53%        floorplan check on the grade
+      add area, and the die is fixed at about 4,450 um2              starting utilization and its one-point            layout, utilization from its
+      of synthesized cells.                                          tolerance. SLVT swaps come before upsizing.       synthesized netlist
+G5    Power and IR drop of the grade would rest on         low       The grade's design description runs the           sign-off power and drop of run
+      1.0 GHz activity.                                              workload at ``+period_ns=0.909``.                 014, workload period in its
+                                                                                                                       record
 ====  ===================================================  ========  ================================================  ================================

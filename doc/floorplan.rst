@@ -409,3 +409,57 @@ locked during legalization. The fillers are taken out first and put back
 afterwards. The wires of every net whose pins changed are removed, and those
 nets are routed again incrementally. The added cells, the nets routed again
 and the stage-23 delays of the change are given in the run 009 record.
+
+14 Release 1.2 Speed Grade
+==========================
+
+Release 1.2 closes the release 1.1 function at 909 ps (1.1 GHz) as a new
+layout that drops into the chip floorplan of release 1.1. ``make
+grade-layout`` runs the release flow of sections 2 to 12 under
+``build/grade``, on the synthesis of the release 1.1 sources at 909 ps, with
+``CLK_PERIOD_PS`` set to 909 (Timing Constraints, section 1). Every script
+and setting of the flow is that of releases 1.0 and 1.1, because no report
+of the grade showed a cause to change one: the outline comes from the frozen
+core size, the pins, macros and grid from the same queries, and the tree
+from the same settings.
+
+The drop-in keeps what the chip sees of the block. Sign-off's frozen check
+compares the final DEF with that of release 1.1 and finds the die, the pins,
+their order and the M8, V8 and M9 shapes unchanged. The clock report
+compares the mean ``clk`` arrival at the registers and at the port
+registers with release 1.1's own report at the same corner (Clock Tree,
+section 5). The latency, the SRAM read at stage 12 and the line-buffer read
+are those of the release 1.1 RTL, which the grade uses unchanged.
+
+The die leaves room for about 4,450 um2 of synthesized cells at the top of
+the one-point tolerance of the 53% starting utilization. Synthesis at
+909 ps gave 4,104.1 um2 of cells against 4,072.4 um2 for release 1.1 at
+1000 ps, and the floorplan check recounts the starting utilization from the
+grade's synthesized netlist as 53.27%, against 53.14% from release 1.1's
+(run 013). Synthesis placed 8.0% of its cells in SLVT, which costs no area,
+because the SLVT cells have the footprints of LVT.
+
+The levers that close each failing stage are given in the Timing
+Constraints document, section 6. Placement carries the late stages at the
+same places as in release 1.1, because the same density and the same
+timing-driven placement put the interpolator rows under their bands and the
+blender at the east edge. Each idea was judged at placement first: the
+placed grade, with scan flops, clock gates, OCV and uncertainty in, had
++90.4 ps of setup slack at SS on estimated wires (run 013), about 10% of the
+period, so the tree, routing and the ECO stage followed without a change.
+The results are listed below.
+
+=======================================  ==================  ==================
+Figure                                   Release 1.1, 1 GHz  Release 1.2, 909 ps
+=======================================  ==================  ==================
+Synthesized cell area (um2)              4,072.4             4,104.1
+Starting utilization                     53.14 %             53.27 %
+Setup slack at SS, placed (ps)           not measured        +90.4
+Placed cells                             30,999              30,921
+SLVT share of placed cells               9.2 %               11.7 %
+Setup slack at SS, sign-off (ps)         +24.8               +30.0
+Hold slack at FF, sign-off (ps)          +0.5                +0.5
+=======================================  ==================  ==================
+
+The release 1.1 figures are those of run 009 and the release 1.2 figures
+those of run 013, whose final DEF run 014 rebuilt from a clean checkout.

@@ -12,23 +12,36 @@ unit across a channel to the north. The die is 186.786 x 135.000 um and holds
 ten SRAM macros. Ports and registers are given in the Interface document and
 the function in the Specification.
 
-This document describes release 1.1, which adds the limited-range output
-(``CTRL.LIMITED``, section 7) to the routed layout of release 1.0 without
-moving its cells, pins or outline. The figures come from run 009, a clean
-rebuild of commit ``42e0720`` that sign-off passed for both releases. The
-final DEF of release 1.1 has sha256
-``828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f``, and
-that of release 1.0, whose figures are those of run 006, has sha256
-``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``.
+This document describes release 1.2, the function of release 1.1 closed at
+909 ps (1.1 GHz) in a new layout that drops into the chip floorplan of
+release 1.1. Both bins of the SoC are the same silicon, and hold and the
+port budgets do not depend on the period, so release 1.2 serves the 1.0 GHz
+bin as well and replaces release 1.1 as the hand-off. The die, the pins and
+their order, the M8 and M9 supply straps, the latency of 24 clocks and the
+fill windows are those of release 1.1, and the mean ``clk`` arrival at the
+registers and at the port registers is within 3.0 ps of release 1.1
+(section 4). The figures come from run 014, a clean rebuild of commit
+e8ed16d that sign-off passed for all three releases. The final DEF of
+release 1.2 has sha256
+``2c2ce854b12f549de53ede20f2fed85ced0c1c522489f12a681999cebaa2a3ed``.
+Release 1.1 (sha256
+``828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f``, figures
+of run 009) added the limited-range output (``CTRL.LIMITED``, section 7) to
+release 1.0 (sha256
+``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``, figures
+of run 006), and run 014 rebuilt both byte for byte.
 
 2 Views
 =======
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout of release 1.1, ``build/eco/layout/final.def`` and the GDS beside it.
-The views of release 1.0 come from ``HANDOFF_DEF=build/layout/final.def``
-with ``HANDOFF_SIGNOFF=build/signoff/avesta_edr``, and ``HANDOFF`` and
-``HANDOFF_WORK`` name folders of their own. Every session reads the routed layout or the views
+layout of release 1.2, ``build/grade/layout/final.def`` and the GDS beside
+it, timed with ``clk`` at 909 ps. The views of release 1.1 come from
+``HANDOFF_DEF=build/eco/layout/final.def`` with
+``HANDOFF_SIGNOFF=build/signoff/avesta_edr_eco`` and
+``HANDOFF_PERIOD_PS=1000``, those of release 1.0 from
+``build/layout/final.def`` and ``build/signoff/avesta_edr``, and ``HANDOFF``
+and ``HANDOFF_WORK`` then name folders of their own. Every session reads the routed layout or the views
 written from it, and each timing session holds one corner. The views are
 built, never committed, and ``make check-views`` reads them back and compares
 them with the layout and with the sign-off run of that layout.
@@ -73,17 +86,16 @@ parasitics and the kit's cell and SRAM libraries, and it ends with
 ``set_propagated_clock [all_clocks]``.
 
 The register nearest the mean arrival differs by corner, so each corner has
-its own copy. The references of run 009, as sign-off chose them on the same
-layout, are listed below. Release 1.0 has references of its own, with the
-same mean arrivals.
+its own copy. The references of run 014, as sign-off chose them on the same
+layout, are listed below. Releases 1.0 and 1.1 have references of their own.
 
 ========  ======  ============  ===========================================================
 Clock     Corner  Mean arrival  Reference pin
 ========  ======  ============  ===========================================================
-``clk``   SS      238.3 ps      ``u_edge_detect.g_vector[23].g_used.vector3_q[1]$_DFF_P_/CLK``
-``pclk``  SS      100.5 ps      ``u_bridge.wdata[9]$_DFFE_PP_/CLK``
-``clk``   FF      134.9 ps      ``u_edge_detect.g_vector[9].g_used.vector3_q[4]$_DFF_P_/CLK``
-``pclk``  FF      53.9 ps       ``u_apb_reset.release_n$_DFF_P_/CLK``
+``clk``   SS      238.9 ps      ``u_edge_detect.g_vector[3].g_used.vector3_q[17]$_DFF_P_/CLK``
+``pclk``  SS      101.9 ps      ``u_bridge.apb_prdata[30]$_SDFFE_PP0P_/CLK``
+``clk``   FF      135.3 ps      ``u_edge_detect.orient_q[1]$_DFF_P_/CLK``
+``pclk``  FF      55.6 ps       ``u_bridge.apb_prdata[5]$_SDFFE_PP0P_/CLK``
 ========  ======  ============  ===========================================================
 
 2.2 Timing Models
@@ -102,11 +114,11 @@ The insertion delay of the block's own tree is held in clock-tree-path arcs,
 which the timer adds to every arc only when the top's clocks are propagated.
 The model has one clock-to-output arc for each edge, the latest. Hold into
 the receiving blocks must therefore be checked flat, with the handed netlist,
-parasitics and constraints, because the earliest arrival lies up to 53.2 ps
-(SS) and 26.7 ps (FF) before the model's arc (run 009). The clock-to-output
+parasitics and constraints, because the earliest arrival lies up to 51.6 ps
+(SS) and 26.3 ps (FF) before the model's arc (run 014). The clock-to-output
 tables are indexed by the load outside the block and leave out the
-capacitance of the port's own net (up to 7.6 fF on ``apb_prdata``), so they read a few
-picoseconds early for a 10 fF load (4.1 ps at FF in run 009).
+capacitance of the port's own net, so they read a few picoseconds early for
+a 10 fF load (up to 4.8 ps in run 014, on ``apb_prdata``).
 
 2.3 Checks
 ----------
@@ -149,15 +161,19 @@ each.
 2.4 Check Results
 -----------------
 
-The views of release 1.1 were built and checked in the folder of run 009 on
-its final layout, ``build/eco/layout/final.def`` sha256 ``828c6e1d30deb796``
-(first 16 digits), against the sign-off run of that layout (verdict PASS),
-whose ``report.json`` records the checksum. The handed netlist equals
-sign-off's ``layout/final.v`` (sha256 ``c38063315cf2a689``), which sign-off
-proved against the resynthesized patched RTL and the patched RTL, and the
-GDS equals the layout's (sha256 ``ab284fd93656e580``). All 419 LEF pins lie
-exactly on their DEF shapes, and both parasitics files equal sign-off's
-extraction apart from the date. The views of release 1.0 (run 006) passed
+The views of release 1.2 were built and checked in the folder of run 014 on
+its final layout, ``build/grade/layout/final.def`` sha256
+``2c2ce854b12f549d`` (first 16 digits), against the sign-off run of that
+layout (verdict PASS), whose ``report.json`` records the checksum. The
+handed netlist equals sign-off's ``layout/final.v`` (sha256
+``729844f335a2e091``), which sign-off proved against the synthesized netlist
+and the RTL, and the GDS equals the layout's (sha256 ``1444a82a86474f11``).
+All 419 LEF pins lie exactly on their DEF shapes, and both parasitics files
+equal sign-off's extraction apart from the date. The first check of these
+views failed, because the check took the checksum of release 1.1's DEF,
+which the grade's sign-off records as the start of its frozen check. The
+check now looks the layout up by its own path, and passed with the script of
+commit 8cc9d17. The views of releases 1.1 (run 009) and 1.0 (run 006) passed
 the same checks.
 
 The largest offset of each kind of model arc is listed below.
@@ -165,20 +181,21 @@ The largest offset of each kind of model arc is listed below.
 ======  ===============  ====  ==================  ==========================
 Corner  Arc              Arcs  Largest offset      Port
 ======  ===============  ====  ==================  ==========================
-SS      setup            686   1.78 ps             ``in_sof`` rise
-SS      hold             686   2.01 ps             ``in_sof`` rise
-SS      clock-to-output  96    4.19 ps (1.1 %)     ``out_frame_start`` rise
-FF      setup            686   1.78 ps             ``in_sof`` fall
-FF      hold             686   2.00 ps             ``in_mv_y[5]`` rise
-FF      clock-to-output  96    4.09 ps (3.1 %)     ``apb_prdata[7]`` rise
+SS      setup            686   1.69 ps             ``in_sof`` rise
+SS      hold             686   1.65 ps             ``in_sof`` rise
+SS      clock-to-output  96    4.78 ps (1.6 %)     ``apb_prdata[5]`` rise
+FF      setup            686   1.62 ps             ``in_sol`` fall
+FF      hold             686   1.78 ps             ``in_sol`` fall
+FF      clock-to-output  96    4.64 ps (3.4 %)     ``apb_prdata[3]`` fall
 ======  ===============  ====  ==================  ==========================
 
 The setup and hold offsets are the wire derates that the models leave out.
 The four constraint copies give the same slacks as the original files on all
-417 ports, to 0.000 ps. The earliest clock-to-output of run 009 lies up to
-53.2 ps (SS) and 26.7 ps (FF) before the model's arc, at ``out_luma[5]``. On
-4 cores ``make handoff`` and ``make check-views`` took 10.5 minutes together
-in run 009, beside a sign-off run.
+417 ports, to 0.000 ps, with ``clk`` at 909 ps in the functional copies. The
+earliest clock-to-output of run 014 lies up to 51.6 ps (SS) and 26.3 ps (FF)
+before the model's arc, at ``out_luma[5]``. On 4 cores ``make handoff`` and
+``make check-views`` took 9.9 minutes together in run 014, beside a sign-off
+run.
 
 3 Pins and Supplies
 ===================
@@ -191,8 +208,8 @@ the die's south-west corner, as x on the north and south edges and as y on
 the west and east edges.
 
 The signal pins of run 006 are listed below in their order along each edge.
-Release 1.1 keeps every pin shape and the order (sign-off's ``frozen`` check
-of run 009).
+Releases 1.1 and 1.2 keep every pin shape and the order (sign-off's
+``frozen`` checks of runs 009 and 014).
 
 .. Generated by scripts/pin_table.py from the final DEF of run 006, commit 2af4d60.
 
@@ -243,7 +260,9 @@ the south edge.
 
 ``VDD`` and ``VSS`` are straps on M8 and M9, which are the block's supply
 pins. The top-level grid connects to them from above, and the block uses no
-signal routing above M7. The straps of run 006 are listed below. Locations
+signal routing above M7. The straps of run 006 are listed below, and
+release 1.2 keeps every M8, V8 and M9 shape (sign-off's ``frozen`` check of
+run 014). Locations
 are strap centres, as y for the horizontal M8 straps and as x for the
 vertical M9 straps.
 
@@ -262,55 +281,61 @@ Pin      Layer  Straps run  Straps  Width (um)  First (um)  Last (um)  Pitch (um
 ========
 
 ``clk`` clocks 7,817 registers and the ten SRAM macros, and ``pclk`` clocks
-the 86 registers of the APB side of the register bridge. The insertion delay
-to the latest sink is held to 350 ps, the limit that the abutting
-vector-gather and chroma blocks are built to as well. Those blocks must match
-this block's insertion delay, because the port budgets between the blocks
-count from the clock arrival at their registers (section 5).
+the 86 registers of the APB side of the register bridge. Release 1.2 is
+timed with ``clk`` at 909 ps and serves a 1000 ps clock too, since hold and
+the port budgets do not depend on the period. The insertion delay to the
+latest sink is held to 350 ps, the limit that the abutting vector-gather and
+chroma blocks are built to as well. Those blocks are matched to this block's
+mean clock arrival, because the port budgets between the blocks count from
+the clock arrival at their registers (section 5). Release 1.2 therefore
+keeps the mean ``clk`` arrival at the registers and at the port registers
+within 10 ps of release 1.1 at SS and FF.
 
-The clock report measures the final layout of run 009 with parasitics
+The clock report measures the final layout of run 014 with parasitics
 extracted by the platform's rules, at SS and at FF, each corner in a session
-of its own. A sink is a register or SRAM clock pin, and the latency of a
-sink is taken midway between its early and late arrival, with the derates of
-the constraints. A port register takes a timed input port or drives an
-output port (325 on ``clk``, 78 on ``pclk``). The figures are listed below.
+of its own, and reads release 1.1's report at the same corner for the
+shift. A sink is a register or SRAM clock pin, and the latency of a sink is
+taken midway between its early and late arrival, with the derates of the
+constraints. A port register takes a timed input port or drives an output
+port (323 on ``clk``, 79 on ``pclk``). The figures are listed below, with
+release 1.1's in brackets where the limit compares with it.
 
-=====================================  ==============  ==============  ==========  ==========  ========
-Figure (ps)                            ``clk``, SS     ``clk``, FF     ``pclk``,   ``pclk``,   Limit
-                                                                       SS          FF
-=====================================  ==============  ==============  ==========  ==========  ========
-Earliest sink                          224.8           125.7           99.3        52.5
-Mean of the registers                  238.3           135.0           100.5       53.9
-SRAM clock pins                        240.4 to 261.7  140.9 to 155.2
-Insertion delay, latest sink           261.7           155.2           101.4       54.9        350
-Skew over registers and SRAMs          37.0            29.5            2.1         2.4         80
-Mean of the port registers             237.9           139.0           100.5       54.0
-Port registers from their own mean     13.1            8.9             0.9         1.1         25
-Port registers from the register mean  13.5            11.3            0.9         1.1
-=====================================  ==============  ==============  ==========  ==========  ========
+=====================================  ===============  ===============  ===============  ==============  ========
+Figure (ps)                            ``clk``, SS      ``clk``, FF      ``pclk``, SS     ``pclk``, FF    Limit
+=====================================  ===============  ===============  ===============  ==============  ========
+Earliest sink                          227.5            126.3            99.2             53.1
+Mean of the registers                  238.9 (238.3)    135.3 (135.0)    101.9 (100.5)    55.5 (53.9)     10 shift
+SRAM clock pins                        244.0 to 263.0   139.5 to 157.5
+Insertion delay, latest sink           263.0            157.5            103.0            56.8            350
+Skew over registers and SRAMs          35.5             31.1             3.8              3.7             80
+Mean of the port registers             240.9 (237.9)    140.5 (139.0)    102.0 (100.5)    55.6 (54.0)     10 shift
+Port registers from their own mean     10.8             11.0             2.8              2.5             25
+Port registers from the register mean  12.8             16.2             2.7              2.4
+=====================================  ===============  ===============  ===============  ==============  ========
 
 The SRAM clock pins are the latest sinks of ``clk`` at both corners. Each
 SRAM has a buffer of its own beside its clock pin, driven from the net of the
 nearest leaf (Clock Tree, section 2.2).
 
 Sign-off measures the same layout in its own sessions, in both modes and at
-SS, TT and FF. Its clock figures for run 009 are listed below.
+SS, TT and FF. Its clock figures for run 014 are listed below.
 
 ==================================================  ======================  ==========
-Figure                                              Run 009                 Limit
+Figure                                              Run 014                 Limit
 ==================================================  ======================  ==========
-Mean ``clk`` arrival at the registers, SS, TT, FF   238.3, 171.5, 134.9 ps
-Mean ``pclk`` arrival at the registers, SS, TT, FF  100.5, 70.3, 53.9 ps
-Register skew                                       24.0 ps
-Port registers from the mean, ``clk``, functional   10.8 ps (SS)            50 ps
-Port registers from the mean, ``clk``, scan shift   13.5 ps (SS)            500 ps
-Port registers from the mean, ``pclk``              1.5 ps (FF, shift)      500 ps
-Clock slew at the sinks, TT                         31.4 ps                 60 ps
+Mean ``clk`` arrival at the registers, SS, TT, FF   238.9, 172.0, 135.3 ps
+Mean ``pclk`` arrival at the registers, SS, TT, FF  101.9, 71.9, 55.5 ps
+Register skew                                       26.9 ps
+Port registers from the mean, ``clk``, functional   16.2 ps (FF)            45.45 ps
+Port registers from the mean, ``clk``, scan shift   17.9 ps (FF)            500 ps
+Port registers from the mean, ``pclk``              2.7 ps (SS)             500 ps
+Clock slew at the sinks, TT                         29.8 ps                 60 ps
 ==================================================  ======================  ==========
 
-In the scan shift mode ``scan_en`` is a timed input that reaches every scan
-flop, so all 7,805 ``clk`` scan flops count as port registers there, against
-a limit of 5 % of the 10 ns shift period.
+The functional bar is 5 % of the 909 ps period. In the scan shift mode
+``scan_en`` is a timed input that reaches every scan flop, so all 7,805
+``clk`` scan flops count as port registers there, against a limit of 5 % of
+the 10 ns shift period.
 
 5 Timing at the Boundary
 ========================
@@ -318,43 +343,46 @@ a limit of 5 % of the 10 ns shift period.
 Every input is sampled by a register with no logic ahead of it, and every
 output is driven by a register. Each port budget counts from the mean clock
 arrival at the registers of the port's clock, which the constraints take as
-the clock pin of the register nearest that mean. In run 009 the reference is
-238.3 ps for ``clk`` and 100.5 ps for ``pclk`` at SS (section 4). The port
-registers of ``clk`` average 237.9 ps and lie within 13.5 ps of the
-reference, and those of ``pclk`` within 0.9 ps. Inputs are driven by
-``BUFx4_ASAP7_75t_R``, every port carries 10 fF, and minimum delays are 0.
+the clock pin of the register nearest that mean. In run 014 the reference is
+238.9 ps for ``clk`` and 101.9 ps for ``pclk`` at SS (section 4). Inputs are
+driven by ``BUFx4_ASAP7_75t_R``, every port carries 10 fF, and minimum delays
+are 0. The budgets are those of releases 1.0 and 1.1, because the
+neighbours do not change with the grade.
 
-The budgets and the worst slack of each port group at SS in run 009 are
-listed below. The functional ports are timed in the functional mode, and the
-scan ports in the shift mode at a 10 ns period.
+The budgets and the worst slack of each port group at SS in run 014 are
+listed below. The functional ports are timed in the functional mode at
+909 ps, and the scan ports in the shift mode at a 10 ns period.
 
 ===========================  =======  ===========================  =====  ============  ============
 Ports                        Clock    Budget                       Ports  Setup slack   Hold slack
 ===========================  =======  ===========================  =====  ============  ============
-``in_*``                     clk      400 ps input delay           36     +297.5 ps     +28.7 ps
-``fill_prev_*``              clk      500 ps input delay           131    +260.4 ps     +54.6 ps
-``fill_next_*``              clk      500 ps input delay           131    +241.6 ps     +50.7 ps
-``out_*``                    clk      450 ps output delay          14     +325.4 ps     +110.7 ps
-``apb_*`` inputs             pclk     4000 ps (40 % of 10 ns)      47     +5492.1 ps    +61.2 ps
-``apb_*`` outputs            pclk     4000 ps (40 % of 10 ns)      34     +5728.5 ps    +140.3 ps
-``scan_in[7:0]``             clk      4000 ps, shift mode          8      +5779.1 ps    +32.2 ps
-``scan_out[7:0]``            clk      4000 ps, shift mode          8      +5672.9 ps    +124.8 ps
-``scan_in[8]``               pclk     4000 ps, shift mode          1      +5847.5 ps    +46.9 ps
-``scan_out[8]``              pclk     4000 ps, shift mode          1      +5779.6 ps    +151.0 ps
-``scan_en``                  both     4000 ps, shift mode          1      +5053.8 ps    +98.0 ps
+``in_*``                     clk      400 ps input delay           36     +212.9 ps     +21.5 ps
+``fill_prev_*``              clk      500 ps input delay           131    +159.2 ps     +52.9 ps
+``fill_next_*``              clk      500 ps input delay           131    +164.2 ps     +53.9 ps
+``out_*``                    clk      450 ps output delay          14     +253.1 ps     +118.2 ps
+``apb_*`` inputs             pclk     4000 ps (40 % of 10 ns)      47     +5438.1 ps    +57.8 ps
+``apb_*`` outputs            pclk     4000 ps (40 % of 10 ns)      34     +5692.7 ps    +138.8 ps
+``scan_in[7:0]``             clk      4000 ps, shift mode          8      +5776.6 ps    +32.8 ps
+``scan_out[7:0]``            clk      4000 ps, shift mode          8      +5709.8 ps    +102.0 ps
+``scan_in[8]``               pclk     4000 ps, shift mode          1      +5847.8 ps    +48.7 ps
+``scan_out[8]``              pclk     4000 ps, shift mode          1      +5790.1 ps    +140.6 ps
+``scan_en``                  both     4000 ps, shift mode          1      +5179.2 ps    +85.2 ps
 ===========================  =======  ===========================  =====  ============  ============
 
 The table gives the worst of sign-off's per-endpoint results in its SS
-session of each mode for run 009. In release 1.0 (run 006) each group's
-worst slack lay within 0.4 ps of these. ``apb_paddr[1:0]`` reach no register and
-are not timed.
+session of each mode for run 014. Setup at the ``clk`` ports is about 91 ps
+lower than in release 1.1, by the shorter period. The ``in_*`` hold slack
+fell from +28.7 ps (release 1.1, run 009) to +21.5 ps, because the input
+registers of the new tree lie at other offsets from the mean, which has
+moved by 0.6 ps. ``apb_paddr[1:0]`` reach no register and are not timed.
 
-``rst_n`` and ``presetn`` are asynchronous. Each is bounded to 1000 ps into
-the clearing flops of its synchronizer and has no hold check. The worst
-recovery slack at SS is +886.6 ps, on ``rst_n``. ``test_mode`` is static.
-``clk`` and ``pclk`` are asynchronous, and the only paths between them are
-the bridge's request, acknowledge and held data, and the reset status of the
-``clk`` domain, each through a two-flop synchronizer inside the block.
+``rst_n`` and ``presetn`` are asynchronous. Each is bounded to one ``clk``
+period, 909 ps, into the clearing flops of its synchronizer and has no hold
+check. The worst recovery slack at SS is +753.0 ps, on ``rst_n``.
+``test_mode`` is static. ``clk`` and ``pclk`` are asynchronous, and the only
+paths between them are the bridge's request, acknowledge and held data, and
+the reset status of the ``clk`` domain, each through a two-flop synchronizer
+inside the block.
 
 6 Resets
 ========
@@ -413,55 +441,57 @@ both copies, and a ``presetn`` reset alone leaves them.
 ===================
 
 Power is taken at the typical corner (TT, 0.70 V) in the functional mode, on
-the activity of the testbench's workload, which runs ``clk`` at 1 ns and
-``pclk`` at 10 ns for 22.22 us. The activity comes from a simulation without
-cell delays, so glitch power is left out. In release 1.1 the workload runs
-with ``LIMITED`` at 1. The figures of run 009 (release 1.1) and run 006
-(release 1.0) are listed below.
+the activity of the testbench's workload with ``LIMITED`` at 1. For release
+1.2 the workload runs ``clk`` at 909 ps and ``pclk`` at 10 ns for 20.30 us,
+so that power and drop come from activity at 1.1 GHz. The activity comes
+from a simulation without cell delays, so glitch power is left out. The
+figures of run 014 (release 1.2) and run 009 (release 1.1, with ``clk`` at
+1 ns) are listed below.
 
 ============================  ============  ============
-Figure                        Run 009       Run 006
+Figure                        Run 014       Run 009
 ============================  ============  ============
-Total on the workload         65.30 mW      65.28 mW
-SRAM macros                   50.29 mW      50.29 mW
-Registers                     8.55 mW       8.54 mW
-Clock tree                    4.39 mW       4.39 mW
-Combinational logic           2.08 mW       2.06 mW
-Internal power                37.41 mW      37.41 mW
-Switching power               4.54 mW       4.54 mW
-Leakage power                 1.34 mW       1.34 mW
-Energy of the workload        1,451.2 nJ    1,450.8 nJ
+Total on the workload         72.42 mW      65.30 mW
+SRAM macros                   55.17 mW      50.29 mW
+Registers                     9.70 mW       8.55 mW
+Clock tree                    4.75 mW       4.39 mW
+Combinational logic           2.80 mW       2.08 mW
+Internal power                41.50 mW      37.41 mW
+Switching power               5.37 mW       4.54 mW
+Leakage power                 1.35 mW       1.34 mW
+Energy of the workload        1,470.4 nJ    1,451.2 nJ
 ============================  ============  ============
 
-Internal, switching and leakage power split the 43.30 mW that the cell and
-SRAM libraries account for. The remaining 22.00 mW is a fixed macro power
-that sign-off adds from the limits of the block (2.0 mW for each
-``fakeram_256x64`` and 3.0 mW for each ``fakeram_256x128``), and it is
-counted in the SRAM figure. Of the leakage, 1.29 mW is that of the SRAM
-views, and the standard cells leak 0.05 mW.
+Internal, switching and leakage power split the 48.22 mW that the cell and
+SRAM libraries account for. The remaining 24.20 mW is a fixed macro power
+that sign-off adds from the limits of the grade (2.2 mW for each
+``fakeram_256x64`` and 3.3 mW for each ``fakeram_256x128``, scaled with the
+clock), and it is counted in the SRAM figure. The SRAM views leak 1.29 mW,
+as in release 1.1, so the standard cells leak about 0.06 mW against
+0.05 mW, with SLVT cells at 11.7 % of the placed cells against 9.2 %.
 
 The static drop is computed at TT with the workload's power and with each
-rail held ideal on its 17 M9 straps. The drop of run 009, the same as that of
-run 006, is listed below
+rail held ideal on its 17 M9 straps. The drop of run 014 is listed below
 with the worst point of each rail, in die coordinates.
 
 =======  ========  =========  =======  ====================================
 Rail     Drop      Drop (mV)  Limit    Worst point
 =======  ========  =========  =======  ====================================
-``VDD``  1.37 %    9.61       2 %      ``clkbuf_sram_7`` (74.898, 132.570)
-``VSS``  1.56 %    10.94      2 %      ``clkbuf_sram_7`` (74.898, 132.300)
+``VDD``  1.58 %    11.0       2 %      ``clkbuf_sram_7`` (74.79, 132.57)
+``VSS``  1.60 %    11.2       2 %      ``clkbuf_sram_7`` (74.79, 132.30)
 =======  ========  =========  =======  ====================================
 
 The limit of 2 % per rail is the block's share of the chip's budget for
 static drop. Drops of the levels add, since a cell in the block sees the
 chip grid's drop at the block's supply pins plus the block's own drop below
 them. The chip grid above the block must therefore keep its own drop at the
-block's M8 and M9 pins within the chip's limit minus 1.56 % on ``VSS`` and
-minus 1.37 % on ``VDD``, while it carries the block's 65.3 mW. If the chip
+block's M8 and M9 pins within the chip's limit minus 1.60 % on ``VSS`` and
+minus 1.58 % on ``VDD``, while it carries the block's 72.4 mW. If the chip
 budgets the block its full share, the grid above is held to the chip's limit
-minus 2 %, and the block leaves 0.44 points of that share unused on ``VSS``
-and 0.63 points on ``VDD``. The figures assume that every M9 strap is held
-at its rail, so the chip grid must connect to all 17 straps of each rail.
+minus 2 %, and the block leaves 0.40 points of that share unused on ``VSS``
+and 0.42 points on ``VDD``. The figures assume that every M9 strap is held
+at its rail, so the chip grid must connect to all 17 straps of each rail,
+which stand where they stood in release 1.1.
 
 9 Scan Test
 ===========
@@ -475,10 +505,9 @@ with the others. Shift runs at 10 ns on both clocks, and the scan ports have
 40 % of that period (section 5). ``scan_en`` and ``test_mode`` are held low
 in functional operation.
 
-The chains of run 009 (release 1.1), as the scan-shift simulation of the
-final netlist measured them, are listed below. Release 1.1 added one flop to
-chain 5 and one to chain 6, which were 975 flops long and inverted in release
-1.0.
+The chains of run 014 (release 1.2), as the scan-shift simulation of the
+routed netlist measured them, are listed below. The new layout stitched the
+7,889 scan flops of release 1.1 again by location.
 
 =====  ========  ======  ========
 Chain  Clock     Flops   Output
@@ -486,17 +515,17 @@ Chain  Clock     Flops   Output
 0      ``clk``   976     true
 1      ``clk``   976     true
 2      ``clk``   976     true
-3      ``clk``   975     inverted
-4      ``clk``   975     inverted
-5      ``clk``   976     true
-6      ``clk``   976     true
+3      ``clk``   976     true
+4      ``clk``   976     true
+5      ``clk``   975     inverted
+6      ``clk``   975     inverted
 7      ``clk``   975     inverted
 8      ``pclk``  84      true
 =====  ========  ======  ========
 
-The scan flops have a QN output only, so every flop inverts. Chains 3, 4 and
+The scan flops have a QN output only, so every flop inverts. Chains 5, 6 and
 7 hold an odd number of flops and deliver the shifted bits inverted, and
-chains 0 to 2, 5, 6 and 8 deliver them true. No chain crosses clocks. A load of the
+chains 0 to 4 and 8 deliver them true. No chain crosses clocks. A load of the
 ``clk`` chains takes 976 shift clocks and chain 8 takes 84. The chains are
 ordered by location, and the Scan Test document describes the order and the
 checks.
@@ -506,17 +535,17 @@ checks.
 
 The SRAM macros (``fakeram_256x64`` and ``fakeram_256x128``) have typical
 Liberty views only, and no layout. Every figure that passes through them is
-therefore an estimate, as listed below for run 009.
+therefore an estimate, as listed below for run 014.
 
 ==============================  ==========================================================
 Figure                          How the SRAM views enter it
 ==============================  ==========================================================
 Timing through the macros       The typical arcs stand in at SS and FF, derated by 10 %
                                 (0.90 early, 1.10 late) in place of corner views. The worst
-                                hold slack of run 009, +0.5 ps at FF, ends on an SRAM write
-                                data pin (``u_line_buffer.u_rows1.u_macro/wd_in[127]``).
-Macro power                     50.29 of the 65.30 mW, of which 28.29 mW come from the
-                                typical tables and 22.00 mW from the fixed figures of
+                                hold slack of run 014, +0.5 ps at FF, ends on an SRAM write
+                                data pin (``u_line_buffer.u_rows1.u_macro/wd_in[97]``).
+Macro power                     55.17 of the 72.42 mW, of which 30.97 mW come from the
+                                typical tables and 24.20 mW from the fixed figures of
                                 section 8.
 IR drop                         The macros' share of the current follows from that power,
                                 and the worst point of both rails is the clock buffer of an

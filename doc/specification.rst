@@ -16,7 +16,8 @@ quarter-pel precision and blends the average of both fetches with the incoming
 pixel by edge confidence.
 
 The block is one flat hard macro (``avesta_edr``) in ASAP7 with ten SRAM
-macros. The core clock ``clk`` runs at 1.0 GHz and the register interface at
+macros. The core clock ``clk`` runs at 1.0 GHz, or at 1.1 GHz (909 ps) in
+the faster bin for which release 1.2 is closed, and the register interface at
 100 MHz on ``pclk``. Ports and registers are given in the Interface
 document. The function, the stream timing and the arithmetic are defined
 here to the bit, and the reference model and the RTL must agree with them
@@ -404,6 +405,9 @@ drops the stripe as in section 3, and both controllers go to ``QUIET``.
 
 ``clk`` clocks the whole pipeline, the memories and the register file. ``pclk``
 clocks only the APB side of the register bridge. The two are asynchronous.
+The function counts ``clk`` cycles only, so it is the same at 1000 ps and at
+the 909 ps of the 1.1 GHz bin: the latency stays 24 clocks, a line takes
+288 clocks, and the fill windows stay where section 7.2 puts them.
 
 8.2 Reset of the clk domain
 ---------------------------

@@ -60,6 +60,24 @@ Chain  Clock    Flops   Polarity
 8      pclk     84      true
 =====  =======  ======  ========
 
+Release 1.2 is a new layout of the release 1.1 netlist at 909 ps, stitched
+by the same scripts (run 013). Its 7,889 scan flops form the chains below,
+and a load still takes 976 shift clocks.
+
+=====  =======  ======  ========
+Chain  Clock    Flops   Polarity
+=====  =======  ======  ========
+0      clk      976     true
+1      clk      976     true
+2      clk      976     true
+3      clk      976     true
+4      clk      976     true
+5      clk      975     inverted
+6      clk      975     inverted
+7      clk      975     inverted
+8      pclk     84      true
+=====  =======  ======  ========
+
 2 Stitching
 ===========
 
@@ -180,7 +198,11 @@ Reset, data inputs 0               RTL and synthesized          pass, no unknown
 Reset, data inputs unknown         RTL and synthesized          pass, no unknown output bit
 =================================  ===========================  ===================================
 
-Each simulation takes about 3 s, and each equivalence run about 12 s. The
+The same checks passed on release 1.2 in run 013: scan shift through the
+nine chains of the routed netlist, the four-state reset of the RTL and the
+synthesized netlist, and ``eqcheck`` of the final netlist against the
+release 1.1 sources in 9 s. Each simulation takes about 3 s, and each
+equivalence run about 12 s. The
 clock-domain crossings of the final layout, which would fail on a chain that
 ends on a first stage, were checked once with the chains stitched and
 showed no synchronizer fault.

@@ -455,8 +455,9 @@ copy, a take that copies a ``CTRL`` write of its own clock, and a ``rst_n`` that
 does not clear the active copy.
 
 The take sweep lands the write 17 ``clk`` edges after the ``pclk`` edge at which
-it is set up, which holds for a 1 ns period only. At another period the run
-fails with a message that the writes did not fall on both sides of the take.
+it is set up, which was designed for a 1 ns period. At another period the run
+can fail with a message that the writes did not fall on both sides of the
+take. At 909 ps it passed (run 013).
 
 9.4 Review Cases of the Change
 ------------------------------
@@ -484,3 +485,81 @@ read against the checks of ``+test=limited`` and ``+test=limited_reset``: bit 2
 reads the pending copy, ``COMMIT`` reads 1 until the take, unlisted bits read
 0, a write in the clock of a take has either outcome, and only a ``clk`` reset
 clears the copies. They agree.
+
+10 Release 1.2
+==============
+
+10.1 Bench of the Grade
+-----------------------
+
+Release 1.2 is the release 1.1 function at 909 ps, with the RTL, model and
+bench of release 1.1 unchanged, so no patch of the grade exists. Its design
+description, ``eco/design_1g1.json``, has the twelve runs of section 9.1. The
+workload runs as ``+test=workload +limited=1 +period_ns=0.909``, so that the
+line clocks, the latency and the activity for power come from a 909 ps
+clock. The other eleven runs keep the bench's 1 ns clock, because the
+design description gives that as the clock's period and 909 ps as its
+target.
+
+The locked bench was run at 909 ps in every run once (run 013, sign-off's
+bench with the clock period at 0.909). Eleven runs passed. ``+test=core_reset``
+failed with "testbench planned a beat for past edge 2584": its APB read
+across the ``rst_n`` pulse runs on ``pclk`` and ends more ``clk`` edges after the
+release at 909 ps than at 1 ns, so the bench plans its first beat after the
+reset for an edge that has already passed. The message comes from the
+bench's own planning check, before any output is compared, and the RTL
+counts ``clk`` cycles only. The run stands as a listed miss of the bench at
+909 ps (section 10.3).
+
+10.2 Checks of the Grade
+------------------------
+
+The checks of the grade and their results in run 014 are listed below.
+
+=============================================  ================================================================
+Check                                          Result (run 014)
+=============================================  ================================================================
+Sign-off bench, twelve runs                    pass, latency 24, 288 clocks per line at 909 ps
+Coverage and mutants of the grade's sources    pass, survivor 22 as in releases 1.0 and 1.1
+Internal checks on the grade's sources         twelve runs pass (``make grade-internal-checks``)
+Gate simulation, synthesized and final         pass from three random starts and all ones
+netlists
+Equivalence of the final netlist with the      pass (sign-off equiv and rtl)
+grade's sources
+Scan shift through the nine chains of the      pass
+routed netlist
+Four-state reset of RTL and netlist            pass
+Clock report against release 1.1               mean shifts of 3.0 ps or less (Clock Tree, section 5)
+=============================================  ================================================================
+
+10.3 Listed Misses and Weaknesses
+---------------------------------
+
+- ``+test=core_reset`` fails at a 909 ps bench clock from the bench's own
+  planning (section 10.1). It passes at 1 ns, where sign-off runs it.
+- The eleven functional runs exercise the RTL at 1 ns. The RTL has no timing
+  of its own, so only the clock ratio to ``pclk`` differs between the two
+  periods. At 909 ps the crossings are seen only in the workload and in the
+  single run of section 10.1.
+- Mutant 22 (``edr_gather.sv`` line 182) survives as in releases 1.0 and 1.1.
+
+10.4 Review Cases of the Grade
+------------------------------
+
+The findings of the grade's review (Design Review, section 5) are checked as
+listed below.
+
+====  ==========================================================  ======================================
+Case  Failing case                                                Run or check
+====  ==========================================================  ======================================
+G1    a rebuilt tree that shifts the mean ``clk`` arrival         clock report against release 1.1 at SS
+                                                                  and FF, ``make grade-clock-selftest``
+G2    failing chains that skew cannot close                       stage tables of runs 011, 013 and 014
+G3    an SRAM read moved to stage 13                              ``+test=fill`` (32-clock gaps) on the
+                                                                  grade's sources, internal checks,
+                                                                  latency goal of exactly 24
+G4    synthesized area beyond the fixed die                       floorplan check, utilization from the
+                                                                  grade's synthesized netlist
+G5    power and drop from 1.0 GHz activity                        sign-off power and IR drop with the
+                                                                  workload at 909 ps
+====  ==========================================================  ======================================
