@@ -16,6 +16,23 @@ avesta_edr,setup_slack_ns,0.029861
 avesta_edr,synth_cells,26860
 avesta_edr,timed_endpoints,41438
 avesta_edr,wire_length_um,229034
+avesta_edr_1g1,bench_latency_clocks,24
+avesta_edr_1g1,bench_line_clocks,288
+avesta_edr_1g1,bench_steady_end_ns,20203
+avesta_edr_1g1,bench_steady_start_ns,1354
+avesta_edr_1g1,cell_area_um2,5188.18
+avesta_edr_1g1,core_area_um2,23844.7
+avesta_edr_1g1,die_area_um2,25216.1
+avesta_edr_1g1,excepted_endpoints,3844
+avesta_edr_1g1,exceptions,29
+avesta_edr_1g1,hold_slack_ns,0.000471
+avesta_edr_1g1,max_delays_ns,16.909
+avesta_edr_1g1,period_ns,0.909
+avesta_edr_1g1,power_mw,72.4207
+avesta_edr_1g1,setup_slack_ns,0.029958
+avesta_edr_1g1,synth_cells,27261
+avesta_edr_1g1,timed_endpoints,41448
+avesta_edr_1g1,wire_length_um,226001
 avesta_edr_eco,bench_latency_clocks,24
 avesta_edr_eco,bench_line_clocks,288
 avesta_edr_eco,bench_steady_end_ns,22139
