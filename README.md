@@ -37,7 +37,7 @@ no RTL change and no useful skew (Timing Constraints, section 6).
 `signoff/avesta_edr_1g1.toml` signs it off with the locked limits of the
 grade.
 
-Release 1.2 is commit RELEASE_COMMIT. Run 014 (`make signoff RECORD_RUN=014`
+Release 1.2 is commit 9dc624d. Run 014 (`make signoff RECORD_RUN=014`
 from a clean clone of commit e8ed16d, 74.5 minutes) gave SIGNOFF PASS on all
 three configurations, and every project script passed on each layout. Releases 1.0
 and 1.1 still build byte for byte (final DEF sha256 `bff9eab2b186237a` and
