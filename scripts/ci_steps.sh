@@ -6,10 +6,10 @@ set -uo pipefail
 
 BUILD=${BUILD:-build}
 CONFIG=signoff/avesta_edr.toml
-passed=0
-failed=0
-failures=()
+RESULTS="$BUILD/ci/results"
 
+# Each step's verdict goes to the results file, so that steps in a second
+# lane count too
 step() {
   local name=$1
   shift
@@ -18,11 +18,10 @@ step() {
   start=$(date +%s)
   echo "== $name: $*"
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
+    echo "pass $name" >> "$RESULTS"
     echo "   pass ($(( $(date +%s) - start )) s): $(tail -n 1 "$log")"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo "FAIL $name" >> "$RESULTS"
     echo "   FAIL ($(( $(date +%s) - start )) s), last lines of $log:"
     tail -n 25 "$log" | sed 's/^/   | /'
   fi
@@ -36,6 +35,32 @@ signoff_step() {
 }
 
 mkdir -p "$BUILD/ci"
+: > "$RESULTS"
+
+# Releases 1.1 and 1.2 build under build/eco and build/grade and share no
+# file with release 1.0's steps, so they run in a second lane beside them
+later_releases() {
+  # Release 1.1: bench, coverage and mutants of the patched sources, and the
+  # release 1.0 bench on the patched RTL
+  step eco-source make BUILD="$BUILD" eco-source
+  step eco-bench signoff run signoff/avesta_edr_eco.toml --out "$BUILD/signoff/ci_eco_bench" \
+    --only lock,design,bench,coverage,mutants
+  step eco-release-bench make BUILD="$BUILD" eco-release-bench
+
+  # Release 1.2: bench of the grade's sources with the workload at 909 ps, the
+  # internal checks bound into them, and the grade's layout through placement
+  # with its flow checks and early sign-off
+  step grade-source make BUILD="$BUILD" grade-source
+  step grade-internal-checks make BUILD="$BUILD" grade-internal-checks
+  step grade-bench signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_bench" \
+    --only lock,design,bench
+  step grade-place make BUILD="$BUILD" grade-place
+  step grade-early signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_early" \
+    --early "$BUILD/grade/layout/placed.def"
+}
+
+later_releases > "$BUILD/ci/later_releases.out" 2>&1 &
+later=$!
 
 # Bench and sources
 step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,coverage,mutants
@@ -65,27 +90,14 @@ step internal-checks-selftest make BUILD="$BUILD" internal-checks-selftest
 # Design at the smallest orientation count
 step orient4 tests/orient4/run.sh
 
-# Release 1.1: bench, coverage and mutants of the patched sources, and the
-# release 1.0 bench on the patched RTL
-step eco-source make BUILD="$BUILD" eco-source
-step eco-bench signoff run signoff/avesta_edr_eco.toml --out "$BUILD/signoff/ci_eco_bench" \
-  --only lock,design,bench,coverage,mutants
-step eco-release-bench make BUILD="$BUILD" eco-release-bench
+wait "$later"
+cat "$BUILD/ci/later_releases.out"
 
-# Release 1.2: bench of the grade's sources with the workload at 909 ps, the
-# internal checks bound into them, and the grade's layout through placement
-# with its flow checks and early sign-off
-step grade-source make BUILD="$BUILD" grade-source
-step grade-internal-checks make BUILD="$BUILD" grade-internal-checks
-step grade-bench signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_bench" \
-  --only lock,design,bench
-step grade-place make BUILD="$BUILD" grade-place
-step grade-early signoff run signoff/avesta_edr_1g1.toml --out "$BUILD/signoff/ci_grade_early" \
-  --early "$BUILD/grade/layout/placed.def"
-
+passed=$(grep -c '^pass ' "$RESULTS")
+failed=$(grep -c '^FAIL ' "$RESULTS")
 echo
-if [ ${#failures[@]} -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: $(grep '^FAIL ' "$RESULTS" | cut -d' ' -f2 | tr '\n' ' ')"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
