@@ -49,6 +49,12 @@ and nothing open, and the views of release 1.2, timed at 909 ps, passed
 records, the picture target and that check. `signoff/pending` is empty.
 Records are in `runs/`.
 
+Release 1.1 (commit e3bbee4, runs 009 and 010) added the limited-range
+output, `CTRL` bit 2 `LIMITED`, as a functional ECO on the routed layout of
+release 1.0 (commit 297a539): `eco/limited_range.patch`,
+`flow/limited_eco.tcl` and `signoff/avesta_edr_eco.toml` (Floorplan,
+section 13). Release 1.2 has the same function.
+
 ## Targets and results
 
 Figures come from run 014, release 1.2, with the locked limits of the grade.
