@@ -133,9 +133,9 @@ four-state reset test, the internal checks with their failing cases, the
 bench at four orientations, for release 1.1 the patched bench with coverage
 and mutants and the release 1.0 bench on the patched RTL, and for release
 1.2 the internal checks and the bench of its sources and its layout through
-placement with the flow checks and the early sign-off. On a clean clone of
-commit 84e8829 it gave 20 passed and 0 failed in 21.8 minutes, slightly over
-the 20-minute aim, with a view check running beside it for a few minutes.
+placement with the flow checks and the early sign-off. The steps of releases
+1.1 and 1.2 run in a second lane beside those of release 1.0. On a clean
+clone of commit 352c6b8 it gave 20 passed and 0 failed in 12.9 minutes.
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, extracts it with
 the sign-off command, runs the ECO stage on those parasitics, the whole
