@@ -46,7 +46,8 @@ signoff/avesta_edr_1g1.toml --release` on that layout) passed with 30 checks
 and nothing open, and the views of release 1.2, timed at 909 ps, passed
 `make check-views` once the check looked the layout up by its own path
 (commit 8cc9d17). The commits after e8ed16d change only the documents, the
-records, the picture target and that check. `signoff/pending` is empty.
+records, the picture target, that check and the lanes of CI. `signoff/pending`
+is empty.
 Records are in `runs/`.
 
 Release 1.1 (commit e3bbee4, runs 009 and 010) added the limited-range
