@@ -40,8 +40,12 @@ $(SIM_CELLS): $(STDCELL_RVT) tools/sim.mk
 # Scan shift
 # -----------------------------------------------------------------------------
 
-# SCAN_NETLIST names another stitched netlist, such as the routed one
+# SCAN_NETLIST names another stitched netlist, such as the routed one.
+# SCAN_SPARES names the spare table of a layout with spare cells, whose
+# unused flops stand outside the chains, and SCAN_SPARES_USED those in use.
 SCAN_NETLIST ?= $(BUILD)/layout/placed.v
+SCAN_SPARE_ARGS = $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
+                  $(if $(SCAN_SPARES_USED),--used $(SCAN_SPARES_USED))
 SCAN_DIR      = $(SIM_DIR)/scan
 SCAN_BENCH    = tests/scan/scan_shift_tb.sv
 
@@ -51,7 +55,7 @@ $(BUILD)/layout/%.v: $(BUILD)/layout/%.odb ;
 .PHONY: scan-shift
 scan-shift: $(SCAN_NETLIST) $(SIM_CELLS)
 	mkdir -p $(SCAN_DIR)
-	python3 tests/scan/scan_chains.py count $(SCAN_NETLIST) > $(SCAN_DIR)/flops.args
+	python3 tests/scan/scan_chains.py count $(SCAN_NETLIST) $(SCAN_SPARE_ARGS) > $(SCAN_DIR)/flops.args
 	$(SIM) --top scan_shift_tb $(SCAN_BENCH) $(SCAN_NETLIST) $(SIM_CELLS) $(SIM_MACROS) \
 	  $$(cat $(SCAN_DIR)/flops.args) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 	  status=$$?; sed -n '/^chain  clock/,$$p' $(SCAN_DIR)/scan_shift.log; \

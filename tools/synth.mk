@@ -82,3 +82,19 @@ $(LIMITED_LOGIC): tools/limited_synth.tcl flow/limited_logic.sv constraints/limi
 
 .PHONY: eco-gates
 eco-gates: $(LIMITED_LOGIC)
+
+# -----------------------------------------------------------------------------
+# Gates of the metal-only change
+# -----------------------------------------------------------------------------
+
+# The CTRL bit 3 cone of release 1.4, mapped alone to the logic kinds of the
+# spare groups
+CLAMPING_LOGIC = $(BUILD)/metal/gates/clamping_logic.v
+
+$(CLAMPING_LOGIC): tools/clamping_synth.tcl flow/clamping_logic.sv constraints/clamping_logic.sdc
+	mkdir -p $(@D)
+	SYNTH_LIBS="$(SYNTH_VT_LIBS)" gatesyn tools/clamping_synth.tcl $(@D) constraints/clamping_logic.sdc \
+	  flow/clamping_logic.sv > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+.PHONY: metal-gates
+metal-gates: $(CLAMPING_LOGIC)
