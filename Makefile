@@ -294,6 +294,14 @@ CHECK_FLOORPLAN = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/check_floorplan.t
 check-floorplan: $(LAYOUT)/placed.odb
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan CHECK_DEF=$(abspath $(LAYOUT))/placed.def
 
+# The same check on another DEF, such as a final layout with spare cells,
+# whose unused spares CHECK_SPARES names
+.PHONY: check-floorplan-def
+check-floorplan-def:
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_def CHECK_DEF=$(abspath $(CHECK_DEF)) \
+	  $(if $(CHECK_SPARES),CHECK_SPARES=$(abspath $(CHECK_SPARES))) \
+	  $(if $(CHECK_SPARES_USED),CHECK_SPARES_USED=$(abspath $(CHECK_SPARES_USED)))
+
 # The check must fail on a layout whose in_valid pin was moved to the east edge
 SELFTEST = $(abspath $(LAYOUT))/selftest
 
@@ -333,7 +341,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of releases 1.0, 1.1 and 1.2, one after the other. Each
+# The whole sign-off of releases 1.0 to 1.4, one after the other. Each
 # reads the files under build/ that its configuration names, and takes up to
 # 30 GB, so it is refused in continuous integration.
 # With RECORD_RUN set, the run writes its figures to runs/signoff.csv and the
@@ -350,24 +358,49 @@ signoff: layout
 	signoff run signoff/avesta_edr.toml $(if $(RECORD_RUN),--record) || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-eco || status=1; \
-	$(MAKE) --no-print-directory BUILD=$(BUILD) release-layouts || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-grade || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-spare || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) release-layouts || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-metal || status=1; \
 	exit $$status
 
-# Final DEF checksums of the released layouts, from runs 006 and 009. A clean
-# rebuild must give them again, since neither release may change.
+# Final DEF checksums of the released layouts, from runs 006, 009 and 014,
+# and release 1.3's DEF and GDS, whose base layers are the wafers' (run 016).
+# A clean rebuild must give them again, since no release may change.
 RELEASE_1_0_DEF ?= bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2
 RELEASE_1_1_DEF ?= 828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f
+RELEASE_1_2_DEF ?= 2c2ce854b12f549de53ede20f2fed85ced0c1c522489f12a681999cebaa2a3ed
+RELEASE_1_3_DEF ?= c38860ed8f6472141fe34704e14f5f8623d32a998edb6b0d9e30b3025340f339
+RELEASE_1_3_GDS ?= e7146d75f89bfd97aad7e8e1a772480573649679a9736e09fff8de0444aa656b
+
+# RELEASE_1_3_FILE names another copy of release 1.3's DEF, for the self-test
+RELEASE_1_3_FILE ?= $(BUILD)/spare/layout/final.def
 
 .PHONY: release-layouts
 release-layouts:
 	@status=0; \
-	for pair in "1.0 $(LAYOUT)/final.def $(RELEASE_1_0_DEF)" "1.1 $(ECO_LAYOUT)/final.def $(RELEASE_1_1_DEF)"; do \
+	for pair in "1.0 $(LAYOUT)/final.def $(RELEASE_1_0_DEF)" "1.1 $(ECO_LAYOUT)/final.def $(RELEASE_1_1_DEF)" \
+	            "1.2 $(BUILD)/grade/layout/final.def $(RELEASE_1_2_DEF)" "1.3 $(RELEASE_1_3_FILE) $(RELEASE_1_3_DEF)" \
+	            "1.3 $(BUILD)/spare/layout/final.gds $(RELEASE_1_3_GDS)"; do \
 	  set -- $$pair; \
 	  built=$$(sha256sum $$2 2>/dev/null | cut -c1-64); \
 	  if [ "$$built" = "$$3" ]; then echo "release $$1: $$2 sha256 $$(echo $$3 | cut -c1-16), as released"; \
 	  else echo "FAIL  release $$1: $$2 sha256 $${built:-missing}, released $$3"; status=1; fi; \
 	done; exit $$status
+
+# The comparison must fail on a copy of release 1.3's DEF in which one spare
+# cell stands one site (54 nm) further east
+.PHONY: release-layouts-selftest
+release-layouts-selftest:
+	mkdir -p $(BUILD)/spare/selftest
+	awk '/^ *- spare_g20_inv / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	  $(BUILD)/spare/layout/final.def > $(BUILD)/spare/selftest/spare_moved.def
+	diff $(BUILD)/spare/layout/final.def $(BUILD)/spare/selftest/spare_moved.def || true
+	if $(MAKE) --no-print-directory BUILD=$(BUILD) release-layouts \
+	  RELEASE_1_3_FILE=$(BUILD)/spare/selftest/spare_moved.def > $(BUILD)/spare/selftest/spare_moved.log 2>&1; then \
+	  echo "release-layouts passed a release 1.3 DEF with a spare moved by one site"; exit 1; fi
+	grep "FAIL" $(BUILD)/spare/selftest/spare_moved.log
+	@echo "release-layouts failed on the moved spare, as it must"
 
 # The project's own checks of what sign-off does not measure, on the same
 # layout and on sign-off's own extraction
@@ -407,6 +440,8 @@ timing-placed: $(LAYOUT)/placed.odb
 include scripts/reports.mk
 include scripts/limited.mk
 include scripts/grade.mk
+include scripts/spare.mk
+include scripts/metal.mk
 include scripts/handoff.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet

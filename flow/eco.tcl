@@ -106,8 +106,14 @@ foreach net [signal_nets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# With ECO_ROUTE_HELD set, the changed nets are routed afterwards in a session
+# that holds every other wire (flow/route_held.tcl), so none is routed here
+set route_held [expr {[info exists ::env(ECO_ROUTE_HELD)] && $::env(ECO_ROUTE_HELD)}]
+
 remove_fillers
-global_route -start_incremental
+if {!$route_held} {
+  global_route -start_incremental
+}
 
 if {$slews > 0 || $loads > 0} {
   repair_design
@@ -141,7 +147,7 @@ foreach inst $locked {
 # -----------------------------------------------------------------------------
 
 # Nets whose pins changed or moved lose their wires and are routed again
-set touched 0
+set touched {}
 foreach net [signal_nets] {
   set name    [$net getName]
   set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
@@ -155,13 +161,24 @@ foreach net [signal_nets] {
     }
   }
   if {$changed} {
-    incr touched
+    lappend touched [$net getName]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
 }
-puts "ECO: $touched nets routed again"
+puts "ECO: [llength $touched] nets routed again"
+
+if {$route_held} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  set file [open $::env(ECO_OUTPUT).nets w]
+  puts $file [join [lsort $touched] \n]
+  close $file
+  write_def $::env(ECO_OUTPUT).unrouted.def
+  exit 0
+}
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1

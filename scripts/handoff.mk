@@ -4,14 +4,15 @@
 
 # The views are written from HANDOFF_DEF and its GDS beside it, timed with the
 # clk period HANDOFF_PERIOD_PS, and checked against the sign-off run of that
-# layout in HANDOFF_SIGNOFF. They are those of release 1.2 at 909 ps unless
-# the three name an earlier release (release 1.1: build/eco/layout/final.def,
+# layout in HANDOFF_SIGNOFF. They are those of release 1.4 at 909 ps unless
+# the three name an earlier release (release 1.2: build/grade/layout/final.def,
+# build/signoff/avesta_edr_1g1 and 909; release 1.1: build/eco/layout/final.def,
 # build/signoff/avesta_edr_eco and 1000).
 HANDOFF           ?= $(BUILD)/handoff
 HANDOFF_WORK      ?= $(BUILD)/handoff_work
-HANDOFF_DEF       ?= $(GRADE_LAYOUT)/final.def
+HANDOFF_DEF       ?= $(METAL_LAYOUT)/final.def
 HANDOFF_GDS       ?= $(HANDOFF_DEF:.def=.gds)
-HANDOFF_SIGNOFF   ?= $(GRADE_SIGNOFF)
+HANDOFF_SIGNOFF   ?= $(METAL_SIGNOFF)
 HANDOFF_PERIOD_PS ?= $(GRADE_PERIOD_PS)
 HANDOFF_CORES     ?= 4
 HANDOFF_LOGS       = $(WORK)/logs/asap7/avesta_edr/base
