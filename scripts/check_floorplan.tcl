@@ -267,6 +267,136 @@ foreach inst [$block getInsts] {
 check [expr {$far == 0}] "cells within 30 um of a tap ($far beyond)"
 
 # -----------------------------------------------------------------------------
+# Scan chains with spare cells
+# -----------------------------------------------------------------------------
+
+# A scan flop is on a chain when its SI comes from the QN of another scan flop
+# or from a scan_in port, and its SE from scan_en with an even number of
+# inversions, each traced back through buffers, hold buffers and inverters.
+# Unused spare flops are tied off and are passed by name from the spare table.
+proc net_source {net} {
+  set inversions 0
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set drivers [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {set iterm} else continue
+    }]
+    if {[llength $drivers] != 1} {
+      return [list none [llength $drivers] $inversions]
+    }
+    set inst   [[lindex $drivers 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list $master "[$inst getName] [[[lindex $drivers 0] getMTerm] getName]" $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set input [$inst findITerm A]
+    set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  }
+  return [list none open $inversions]
+}
+
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+
+  # Spare table and used list
+  set spares    [dict create]
+  set unparsed  {}
+  if {[catch {open $::env(CHECK_SPARES)} handle]} {
+    check 0 "spare table $::env(CHECK_SPARES) readable"
+    set handle ""
+  }
+  if {$handle ne ""} {
+    set header 1
+    while {[gets $handle line] >= 0} {
+      if {[string match "#*" $line]} {
+        continue
+      }
+      set fields [split $line ,]
+      if {$header} {
+        set header 0
+        if {[lindex $fields 0] ne "instance"} {
+          lappend unparsed $line
+        }
+      } elseif {[llength $fields] == 8 && [lindex $fields 0] ne ""} {
+        dict set spares [lindex $fields 0] [lindex $fields 2]
+      } else {
+        lappend unparsed $line
+      }
+    }
+    close $handle
+    check [expr {[dict size $spares] > 0 && [llength $unparsed] == 0}] \
+      "spare table: [dict size $spares] cells, [llength $unparsed] lines not read [lrange $unparsed 0 4]"
+  }
+
+  set used {}
+  if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    if {[catch {open $::env(CHECK_SPARES_USED)} handle]} {
+      check 0 "used spares $::env(CHECK_SPARES_USED) readable"
+    } else {
+      foreach name [split [read $handle] \n] {
+        set name [string trim $name]
+        if {$name ne "" && ![string match "#*" $name]} {
+          lappend used $name
+        }
+      }
+      close $handle
+      set unknown [lmap name $used {
+        if {[dict exists $spares $name]} continue else {set name}
+      }]
+      check [expr {[llength $unknown] == 0}] \
+        "used spares: [llength $used] named, [llength $unknown] not in the table [lrange $unknown 0 4]"
+    }
+  }
+
+  # Spares of the table in the layout
+  set absent [lmap name [dict keys $spares] {
+    if {[$block findInst $name] eq "NULL"} {set name} else continue
+  }]
+  check [expr {[llength $absent] == 0}] \
+    "spares of the table in the layout ([llength $absent] absent) [lrange $absent 0 4]"
+
+  # Every other scan flop on a chain
+  set chained   0
+  set passed    0
+  set unchained {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $spares $name] && $name ni $used} {
+      incr passed
+      continue
+    }
+    set scan_in     [$inst findITerm SI]
+    set scan_enable [$inst findITerm SE]
+    lassign [net_source [expr {$scan_in eq "NULL" ? "NULL" : [$scan_in getNet]}]] kind source
+    set shift [expr {($kind eq "port" && [regexp {^scan_in(\[\d+\])?$} $source])
+                     || ([string match SDF* $kind] && [lindex $source 1] eq "QN"
+                         && [lindex $source 0] ne $name)}]
+    lassign [net_source [expr {$scan_enable eq "NULL" ? "NULL" : [$scan_enable getNet]}]] \
+      kind source inversions
+    set enable [expr {$kind eq "port" && $source eq "scan_en" && $inversions % 2 == 0}]
+    if {$shift && $enable} {
+      incr chained
+    } else {
+      lappend unchained "$name (SI [expr {$shift ? "ok" : "off"}], SE [expr {$enable ? "ok" : "off"}])"
+    }
+  }
+  check [expr {[llength $unchained] == 0}] \
+    "$chained scan flops on chains, $passed unused spare flops passed, [llength $unchained] off the chains"
+  foreach entry [lrange $unchained 0 9] {
+    puts "      $entry"
+  }
+}
+
+# -----------------------------------------------------------------------------
 # Verdict
 # -----------------------------------------------------------------------------
 

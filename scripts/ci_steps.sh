@@ -59,8 +59,19 @@ later_releases() {
     --early "$BUILD/grade/layout/placed.def"
 }
 
+# Releases 1.3 and 1.4: both patches of release 1.4 apply, its bench runs
+# every run at 909 ps with the internal checks, and the spare check passes
+# a generated case and fails on it with one group removed
+spare_releases() {
+  step metal-source make BUILD="$BUILD" metal-source
+  step metal-internal-checks make BUILD="$BUILD" metal-internal-checks
+  step spare-check-case make BUILD="$BUILD" spare-check-case
+}
+
 later_releases > "$BUILD/ci/later_releases.out" 2>&1 &
 later=$!
+spare_releases > "$BUILD/ci/spare_releases.out" 2>&1 &
+spare=$!
 
 # Bench and sources
 step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,coverage,mutants
@@ -92,6 +103,8 @@ step orient4 tests/orient4/run.sh
 
 wait "$later"
 cat "$BUILD/ci/later_releases.out"
+wait "$spare"
+cat "$BUILD/ci/spare_releases.out"
 
 passed=$(grep -c '^pass ' "$RESULTS")
 failed=$(grep -c '^FAIL ' "$RESULTS")

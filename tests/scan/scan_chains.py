@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import csv
 import re
 import sys
 from pathlib import Path
@@ -62,23 +63,47 @@ def clock_of(instances, drivers, name):
     return net, inversions
 
 
+def spare_flops(arguments):
+    """Unused flops of the spare table, and used names that the table lacks."""
+    lines = [line for line in Path(arguments.spares).read_text().splitlines() if not line.startswith("#")]
+    table = {row["instance"]: row["kind"] for row in csv.DictReader(lines)}
+    used = set()
+    if arguments.used:
+        used = {line.strip() for line in Path(arguments.used).read_text().splitlines()
+                if line.strip() and not line.startswith("#")}
+    unused = {name for name, kind in table.items() if kind == "flop" and name not in used}
+    return unused, sorted(used - set(table))
+
+
 def count(arguments):
     _, instances = read_netlist(arguments.netlist)
     drivers, _ = net_maps(instances)
     flops = {clock: 0 for clock in CHAIN_CLOCKS}
     problems = []
+    spares = set()
+    if arguments.spares:
+        spares, unknown = spare_flops(arguments)
+        problems += [f"{name}: named as used but not in the spare table" for name in unknown]
+        problems += [f"{name}: spare flop missing from the netlist" for name in sorted(spares - set(instances))]
+    left_out = []
     for name, (cell, _) in sorted(instances.items()):
         if re.match(r"(SDFL|DFFL|DLL|DHL)", cell):
             problems.append(f"{name}: {cell} is not a rising-edge flop")
         if not cell.startswith("SDF"):
             continue
         clock, inversions = clock_of(instances, drivers, name)
-        if clock not in CHAIN_CLOCKS or inversions % 2:
+        if name in spares:
+            if clock in CHAIN_CLOCKS:
+                problems.append(f"{name}: unused spare clocked by {clock}")
+            left_out.append(f"{name}: unused spare, clock pin on {clock}")
+        elif clock not in CHAIN_CLOCKS or inversions % 2:
             problems.append(f"{name}: clocked by {clock} with {inversions} inversions")
         else:
             flops[clock] += 1
-    for problem in problems:
-        print(problem, file=sys.stderr)
+    for line in left_out + problems:
+        print(line, file=sys.stderr)
+    if arguments.spares:
+        print(f"spare flops left out: {len(left_out)}", file=sys.stderr)
     print(f"scan flops: clk {flops['clk']}, pclk {flops['pclk']}", file=sys.stderr)
     print(f"+clk_flops={flops['clk']} +pclk_flops={flops['pclk']}")
     return 1 if problems else 0
@@ -126,6 +151,8 @@ commands = parser.add_subparsers(dest="command", required=True)
 
 count_parser = commands.add_parser("count", help="scan flops of each chain clock, as plusargs")
 count_parser.add_argument("netlist")
+count_parser.add_argument("--spares", help="spare table; its unused flops are left out")
+count_parser.add_argument("--used", help="spares taken into use, one a line")
 count_parser.set_defaults(run=count)
 
 break_parser = commands.add_parser("break", help="copy of the netlist with one chain cut")
@@ -135,4 +162,6 @@ break_parser.add_argument("--chain", type=int, default=3)
 break_parser.set_defaults(run=break_chain)
 
 arguments = parser.parse_args()
+if getattr(arguments, "used", None) and not arguments.spares:
+    parser.error("--used needs --spares")
 sys.exit(arguments.run(arguments))
