@@ -334,7 +334,7 @@ picture-final: $(LAYOUT)/final.png
 
 $(LAYOUT)/final.png: $(LAYOUT)/final.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) run RUN_SCRIPT=$(abspath flow/picture.tcl) \
-	  RUN_LOG_NAME_STEM=picture_final \
+	  RUN_LOG_NAME_STEM=picture_final $(if $(PICTURE_WIDTH),PICTURE_WIDTH=$(PICTURE_WIDTH)) \
 	  PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@)
 
 # -----------------------------------------------------------------------------
@@ -366,12 +366,14 @@ signoff: layout
 
 # Final DEF checksums of the released layouts, from runs 006, 009 and 014,
 # and release 1.3's DEF and GDS, whose base layers are the wafers' (run 016).
-# A clean rebuild must give them again, since no release may change.
+# The GDS is compared by scripts/gds_digest.py, with the dates that the
+# stream writer stamps into it zeroed. A clean rebuild must give them again,
+# since no release may change.
 RELEASE_1_0_DEF ?= bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2
 RELEASE_1_1_DEF ?= 828c6e1d30deb796aebf9b05541824e9b536894fb182ce84341a29e76234788f
 RELEASE_1_2_DEF ?= 2c2ce854b12f549de53ede20f2fed85ced0c1c522489f12a681999cebaa2a3ed
 RELEASE_1_3_DEF ?= c38860ed8f6472141fe34704e14f5f8623d32a998edb6b0d9e30b3025340f339
-RELEASE_1_3_GDS ?= e7146d75f89bfd97aad7e8e1a772480573649679a9736e09fff8de0444aa656b
+RELEASE_1_3_GDS ?= 32c2715a53d268f651a1b27b32d9c18d81a8f89a3aef77f01f8d9cb43916c4a0
 
 # RELEASE_1_3_FILE names another copy of release 1.3's DEF, for the self-test
 RELEASE_1_3_FILE ?= $(BUILD)/spare/layout/final.def
@@ -379,11 +381,14 @@ RELEASE_1_3_FILE ?= $(BUILD)/spare/layout/final.def
 .PHONY: release-layouts
 release-layouts:
 	@status=0; \
-	for pair in "1.0 $(LAYOUT)/final.def $(RELEASE_1_0_DEF)" "1.1 $(ECO_LAYOUT)/final.def $(RELEASE_1_1_DEF)" \
-	            "1.2 $(BUILD)/grade/layout/final.def $(RELEASE_1_2_DEF)" "1.3 $(RELEASE_1_3_FILE) $(RELEASE_1_3_DEF)" \
-	            "1.3 $(BUILD)/spare/layout/final.gds $(RELEASE_1_3_GDS)"; do \
-	  set -- $$pair; \
-	  built=$$(sha256sum $$2 2>/dev/null | cut -c1-64); \
+	for entry in "1.0 $(LAYOUT)/final.def $(RELEASE_1_0_DEF)" "1.1 $(ECO_LAYOUT)/final.def $(RELEASE_1_1_DEF)" \
+	             "1.2 $(BUILD)/grade/layout/final.def $(RELEASE_1_2_DEF)" "1.3 $(RELEASE_1_3_FILE) $(RELEASE_1_3_DEF)" \
+	             "1.3 $(BUILD)/spare/layout/final.gds $(RELEASE_1_3_GDS)"; do \
+	  set -- $$entry; \
+	  case $$2 in \
+	    *.gds) built=$$(python3 scripts/gds_digest.py $$2 2>/dev/null);; \
+	    *)     built=$$(sha256sum $$2 2>/dev/null | cut -c1-64);; \
+	  esac; \
 	  if [ "$$built" = "$$3" ]; then echo "release $$1: $$2 sha256 $$(echo $$3 | cut -c1-16), as released"; \
 	  else echo "FAIL  release $$1: $$2 sha256 $${built:-missing}, released $$3"; status=1; fi; \
 	done; exit $$status

@@ -10,7 +10,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # The supply grid would hide the cells, so it is left out
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

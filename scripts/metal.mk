@@ -94,7 +94,8 @@ metal-layout: $(METAL_LAYOUT)/final.odb
 # -----------------------------------------------------------------------------
 
 METAL_SCRIPT_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(METAL_RTL)" \
-                      $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) FLOW_CONFIG=$(GRADE_FLOW)
+                      $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) FLOW_CONFIG=$(GRADE_FLOW) \
+                      $(call KEEP_FINAL,$(METAL_LAYOUT))
 
 .PHONY: signoff-metal
 signoff-metal:
@@ -127,3 +128,19 @@ metal-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	echo "== threshold-voltage share"; \
 	python3 scripts/vt_share.py $(METAL_LAYOUT)/final.def || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The released layout drawn from its DEF as release 1.0's is, and the spares
+# of release 1.3 and the change of release 1.4 in pictures of their own:
+# unused spares blue, used spares and the changed nets red
+.PHONY: metal-pictures
+metal-pictures: $(METAL_LAYOUT)/final.def
+	$(METAL_SCRIPT_MAKE) picture-final PICTURE_WIDTH=900
+	klayout -zz -r flow/spare_picture.py -rd def_in=$(SPARE_LAYOUT)/final.def -rd cells=$(SPARE_CELLS) \
+	  -rd png_out=$(abspath $(SPARE_LAYOUT))/spares.png
+	klayout -zz -r flow/spare_picture.py -rd def_in=$(METAL_LAYOUT)/final.def -rd cells=$(SPARE_CELLS) \
+	  -rd used=$(METAL_LAYOUT)/spares_used.txt -rd nets=$(METAL_LAYOUT)/changed.nets \
+	  -rd png_out=$(abspath $(METAL_LAYOUT))/change.png

@@ -145,9 +145,13 @@ spare-repair-route:
 # Sign-off of release 1.3
 # -----------------------------------------------------------------------------
 
+# The layout is the stage's own, so the scripts must never remake it by the
+# flow's rules: its final files are taken as they are (make -o)
+KEEP_FINAL = $(foreach suffix,odb def gds v,-o $(1)/final.$(suffix))
+
 SPARE_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(GRADE_RTL)" \
                $(MAKE) --no-print-directory BUILD=$(SPARE_BUILD) FLOW_CONFIG=$(GRADE_FLOW) \
-               SYNTH_DIR=$(GRADE_BUILD)/synth
+               SYNTH_DIR=$(GRADE_BUILD)/synth $(call KEEP_FINAL,$(SPARE_LAYOUT))
 
 .PHONY: signoff-spare
 signoff-spare:
