@@ -114,18 +114,14 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
-# Each gate takes the nearest unused spare of its cell to the read register,
-# where the cone ends
-set target [centre_of $read_flop]
-
-proc take_spare {master} {
+proc take_spare {master point} {
   if {![dict exists $::free $master] || [llength [dict get $::free $master]] == 0} {
     error "metal: no unused spare $master"
   }
   set best ""
   foreach inst [dict get $::free $master] {
     lassign [centre_of $inst] x y
-    set distance [expr {abs($x - [lindex $::target 0]) + abs($y - [lindex $::target 1])}]
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
     if {$best eq "" || $distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -139,37 +135,96 @@ proc take_spare {master} {
 # Cone
 # -----------------------------------------------------------------------------
 
-# The mapped netlist of clamping_logic: one cell a statement, pins by name.
-# A spare's pins leave their tie net and join the cone's nets.
+# The mapped netlist of clamping_logic: one cell a statement, pins by name
 set file [open $::env(METAL_GATES)]
 set text [read $file]
 close $file
 
-set nets  [dict create]
-set taken {}
+set gates {}
 foreach {statement master_name cell_name body} [regexp -all -inline {\n\s*(\w+_ASAP7_75t_\w+)\s+(\S+)\s*\(([^;]*)\);} $text] {
-  set spare [take_spare $master_name]
-  lappend taken [$spare getName]
-  $spare setDoNotTouch 0
-
+  set pins {}
   foreach {pin_text pin signal} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $body] {
-    set iterm [$spare findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "metal: $master_name has no pin $pin"
-    }
-    $iterm disconnect
-    if {[dict exists $inputs $signal]} {
-      $iterm connect [dict get $inputs $signal]
-    } else {
-      if {![dict exists $nets $signal]} {
-        set net [odb::dbNet_create $block "clamping_[string trim [string map {\[ _ \] {}} $signal] _]"]
-        $net setSigType SIGNAL
-        dict set nets $signal $net
-      }
-      $iterm connect [dict get $nets $signal]
+    lappend pins $pin $signal
+  }
+  lappend gates [list $master_name $pins]
+}
+
+set target [centre_of $read_flop]
+
+# Places of the cone's inputs: the registers that drive them, and for the old
+# D net the read register itself, which stands beside the read multiplexer
+set places [dict create]
+dict for {signal net} $inputs {
+  set place [centre_of $read_flop]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set place [centre_of [$iterm getInst]]
     }
   }
-  $spare setDoNotTouch 1
+  dict set places $signal $place
+}
+
+# Gates are mapped from the inputs on. Each takes the nearest unused spare of
+# its cell to the mean of its inputs' places and the read register's, so
+# that a gate of far inputs stands between them and the end of the cone.
+set nets    [dict create]
+set taken   {}
+set pending $gates
+while {[llength $pending] > 0} {
+  set waiting {}
+  foreach gate $pending {
+    lassign $gate master_name pins
+    set sum_x [lindex $target 0]
+    set sum_y [lindex $target 1]
+    set count 1
+    set ready 1
+    foreach {pin signal} $pins {
+      if {$pin eq "Y"} {
+        continue
+      }
+      if {![dict exists $places $signal]} {
+        set ready 0
+        break
+      }
+      lassign [dict get $places $signal] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$ready} {
+      lappend waiting $gate
+      continue
+    }
+
+    set spare [take_spare $master_name [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+    lappend taken [$spare getName]
+    $spare setDoNotTouch 0
+    foreach {pin signal} $pins {
+      set iterm [$spare findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "metal: $master_name has no pin $pin"
+      }
+      $iterm disconnect
+      if {[dict exists $inputs $signal]} {
+        $iterm connect [dict get $inputs $signal]
+      } else {
+        if {![dict exists $nets $signal]} {
+          set net [odb::dbNet_create $block "clamping_[string trim [string map {\[ _ \] {}} $signal] _]"]
+          $net setSigType SIGNAL
+          dict set nets $signal $net
+        }
+        $iterm connect [dict get $nets $signal]
+      }
+      if {$pin eq "Y"} {
+        dict set places $signal [centre_of $spare]
+      }
+    }
+    $spare setDoNotTouch 1
+  }
+  if {[llength $waiting] == [llength $pending]} {
+    error "metal: [llength $waiting] gates wait for inputs that no gate drives"
+  }
+  set pending $waiting
 }
 
 if {![dict exists $nets rdata_next]} {

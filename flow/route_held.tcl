@@ -79,9 +79,11 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(HELD_OUTPUT).drc.rpt -verbose 1 -no_timing
 
+# A net left with one pin, such as a tie net whose loads a change has all
+# taken, has nothing to route
 set open 0
 dict for {name net} $routed {
-  if {[$net getWire] eq "NULL"} {
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
     puts "route_held: $name has no wire"
     incr open
   }

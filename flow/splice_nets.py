@@ -40,9 +40,10 @@ def main():
         if key not in base or key not in wired:
             sys.exit(f"splice_nets: {name} missing in {'layout' if key not in base else 'routed'} DEF")
         entry = wired[key][2]
-        if "ROUTED" not in entry:
-            sys.exit(f"splice_nets: {name} has no wiring in the routed DEF")
         start, end, old = base[key]
+        pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", entry.split("+")[0]))
+        if "ROUTED" not in entry and pins > 1:
+            sys.exit(f"splice_nets: {name} has no wiring in the routed DEF")
         if sorted(old.split("+")[0].split()) != sorted(entry.split("+")[0].split()):
             sys.exit(f"splice_nets: {name} connects other pins in the routed DEF")
         edits.append((start, end, entry))

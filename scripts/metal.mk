@@ -122,6 +122,9 @@ metal-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	  echo "== $$step"; \
 	  $(METAL_SCRIPT_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
+	echo "== hold-ends"; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) hold-ends HOLD_BEFORE=$(SPARE_SIGNOFF) \
+	  HOLD_AFTER=$(METAL_SIGNOFF) HOLD_RELEASE=1.4 HOLD_START=1.3 || status=1; \
 	echo "== spare check"; \
 	python3 scripts/check_spares.py $(METAL_LAYOUT)/final.def --table $(SPARE_CELLS) --lef $(SPARE_LEFS) \
 	  --used $(METAL_LAYOUT)/spares_used.txt --reach-report || status=1; \

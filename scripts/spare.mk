@@ -164,14 +164,15 @@ signoff-spare:
 
 # The project's scripts on the layout with spares, each reading the files of
 # release 1.3 by name. The function is release 1.2's, so its bench, reset and
-# equivalence runs are not repeated here.
+# equivalence runs are not repeated here. The tree and its hold buffers are
+# release 1.2's too, so the hold ends under 2 ps before and after the change
+# (runs/hold_ends_1.3.rst) stand for the hold-buffer table.
 .PHONY: spare-scripts
 spare-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	status=0; \
 	for step in "scan-shift SCAN_NETLIST=$(SPARE_LAYOUT)/final.v SCAN_SPARES=$(abspath $(SPARE_CELLS))" \
 	            "clock-report CLOCK_REFERENCE=$(GRADE_REFERENCE)" \
-	            "stage-table REPORT_SIGNOFF=$(SPARE_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_1.3.rst" \
-	            "hold-table HOLD_PARASITICS=$(SPARE_SIGNOFF)/parasitics HOLD_RST=runs/hold_buffers_1.3.rst"; do \
+	            "stage-table REPORT_SIGNOFF=$(SPARE_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_1.3.rst"; do \
 	  echo "== $$step"; \
 	  $(SPARE_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
@@ -227,10 +228,16 @@ spare-check-case:
 # the sign-off runs of both. The script must fail where the ends of release
 # 1.2 stand on both sides.
 .PHONY: hold-ends hold-ends-selftest
+HOLD_BEFORE  ?= $(GRADE_SIGNOFF)
+HOLD_AFTER   ?= $(SPARE_SIGNOFF)
+HOLD_RELEASE ?= 1.3
+HOLD_START   ?= 1.2
+
 hold-ends:
-	python3 scripts/hold_ends.py --before $(GRADE_SIGNOFF) --after $(SPARE_SIGNOFF) \
-	  --title "Hold Ends of Release 1.3" --note "Release 1.2 (before) against release 1.3 (after), $(RECORD_NOTE)." \
-	  --rst runs/hold_ends_1.3.rst
+	python3 scripts/hold_ends.py --before $(HOLD_BEFORE) --after $(HOLD_AFTER) \
+	  --title "Hold Ends of Release $(HOLD_RELEASE)" \
+	  --note "Release $(HOLD_START) (before) against release $(HOLD_RELEASE) (after), $(RECORD_NOTE)." \
+	  --rst runs/hold_ends_$(HOLD_RELEASE).rst
 
 hold-ends-selftest:
 	mkdir -p $(SPARE_BUILD)/selftest
