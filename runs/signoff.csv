@@ -50,3 +50,37 @@ avesta_edr_eco,setup_slack_ns,0.0248
 avesta_edr_eco,synth_cells,26897
 avesta_edr_eco,timed_endpoints,41448
 avesta_edr_eco,wire_length_um,229860
+avesta_edr_metal,bench_latency_clocks,24
+avesta_edr_metal,bench_line_clocks,288
+avesta_edr_metal,bench_steady_end_ns,20203
+avesta_edr_metal,bench_steady_start_ns,1354
+avesta_edr_metal,cell_area_um2,5264.98
+avesta_edr_metal,core_area_um2,23844.7
+avesta_edr_metal,die_area_um2,25216.1
+avesta_edr_metal,excepted_endpoints,3844
+avesta_edr_metal,exceptions,29
+avesta_edr_metal,hold_slack_ns,0.002464
+avesta_edr_metal,max_delays_ns,16.909
+avesta_edr_metal,period_ns,0.909
+avesta_edr_metal,power_mw,72.4257
+avesta_edr_metal,setup_slack_ns,0.029945
+avesta_edr_metal,synth_cells,27350
+avesta_edr_metal,timed_endpoints,41448
+avesta_edr_metal,wire_length_um,227260
+avesta_edr_spare,bench_latency_clocks,24
+avesta_edr_spare,bench_line_clocks,288
+avesta_edr_spare,bench_steady_end_ns,20203
+avesta_edr_spare,bench_steady_start_ns,1354
+avesta_edr_spare,cell_area_um2,5264.98
+avesta_edr_spare,core_area_um2,23844.7
+avesta_edr_spare,die_area_um2,25216.1
+avesta_edr_spare,excepted_endpoints,3844
+avesta_edr_spare,exceptions,29
+avesta_edr_spare,hold_slack_ns,0.002464
+avesta_edr_spare,max_delays_ns,16.909
+avesta_edr_spare,period_ns,0.909
+avesta_edr_spare,power_mw,72.4241
+avesta_edr_spare,setup_slack_ns,0.02995
+avesta_edr_spare,synth_cells,27261
+avesta_edr_spare,timed_endpoints,41448
+avesta_edr_spare,wire_length_um,226497
