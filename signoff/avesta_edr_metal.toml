@@ -32,11 +32,11 @@ keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
 # The change routes the 19 new nets of the cone, the 19 register outputs and
-# the old D net that it reads, and the 17 tie nets of the spare groups whose
-# cells it takes, with every other wire held
+# the old D net that it reads, and the 15 tie nets of the spare groups whose
+# cells it takes that keep a load, with every other wire held
 [[goal]]
 figure = "nets_rerouted"
-max    = 56
+max    = 54
 
 [[goal]]
 figure = "hold_slack_ns"
