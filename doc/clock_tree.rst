@@ -180,3 +180,37 @@ Mean register latency, ``pclk``        101.9 (100.5, +1.4)     55.5 (53.9, +1.6)
 =====================================  ======================  ======================
 
 Each bracket holds release 1.1's figure and the shift from it.
+
+6 Releases 1.3 and 1.4
+======================
+
+The 96 spare flops of release 1.3 (Floorplan, section 15) have their clock
+pins tied low to their group's tie cell, so they take no clock and are no
+sinks of the tree. The tree of release 1.2 is kept in both releases, with
+its cells, places and sinks, and the tie nets and the nets of each change
+are routed with every clock wire held (Floorplan, section 15.4). Sign-off's
+frozen check keeps the clock tree of release 1.2 in release 1.3 and that of
+release 1.3 in release 1.4. It counts the spare flops of release 1.3 as
+added sinks, although their clock pins are tied, and they are listed as
+its exceptions.
+
+The clock report compares both layouts with release 1.1's report, as in
+section 5. The figures are listed below, with the shift from release 1.1 in
+brackets.
+
+=====================================  ======================  ======================
+Figure (ps)                            SS                      FF
+=====================================  ======================  ======================
+Release 1.3 (run 016)
+Mean register latency, ``clk``         238.9 (+0.6)            135.3 (+0.3)
+Mean of the 323 port registers         240.9 (+3.0)            140.6 (+1.6)
+Mean register latency, ``pclk``        101.9 (+1.4)            55.5 (+1.6)
+Release 1.4 (run 017)
+Mean register latency, ``clk``         238.9 (+0.6)            135.3 (+0.3)
+Mean of the 323 port registers         240.9 (+3.0)            140.6 (+1.6)
+Mean register latency, ``pclk``        101.9 (+1.4)            55.5 (+1.6)
+=====================================  ======================  ======================
+
+Release 1.1's figures are those of section 5: 238.3 and 135.0 ps for the
+``clk`` registers, 237.9 and 139.0 ps for the port registers and 100.5 and
+53.9 ps for ``pclk``, at SS and FF.

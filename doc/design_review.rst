@@ -8,8 +8,9 @@ AVESTA-EDR Design Review
 The block's design description went through two design reviews, the first
 before any design work and the second later, from the requirements and the
 description alone. The change of release 1.1 and the 1.1 GHz grade of
-release 1.2 each had a review of their own. Each finding below comes with a
-concrete failing case.
+release 1.2 each had a review of their own, and the spare cells of release
+1.3 and the metal-only change of release 1.4 were reviewed together. Each
+finding below comes with a concrete failing case.
 The Specification was changed for each finding, and each fix is checked by a
 run of the testbench or a flow run. Testbench runs are named by
 their plus-arguments (Verification, section 2).
@@ -136,4 +137,42 @@ G4    Synthesis at 909 ps, clones and moved flops all      medium    Synthesized
 G5    Power and IR drop of the grade would rest on         low       The grade's design description runs the           sign-off power and drop of run
       1.0 GHz activity.                                              workload at ``+period_ns=0.909``.                 014, workload period in its
                                                                                                                        record
+====  ===================================================  ========  ================================================  ================================
+
+6 Review of the Spare Cells and the Metal-Only Change
+=====================================================
+
+The spare cells of release 1.3 (Floorplan, section 15) and the metal-only
+change of release 1.4 (Integration Notes, section 12) were reviewed as one
+change, for ordinary operation, later metal changes and the released
+layouts. Its four findings are listed below with the fix now in the
+description.
+
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Checked by
+====  ===================================================  ========  ================================================  ================================
+M1    Release 1.2 meets hold by +0.5 ps at FF. A metal     high      Release 1.3's stage repairs every end to at       sign-off hold at SS and FF with
+      change reroutes nets beside such ends, and a hold              least 2 ps at SS and FF on sign-off's             the ``hold_slack_ns`` goal on
+      buffer that splits a net speeds its other ends                 parasitics, in two rounds, and both releases      releases 1.3 and 1.4;
+      (+5.3 to +1.8 ps in run 016), so the change fails              hold that as a goal. Every wire outside the       ``scripts/hold_ends.py``
+      hold where no cell may be added.                               change is held while it routes, the number of     (``runs/hold_ends_1.3.rst``);
+                                                                     nets routed again is bounded, and the clock       ``nets_rerouted`` goals; clock
+                                                                     tree is frozen.                                   report against release 1.1 on
+                                                                                                                       both layouts
+M2    96 spare flops with tied clock and scan pins fail    medium    The checks pass the unused spares by name from    floorplan, scan and chain checks
+      the floorplan and scan checks, and a rule that                 the spare table and still fail on any other       with the spare table; scan shift
+      passed every unchained flop would let a real                   plain or unchained flop. A spare flop put to      through all nine chains on
+      unchained flop through. The tree check counts the              use is stitched into a ``clk`` chain behind a     releases 1.3 and 1.4; the
+      spare flops as added sinks.                                    flop of its own leaf. Sign-off lists the spare    ``except`` entries of the frozen
+                                                                     flops as exceptions with a reason.                check
+M3    A rebuild of release 1.3 in which one spare          high      ``make release-layouts`` compares releases 1.0    ``make release-layouts`` with
+      stands one site away gives a metal change whose                to 1.3, with release 1.3's DEF and GDS            release 1.3, and
+      wires miss the pins of the cells on the wafers.                checksums recorded at release, and the change     ``make release-layouts-selftest``
+                                                                     starts only from a release 1.3 DEF with that      (``spare_g20_inv`` one site
+                                                                     checksum.                                         east)
+M4    A group whose cells spread, or a region left         medium    Group centres are chosen for a reach of 18 um     spare check with the worst reach
+      between groups, leaves a logic cell with no spare              (14 um in the register file, bridge, stripe       by region on releases 1.3 and
+      of some kind near enough for a short metal change.             control and fill controllers), and every unused   1.4; ``make
+                                                                     spare kind is checked within 20 um (16 um) of     spare-check-selftest`` (group g20
+                                                                     every logic cell on the placed sites.             removed)
 ====  ===================================================  ========  ================================================  ================================

@@ -463,3 +463,186 @@ Hold slack at FF, sign-off (ps)          +0.5                +0.5
 
 The release 1.1 figures are those of run 009 and the release 1.2 figures
 those of run 013, whose final DEF run 014 rebuilt from a clean checkout.
+
+15 Release 1.3 Spare Cells
+==========================
+
+Release 1.3 is the routed layout of release 1.2 (run 014) with 48 groups of
+spare cells placed in its free sites, so that a later change of the function
+can be made in the metal and via layers alone. No cell of release 1.2 moves
+or changes size, and the clock tree stays as it is. Release 1.3 replaces
+release 1.2 as the hand-off and is the base-layer tape-out. Release 1.4 is
+the first change made on it (Integration Notes, section 12).
+
+15.1 Mix
+--------
+
+A threshold swap changes the implant layers, so a spare cannot be made
+faster in metal. The logic spares are therefore LVT, the threshold of the
+registers and the clock tree. The flops are the design's own scan flop,
+``SDFHx1_ASAP7_75t_L``, which has no asynchronous reset, as no register
+outside the two reset synchronizers has one. The hold buffer is the
+design's RVT delay cell ``HB1xp67_ASAP7_75t_R`` (section 10).
+
+Each group has a tie-high and a tie-low cell of its own, and every spare
+input is held by one of them. The inputs of the AND2, OAI21 and NAND2 go to
+the tie-high cell, and every other input to the tie-low cell, the flops' D,
+SI, SE and CLK pins included. A spare flop with its clock pin tied takes no
+clock and is no sink of the tree, and it stays out of the scan chains until
+a change uses it (Scan Test, section 5). Outputs are left open. Every spare
+is ``dont_touch`` and placed ``FIXED``. The mix is listed below.
+
+=============  =========================  =========  =====  ==========
+Kind           Cell                       Per group  Total  Tie
+=============  =========================  =========  =====  ==========
+Scan flop      ``SDFHx1_ASAP7_75t_L``     2          96     low
+XOR2           ``XOR2xp5_ASAP7_75t_L``    1          48     low
+AND2           ``AND2x2_ASAP7_75t_L``     1          48     high
+OR2            ``OR2x2_ASAP7_75t_L``      1          48     low
+Buffer         ``BUFx2_ASAP7_75t_L``      1          48     low
+AOI21          ``AOI21xp5_ASAP7_75t_L``   1          48     low
+OAI21          ``OAI21xp5_ASAP7_75t_L``   1          48     high
+NAND2          ``NAND2xp5_ASAP7_75t_L``   1          48     high
+NOR2           ``NOR2xp33_ASAP7_75t_L``   1          48     low
+Inverter       ``INVx1_ASAP7_75t_L``      1          48     low
+Hold buffer    ``HB1xp67_ASAP7_75t_R``    1          48     low
+Tie high       ``TIEHIx1_ASAP7_75t_L``    1          48     --
+Tie low        ``TIELOx1_ASAP7_75t_L``    1          48     --
+All                                       14         672
+=============  =========================  =========  =====  ==========
+
+The 672 cells are 2.2 % of the 30,921 placed cells of release 1.2. The 48
+groups have 96 tie nets, one for each tie cell. ``flow/spare_plan.py``
+writes the group table (``flow/spare_cells.csv``, and Integration Notes,
+section 11) from release 1.2's final DEF. ``make spare-plan`` writes it
+again and fails where it differs from the committed copy.
+
+15.2 Sites
+----------
+
+A spare takes only free sites of release 1.2, those that hold fill or decap
+cells or nothing, so that no cell of release 1.2 has to move. The sites must
+also lie clear of M1 and M2 signal wiring and of V1 and V2 vias. The tie
+nets are routed with every other wire held (section 15.4), and a pin under
+held wiring has no access point. In the first attempt an OAI21 stood under
+two M2 wires, its pin B had no access point, and the router stopped with an
+error. Where spares went, the fill cells were removed and the gaps filled
+again (564 fill cells in run 016).
+
+15.3 Groups
+-----------
+
+Every logic cell must find an unused spare of each kind within 20 um
+(Manhattan) of its centre, and within 16 um in the register file, the
+bridge, the stripe control and both fill controllers, where late changes are
+most likely. The group centres are chosen for a reach of 18 um and 14 um
+from a logic cell to its group's centre, which leaves about 2 um for the
+spread of a group's cells around that centre.
+
+A candidate centre is a point of a 2 um lattice with at least 12 um of free
+row length clear of wiring within 2 um, room for a whole group. Seven named groups are taken
+first: the north end of each of the four pin channels of the reference band,
+the gap over the gather between the two reference groups, the north-west
+corner and the line-buffer channel. Diamonds of one Manhattan reach tile the
+plane when their centres lie on a square lattice turned by 45 degrees with a
+pitch equal to the reach. The remaining centres are taken from such a
+lattice, each snapped to a candidate centre within 3 um. Logic cells still
+out of reach are then covered greedily, and a lattice group is dropped where
+the other groups reach every logic cell without it. The lattice offset is
+stepped over one pitch, and the offset that needs the fewest groups wins.
+The result is 48 groups, 7 named and 41 on the lattice or from the greedy
+cover. A first plan for a reach of 19 um and 15 um left the cells of some
+groups up to 9.6 um from their centres, where wiring kept the sites near
+the centre, and logic cells up to 22.5 um from a spare flop. The plan now
+keeps sites clear of wiring from the start and measures the reach again.
+
+The cells of a group take the free sites nearest its centre, largest cells
+first. The reach is then measured again from the cells' own sites, and a
+group would be added where a logic cell missed a kind. None was needed.
+
+15.4 Layout Stage
+-----------------
+
+``make spare-layout`` starts from the final database of release 1.2 and runs
+the steps below.
+
+1. ``flow/spare_cells.tcl`` removes the fill cells under the spares, places
+   the 672 cells, connects each input to its group's tie net, marks the
+   spares ``dont_touch``, fills the gaps again and checks the placement. A
+   spare that would overlap any cell but a fill or decap cell stops the run.
+2. ``flow/route_held.tcl`` routes the 96 tie nets in a scratch session in
+   which every other routed net is turned into special wiring. The router
+   may otherwise move any existing wire to make way, clock trunks included,
+   and neither a ``FIXED`` wire nor ``dont_touch`` stops it.
+3. ``flow/splice_nets.py`` copies the wiring of those nets alone into the
+   layout's DEF. It fails where a routed net connects other pins than the
+   same net of the layout.
+4. ``flow/def_to_db.tcl`` reads the DEF back into a database and sets the
+   supply connections and ``dont_touch`` again, since DEF carries neither.
+5. The repair of section 12 (``flow/eco.tcl``) runs on sign-off's parasitics
+   of the layout with spares, with the start cells locked and a hold margin
+   of 3 ps. The nets that it changes are routed with every other wire held,
+   as in steps 2 to 4. The repair runs in two rounds, each on a new
+   extraction.
+
+The margin keeps at least 2 ps of hold at every end at SS and FF, so that
+the reroutes of a later metal change cannot break hold, and the further
+1 ps covers the difference between the two timers (section 12). A
+hold buffer unloads the net that it splits and so speeds the other ends of
+that net, which is why a second round is needed. In run 016 the first round
+buffered ``wd_in[20]`` of ``u_gather.u_prev.bank[2]``, and ``wd_in[18]`` of
+the same macro went from +5.3 to +1.8 ps at FF.
+
+15.5 Sign-off and Checks
+------------------------
+
+``make signoff-spare`` builds the layout, signs it off and runs the
+project's checks on it. Release 1.3 has the function of release 1.2, and
+its sign-off (``signoff/avesta_edr_spare.toml``) takes release 1.2's design description
+and synthesis. Its frozen check starts from release 1.2's final DEF and
+keeps the placement, the clock tree, the pins, their order, the outline and
+the M8, V8 and M9 shapes. The spare flops are listed as exceptions, because
+the clock tree check counts them as added sinks although their clock pins
+are tied. Two goals bound the stage: at most 162 nets routed again
+(``nets_rerouted``), and a hold slack of at least 2 ps (``hold_slack_ns``).
+
+The project's checks of the spares are listed below.
+
+=================================  ===================================================  ======================================
+Check                              Fails on                                             Self-test
+=================================  ===================================================  ======================================
+Spare check                        an input of an unused spare off its group's tie      fails on a copy with group g20
+(``scripts/check_spares.py``)      net, a loaded output, a group whose kinds or         removed (``make
+                                   counts differ from the table, a spare off its        spare-check-selftest``)
+                                   place, or a logic cell beyond the reach of
+                                   section 15.3 from the nearest unused spare of any
+                                   kind, measured by region
+Floorplan check and scan count     any plain flop, or any scan flop off the chains      both fail with group g20 left out of
+                                   other than an unused spare named in the table        the table (``make
+                                                                                        spare-names-selftest``)
+Hold ends                          an end under +2 ps at SS or FF after the change,     fails on release 1.2 against itself
+(``scripts/hold_ends.py``)         listed with its slack before and after in            (``make hold-ends-selftest``)
+                                   ``runs/hold_ends_1.3.rst``
+Release layouts                    a final DEF of releases 1.0 to 1.3, or the GDS of    fails on a copy of the release 1.3
+(``make release-layouts``)         release 1.3, that differs from its checksum at       DEF with ``spare_g20_inv`` one site
+                                   release                                              east (``make
+                                                                                        release-layouts-selftest``)
+=================================  ===================================================  ======================================
+
+The results are listed below, with the figures of release 1.2 from sign-off
+of run 014.
+
+=======================================  ==================  ==================
+Figure                                   Release 1.2 (014)   Release 1.3 (016)
+=======================================  ==================  ==================
+Placed cells (no taps or fillers)        30,921              31,626
+Spare cells                              --                  672
+Hold buffers of the stage's repair       --                  33
+Nets routed again                        --                  162
+Setup slack at SS, sign-off (ps)         +30.0               +29.95
+Hold slack at SS, sign-off (ps)          +11.6               +13.6
+Hold slack at FF, sign-off (ps)          +0.5                +2.5
+Ends under +2 ps at SS and FF            10 (FF)             0
+Worst reach, general regions (um)        --                  19.6
+Worst reach, close regions (um)          --                  15.6
+=======================================  ==================  ==================

@@ -31,13 +31,27 @@ release 1.0 (sha256
 ``bff9eab2b186237a82daf961af71843265a8fbb47a9ba3f44769a2eba9b2fdc2``, figures
 of run 006), and run 014 rebuilt both byte for byte.
 
+Releases 1.3 and 1.4 keep the layout of release 1.2. Release 1.3 adds 48
+groups of spare cells in its free sites without moving a cell, and replaces
+release 1.2 as the hand-off and the base-layer tape-out (section 11).
+Release 1.4 adds the read-only ``CTRL.CLAMPING`` in the metal and via layers
+of release 1.3 alone (section 12), and ``make handoff`` builds its views.
+Both keep the die, the pins and their order, the supply straps and the
+clock tree of release 1.2. The figures of sections 3 to 10 are those of
+release 1.2, and the clock arrivals of releases 1.3 and 1.4 are given in the
+Clock Tree document, section 6.
+
 2 Views
 =======
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
-layout of release 1.2, ``build/grade/layout/final.def`` and the GDS beside
-it, timed with ``clk`` at 909 ps. The views of release 1.1 come from
-``HANDOFF_DEF=build/eco/layout/final.def`` with
+layout of release 1.4, ``build/metal/layout/final.def`` and the GDS beside
+it, timed with ``clk`` at 909 ps (section 12.4). The views of release 1.3
+come from ``HANDOFF_DEF=build/spare/layout/final.def`` with
+``HANDOFF_SIGNOFF=build/signoff/avesta_edr_spare``, and those of release 1.2
+from ``HANDOFF_DEF=build/grade/layout/final.def`` with
+``HANDOFF_SIGNOFF=build/signoff/avesta_edr_1g1``. The views of release 1.1
+come from ``HANDOFF_DEF=build/eco/layout/final.def`` with
 ``HANDOFF_SIGNOFF=build/signoff/avesta_edr_eco`` and
 ``HANDOFF_PERIOD_PS=1000``, those of release 1.0 from
 ``build/layout/final.def`` and ``build/signoff/avesta_edr``, and ``HANDOFF``
@@ -435,7 +449,9 @@ a frame start. While its active copy is 1, every output luma is clamped to
 64..940, whatever ``ENABLE`` is. Software writes it with ``ENABLE`` and
 ``COMMIT`` in one ``CTRL`` write, reads the pending copy back in bit 2, and
 sees the clamp from the first pixel of the next frame. A ``clk`` reset clears
-both copies, and a ``presetn`` reset alone leaves them.
+both copies, and a ``presetn`` reset alone leaves them. Release 1.4 adds the
+read-only ``CTRL.CLAMPING`` (bit 3), which reads the active copy (section
+12.1).
 
 8 Power and IR Drop
 ===================
@@ -555,3 +571,173 @@ IR drop                         The macros' share of the current follows from th
 The port budgets of section 5 do not depend on these views, because every
 port path starts or ends at a register.
 
+
+11 Release 1.3 Spare Cells
+==========================
+
+Release 1.3 is the routed layout of release 1.2 with 672 spare cells in 48
+groups, placed in its free sites (Floorplan, section 15). It replaces
+release 1.2 as the hand-off and is the base-layer tape-out, so every later
+change of the function is made in the metal and via layers of this layout.
+No cell of release 1.2 moves, and sign-off's frozen check finds the die,
+the pins, their order, the M8, V8 and M9 shapes and the clock tree of
+release 1.2 unchanged. The function, the registers, the constraints and the
+port budgets are those of release 1.2. The final DEF of release 1.3 has
+sha256
+``c38860ed8f6472141fe34704e14f5f8623d32a998edb6b0d9e30b3025340f339``, and
+its GDS, with the stream writer's dates zeroed (``scripts/gds_digest.py``),
+``32c2715a53d268f651a1b27b32d9c18d81a8f89a3aef77f01f8d9cb43916c4a0`` (run
+016). ``make release-layouts`` compares both with a rebuild.
+
+A spare is named ``spare_GROUP_KIND``, for example ``spare_g20_inv`` or
+``spare_g20_flop0``, and its tie nets ``spare_GROUP_hi`` and
+``spare_GROUP_lo``. ``flow/spare_cells.csv`` gives the master, site,
+orientation and tie net of every cell. The groups are listed below with the
+place that each serves and its centre in die coordinates.
+
+.. include:: spare_table.rst
+
+12 Release 1.4 Metal-Only Change
+================================
+
+12.1 CTRL Bit 3
+---------------
+
+Release 1.4 adds ``CTRL`` bit 3, ``CLAMPING``, to release 1.3 in the metal
+and via layers alone. The bit is read-only and resets to 0. It reads the
+active ``LIMITED``, the copy taken at the last frame start, so software can
+read back whether the frame in progress is clamped. Writes to it are
+ignored. A ``CTRL`` read in the clock of a take returns ``COMMIT`` at 1 with
+the old value, and a later read returns ``COMMIT`` at 0 with the new one. A
+``clk`` reset clears the bit, and a ``presetn`` reset alone leaves it. Bits
+0 to 2, the other registers and the output are those of release 1.1
+(Interface, sections 3 and 4).
+
+In the netlist the bit is added in front of the held read data. The D input
+of ``u_regs.rdata[3]`` becomes its old D input ORed with the AND of the
+access, the ``CTRL`` word address and the active ``LIMITED``. The cone
+(``flow/clamping_logic.sv``) reads the QN outputs of 19 registers: the word
+address ``u_bridge.addr_word[11:2]``, ``u_regs.settle[4:0]``,
+``u_regs.u_req_sync.q``, ``u_regs.ack``, ``u_regs.req_low_seen`` and
+``u_regs.cfg_limited``. Synthesized alone, with only the logic kinds of the
+spare groups allowed, it gives 19 gates (8 NAND2, 7 NOR2, 1 AND2, 1 OR2,
+1 INV and 1 OAI21). The active ``LIMITED`` comes from about 55 um east and
+the old D input from the read multiplexer, so synthesis is given late
+arrivals for both, and both enter the last gate (run 017).
+
+12.2 Procedure
+--------------
+
+``make signoff-metal`` makes the change, signs it off and runs the
+project's checks. Its steps are listed below in order.
+
+1. The sources of release 1.1 are copied, and ``eco/bench_timing.patch``
+   and ``eco/clamping.patch`` are applied to them in that order (``make
+   metal-source``).
+2. The patched RTL is synthesized on its own (``make metal-synth``).
+   Sign-off proves the changed layout against this netlist and the patched
+   RTL.
+3. The cone is synthesized alone to the spare groups' logic kinds (``make
+   metal-gates``).
+4. ``make metal-start`` compares the checksum of release 1.3's rebuilt
+   final DEF with the one recorded at its release and stops on any
+   difference, because the change must start from the base layers that are
+   on the wafers.
+5. ``flow/clamping_eco.tcl`` reads release 1.3's final database. It finds
+   the 19 registers and ``u_regs.rdata[3]`` by their RTL names and stops
+   where a name does not match exactly one flop.
+6. The script takes the unused spares from the spare table, less those
+   that earlier changes used, and maps the gates from the inputs on. Each
+   gate takes the nearest unused spare of its cell to the mean of its
+   inputs' places and that of ``u_regs.rdata[3]``, where the cone ends, so
+   that a gate of far inputs stands between them and the end. Each pin
+   of a spare leaves its tie net and joins the cone's net, and the D pin of
+   ``u_regs.rdata[3]`` moves to the cone's output.
+7. The script compares every cell, fill included, with its master, place
+   and orientation before the change, and stops on any difference. It then
+   removes the wires of every net whose pins changed and writes the names
+   of those nets and of the spares used.
+8. Those nets are routed with every other wire held, spliced into the
+   layout's DEF and read back, as for release 1.3 (Floorplan, section
+   15.4). The final report, the GDS with its pin shapes, the DEF, the
+   netlist and the database are written to ``build/metal/layout``.
+9. Sign-off (``signoff/avesta_edr_metal.toml``) runs on the result, then
+   the project's checks: the bench at 909 ps with the internal checks bound,
+   scan shift through all nine chains, the four-state reset, the clock
+   report against release 1.1, the stage table, the floorplan check and the
+   spare check with the used spares named, and the threshold-voltage share.
+
+In run 017 the change took spares in groups g12, g13, g15, g16, g18, g27,
+g32, g34 and g36 and routed 54 nets: the 19 new nets of the cone, the 19
+register outputs and the old D net that the cone reads, and 15 tie nets of
+the groups whose cells it took. The tie-high net of g32 lost all its loads
+and keeps only its tie cell, with no wire. Sign-off has its own design description
+(``eco/design_metal.json``), which names the patched copies and runs
+``clk`` at 909 ps in every bench run. Its frozen check starts from release
+1.3's final DEF and keeps the base layers, the clock tree, the pins, their
+order, the outline and the M8, V8 and M9 shapes. Its goals allow at most 54
+nets routed again and require a hold slack of at least 2 ps.
+
+The sign-off figures of the change are listed below against release 1.3.
+The reach is that of the spare check (Floorplan, section 15.5), which in
+release 1.4 leaves the used spares out. The change took the NAND2 of eight
+groups and the NOR2 of seven around the register file, so the nearest unused NAND2 now
+lies up to 50.1 um from a logic cell and 46.7 um in the close regions. The
+spare check reports this reach after a metal change without judging it,
+and it stays open for the next change, which must take its NAND2 and NOR2
+from farther groups or use AND2, OR2, AOI21 and OAI21 in their place. The
+new path into ``u_regs.rdata[3]`` has +162.3 ps of setup slack at SS
+(run 017), against +300.3 ps on that end in release 1.3.
+
+=======================================  ==================  ==================
+Figure                                   Release 1.3 (016)   Release 1.4 (017)
+=======================================  ==================  ==================
+Setup slack at SS (ps)                   +29.95              +29.9
+Hold slack at SS (ps)                    +13.6               +13.2
+Hold slack at FF (ps)                    +2.5                +2.5
+Worst reach, general regions (um)        19.6                50.1 (open)
+Worst reach, close regions (um)          15.6                46.7 (open)
+=======================================  ==================  ==================
+
+12.3 Spare Flops
+----------------
+
+A change that needs a flop takes a spare scan flop in the steps below.
+
+1. Choose the clock gate whose enable fits the flop's function, not merely
+   the nearest clock leaf, and take a spare flop near a leaf net of that
+   gate.
+2. Disconnect CLK from the tie net and connect it to that leaf net.
+3. Connect SE to the net of ``scan_en``.
+4. Stitch the flop into a ``clk`` chain (0 to 7, never the ``pclk`` chain 8)
+   behind a flop of that leaf. The new flop's SI takes that flop's QN, and
+   the SI of that flop's former successor takes the new flop's QN.
+5. Prove equivalence, shift all nine chains and run the clock report.
+
+The scan shift check allows the ``clk`` chains to differ by one flop, so
+with the chains of release 1.3 the flop must join a chain of 975 flops
+(chains 5, 6 and 7, Scan Test, section 1). That chain then delivers its
+bits true instead of inverted. The spare flop becomes a sink of the tree,
+so the change's sign-off must list it under the frozen clock tree check's
+exceptions, as release 1.3 lists its spare flops.
+
+12.4 Views
+----------
+
+``make handoff`` builds the views of release 1.4 from
+``build/metal/layout/final.def`` and the GDS beside it, timed with ``clk``
+at 909 ps, and ``make check-views`` checks them against sign-off's run of
+that layout (``build/signoff/avesta_edr_metal``). The views and the checks
+are those of section 2. The results are listed below.
+
+=================================================  ==============================
+Figure                                             Release 1.4 (run 018)
+=================================================  ==============================
+Final DEF, sha256 (first 16 digits)                not yet run
+GDS, sha256 (first 16 digits)                      not yet run
+Netlist, sha256, equal to sign-off's               not yet run
+Views check                                        not yet run
+Largest setup or hold offset, SS and FF            not yet run
+Largest clock-to-output offset, SS and FF          not yet run
+Constraint copies, largest port slack offset       not yet run
+=================================================  ==============================

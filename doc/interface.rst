@@ -63,7 +63,8 @@ Port                     Dir    Width   Clock  Description
 The registers are 32 bits wide at byte addresses on a 4-byte grid. Unlisted
 bits read 0 and ignore writes. An address that is not listed completes with
 ``apb_pslverr = 1``, reads 0 and changes nothing. Reads return the pending copy
-(Specification, section 9).
+(Specification, section 9), except ``CTRL.CLAMPING``, which returns the active
+``LIMITED``.
 
 ========  ================  ======  ==============  =====================================================
 Address   Name              Access  Reset           Fields
@@ -72,7 +73,9 @@ Address   Name              Access  Reset           Fields
 0x004     ``CTRL``          RW      0x00000001      [0] ``ENABLE``. [1] ``COMMIT``, write 1 to set, reads
                                                     1 until the set is taken, and writing 0 has no
                                                     effect. [2] ``LIMITED`` (release 1.1), output
-                                                    luma clamped to 64..940, reset 0
+                                                    luma clamped to 64..940, reset 0. [3]
+                                                    ``CLAMPING`` (release 1.4), read-only, the active
+                                                    ``LIMITED``, reset 0
 0x008     ``STATUS``        W1C     0x00000000      sticky errors, bits below
 0x00C     ``FRAME_LINES``   RW      0x00000870      [11:0] lines per stripe, 2160
 0x010     ``EDGE_THRESH``   RW      0x00400010      [9:0] ``AGREE`` 16, [25:16] ``STEP`` 64
@@ -97,6 +100,12 @@ returns both pending copies with ``COMMIT`` in bit 1. While the active
 section 5.8), whatever ``ENABLE`` is. While it is 0, the output is that of
 release 1.0 bit for bit. A ``clk`` reset clears both copies, and a ``presetn``
 reset alone leaves them.
+
+``CLAMPING`` is a field of release 1.4. It reads the active ``LIMITED``, the
+copy taken at the last frame start, so software can see whether the frame in
+progress is clamped. Writes to bit 3 are ignored. A ``clk`` reset clears it
+with the active copy, and a ``presetn`` reset alone leaves it. Bits 0 to 2 and
+the other registers are those of release 1.1.
 
 The ``STATUS`` bits are listed below.
 
@@ -133,6 +142,11 @@ set is taken at a frame start                       write stays pending. Softwar
                                                     write, and the written values stay pending. If the write
                                                     sets ``COMMIT``, they are taken at the next frame start.
                                                     Which side of the take the write lands is free, as above.
+``CTRL`` read in the clock of a take (release 1.4)  The read returns ``COMMIT`` at 1 with the old
+                                                    ``CLAMPING``. A read in a later clock returns ``COMMIT``
+                                                    at 0 with the new value. Both bits are answered in one
+                                                    clock and always agree. Which side of the take a read
+                                                    lands is free.
 Error event and ``STATUS`` write-one-to-clear of    The bit stays set.
 the same bit in one clock
 Fill beat and a read of the same bank               The read wins. The beat is outside its window, is not

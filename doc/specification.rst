@@ -469,7 +469,10 @@ then ``COMMIT``, and a frame is always processed with one set of values. A
 stripe without ``in_frame_start`` keeps the set of its frame. ``LIMITED``
 (release 1.1) belongs to the set like ``ENABLE``: a reset of the ``clk``
 domain clears both of its copies, and a reset of the ``pclk`` domain alone
-leaves them as they are.
+leaves them as they are. ``CLAMPING`` (``CTRL`` bit 3, release 1.4) is the one
+field that reads the active copy. It returns the active ``LIMITED`` and
+ignores writes, and a read answered in the clock of a take still returns the
+old value with ``COMMIT`` at 1.
 
 The APB side holds address, data and direction stable and raises a request,
 which crosses to ``clk`` through a two-flop synchronizer. The ``clk`` side does the

@@ -200,9 +200,56 @@ Reset, data inputs unknown         RTL and synthesized          pass, no unknown
 
 The same checks passed on release 1.2 in run 013: scan shift through the
 nine chains of the routed netlist, the four-state reset of the RTL and the
-synthesized netlist, and ``eqcheck`` of the final netlist against the
-release 1.1 sources in 9 s. Each simulation takes about 3 s, and each
-equivalence run about 12 s. The
-clock-domain crossings of the final layout, which would fail on a chain that
-ends on a first stage, were checked once with the chains stitched and
-showed no synchronizer fault.
+synthesized netlist, and the equivalence checker's proof of the final
+netlist against the release 1.1 sources in 9 s (Tool Setup, section 3).
+Each simulation takes about 3 s, and each equivalence run about 12 s.
+
+Sign-off checks the clock-domain crossings of the final netlist in every
+whole run. Run 003, the first whole sign-off, did so with the chains
+stitched, and its record lists the crossings among the checks that passed.
+Runs 005, 007, 008, 009, 010, 014 and 015 passed them again, since each
+ended in ``SIGNOFF PASS`` and none lists the crossings among the checks that
+did not apply. The check takes ``scan_en`` and ``scan_in`` as 0 and does not
+search along the chains, so a chain that ended on a synchronizer's first
+stage would not show there. The stitching scripts stop on such a chain
+instead (section 2).
+
+5 Releases 1.3 and 1.4
+======================
+
+Release 1.3 adds 96 spare scan flops (``SDFHx1``, LVT) to the layout of
+release 1.2, two in each spare group (Floorplan, section 15). Their D, SI,
+SE and CLK pins are tied low, so they take no clock and stay out of the
+chains until a change uses one. The nine chains of release 1.2 and their
+7,889 flops (section 1) are kept as they are. Release 1.4 maps its
+change onto logic spares alone and uses no spare flop, so its chains are
+those of release 1.3. A spare flop that a later change takes is stitched
+into a ``clk`` chain behind a flop of its own clock leaf (Integration Notes,
+section 12.3).
+
+The scan flop count of ``make scan-shift`` (section 3.2) and the floorplan
+check (Floorplan, section 8) read the spare table (``flow/spare_cells.csv``)
+and pass the unused spare flops by name. The count leaves them out, fails if
+one of them reaches ``clk`` or ``pclk``, and still fails on any other flop
+off a chain clock. The floorplan check fails on any plain flop and on any
+other scan flop whose SI or SE is not on a chain. On release 1.4 the
+spares that the change used are named in a list of their own and are
+checked as ordinary cells.
+
+The results are listed below.
+
+=================================  ========================  ========================
+Check                              Release 1.3 (run 016)     Release 1.4 (run 017)
+=================================  ========================  ========================
+Scan flops on the chains           7,889                     7,889
+Unused spare flops passed by name  96                        96
+Scan shift, nine chains            pass                      pass
+Floorplan check, scan item         pass                      pass
+Equivalence of the final netlist   pass                      pass
+Four-state reset                   not repeated              pass
+=================================  ========================  ========================
+
+Release 1.3 keeps the function of release 1.2. Sign-off proves its final
+netlist against the release 1.1 sources, and the four-state reset run is
+not repeated on it. Release 1.4 is proved against the patched sources of
+its change (Verification, section 11).

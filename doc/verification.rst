@@ -563,3 +563,67 @@ G4    synthesized area beyond the fixed die                       floorplan chec
 G5    power and drop from 1.0 GHz activity                        sign-off power and IR drop with the
                                                                   workload at 909 ps
 ====  ==========================================================  ======================================
+
+11 Release 1.4
+==============
+
+11.1 Bench of the Change
+------------------------
+
+Release 1.4 adds ``CTRL.CLAMPING`` (Interface, section 3), which reads the
+active ``LIMITED``. Two patches apply after ``eco/limited_range.patch``, to
+the sources of release 1.1. ``eco/bench_timing.patch`` corrects the bench's
+planning in ``+test=core_reset`` (section 11.3) and changes neither the RTL
+nor the model. ``eco/clamping.patch`` adds the bit to the read value of the
+register file and to the model, and adds the checks below to the existing
+runs. No run is added.
+
+=========================  ======================================================================
+Run                        Checks of ``CLAMPING``
+=========================  ======================================================================
+``+test=registers``        Writes of 0x8 and 0xD to ``CTRL`` leave the bit at 0.
+``+test=limited``          The read-back of ``CTRL`` writes bit 3 in half of its twelve values
+                           and reads it as 0, since no frame has started. Each directed frame
+                           reads the bit before and after its take, and the mid-frame write
+                           reads it at every line check. In the take sweep the bit must match
+                           the outcome that ``COMMIT`` reads back. A new sweep moves a ``CTRL``
+                           read over 11 edges around a take that flips ``LIMITED``, and each
+                           read must return either ``COMMIT`` at 1 with the old bit or
+                           ``COMMIT`` at 0 with the new one. Both outcomes must occur.
+``+test=limited_reset``    The first ``CTRL`` read after ``presetn`` returns 0xD, so the bit
+                           survives that reset. After ``rst_n`` it reads 0, and once
+                           ``LIMITED`` is set again it reads 0 until the take and 1 after it.
+=========================  ======================================================================
+
+The hand-computed checks of the model alone read ``CTRL`` as 0x7 before a
+take, 0xD after it and 0x1 after a ``clk`` reset.
+
+The design description of release 1.4 (``eco/design_metal.json``) names the
+patched copies and runs every one of the twelve runs at
+``+period_ns=0.909``. All twelve pass at that period with the internal
+checks bound (``make metal-internal-checks``).
+
+11.2 Checks of the New Runs
+---------------------------
+
+The new checks were run on two versions of the RTL that must fail them. On
+the RTL of release 1.1, which reads bit 3 as 0, ``+test=limited`` and
+``+test=limited_reset`` fail. On a copy of the release 1.4 RTL in which bit
+3 reads the pending ``LIMITED`` instead of the active one,
+``+test=registers``, ``+test=limited`` and ``+test=limited_reset`` fail.
+
+11.3 Reset Timing of the Bench
+------------------------------
+
+In ``+test=core_reset`` a 40-clock ``rst_n`` pulse runs in a fork beside an
+APB read across it, and the beats after the reset are planned after the
+join. At 1 ns the read ends inside the reset. At 909 ps the 40 clocks end
+first, the join returns after the edges of the beats that the bench then
+plans, and the run stops with its own planning error (section 10.1). The
+patched bench releases ``rst_n`` after the join, so the release waits for
+the read as well as for the 40 clocks. At 1 ns the log of the run is
+unchanged.
+
+The correction is part of the sources of release 1.4 alone. Releases 1.2
+and 1.3 keep the locked bench, so the miss of ``+test=core_reset`` at a
+909 ps bench clock stays listed for both (section 10.3).

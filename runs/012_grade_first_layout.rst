@@ -1,6 +1,6 @@
-==================================================
+===================================================
 Run 012: First Layout of the 1.1 GHz Grade (Failed)
-==================================================
+===================================================
 
 1 Run
 =====
