@@ -728,16 +728,21 @@ exceptions, as release 1.3 lists its spare flops.
 ``build/metal/layout/final.def`` and the GDS beside it, timed with ``clk``
 at 909 ps, and ``make check-views`` checks them against sign-off's run of
 that layout (``build/signoff/avesta_edr_metal``). The views and the checks
-are those of section 2. The results are listed below.
+are those of section 2. Both ran in the folder of run 018 after its
+sign-off, on 4 cores beside the release sign-off of release 1.3 (run
+019), in 16.9 minutes together. The results are listed
+below. The earliest clock-to-output of the layout lies up to 51.6 ps (SS)
+and 26.3 ps (FF) before the model's arc, at ``out_luma[5]``, as in release
+1.2 (section 2).
 
 =================================================  ==============================
 Figure                                             Release 1.4 (run 018)
 =================================================  ==============================
-Final DEF, sha256 (first 16 digits)                not yet run
-GDS, sha256 (first 16 digits)                      not yet run
-Netlist, sha256, equal to sign-off's               not yet run
-Views check                                        not yet run
-Largest setup or hold offset, SS and FF            not yet run
-Largest clock-to-output offset, SS and FF          not yet run
-Constraint copies, largest port slack offset       not yet run
+Final DEF, sha256 (first 16 digits)                ``dad1382b9d022bfc``
+GDS, sha256 (first 16 digits)                      ``56080b1f90864308``
+Netlist, sha256, equal to sign-off's               ``e6c0e6012dc37b77``
+Views check                                        passed
+Largest setup or hold offset, SS and FF            1.69 ps, 1.78 ps
+Largest clock-to-output offset, SS and FF          4.78 ps, 4.64 ps
+Constraint copies, largest port slack offset       0.000 ps on 417 ports
 =================================================  ==============================
