@@ -176,3 +176,13 @@ M4    A group whose cells spread, or a region left         medium    Group centr
                                                                      spare kind is checked within 20 um (16 um) of     spare-check-selftest`` (group g20
                                                                      every logic cell on the placed sites.             removed)
 ====  ===================================================  ========  ================================================  ================================
+
+Each check in the last column ran in run 018, the clean rebuild of releases
+1.0 to 1.4, and passed: sign-off of releases 1.3 and 1.4 with their goals
+(hold +2.46 ps at FF on both, ``nets_rerouted`` 162 and 54), the hold-end
+tables (no end under +2 ps after either change), the clock report, scan
+shift and the floorplan check with the spare table on both layouts, the
+release comparison of releases 1.0 to 1.3, and the spare check (reach judged
+on release 1.3, worst 19.6 um and 15.6 um; reported on release 1.4). The
+self-tests ran on run 018's layouts after it and each failed its bad input
+(run 018 record, section 2).

@@ -106,6 +106,23 @@ layouts, with the 96 spare flops named and none used. The four-state reset
 passed on the patched RTL and release 1.4's netlist. The twelve bench runs
 of release 1.4 passed at 909 ps with both internal checks bound.
 
+After the run, the self-tests of the new checks ran on its layouts and each
+failed its bad input, as it must:
+
+.. code-block:: text
+
+   spare-check failed on the layout with group g20 removed, as it must
+   FAIL  release 1.3: build/spare/selftest/spare_moved.def sha256 cff36fa3353150e2..., released c38860ed8f647214...
+   release-layouts failed on the moved spare, as it must
+   FAIL  20 ends under 2.0 ps after the change
+   hold_ends failed on release 1.2 against itself, as it must
+   both checks failed on the flops of group g20 left out of the table, as they must
+
+These are ``make spare-check-selftest``, ``release-layouts-selftest``
+(``spare_g20_inv`` one site east), ``hold-ends-selftest`` and
+``spare-names-selftest`` (the floorplan and scan checks with group g20's
+flops left out of the table).
+
 4 Not Checked
 =============
 

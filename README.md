@@ -1,8 +1,11 @@
 # AVESTA-EDR
 
 AVESTA-EDR is the motion-compensated edge refinement stage of a 4K TV
-frame-rate converter, built as one flat ASAP7 hard macro. Release 1.2 is
-closed at 1.1 GHz (909 ps), and releases 1.0 and 1.1 at 1.0 GHz.
+frame-rate converter, built as one flat ASAP7 hard macro. Release 1.4 is the
+hand-off: the layout of release 1.3, which adds spare cells to the 1.1 GHz
+layout of release 1.2 and is the base-layer tape-out, with one register field
+added in the metal and via layers alone. Releases 1.2 to 1.4 are closed at
+1.1 GHz (909 ps), and releases 1.0 and 1.1 at 1.0 GHz.
 It takes interpolated frames as 256-pixel vertical stripes of 10-bit luma with
 quarter-pel motion vectors, finds the local edge orientation in a 5x5 window,
 takes the median of five neighbour vectors along it, refetches both reference
@@ -10,115 +13,155 @@ frames at half that vector from eight SRAM windows, interpolates at quarter-pel
 precision and blends the result with the incoming pixel by edge confidence. It
 delivers 256 pixels every 288 clocks with a fixed latency of 24 clocks.
 
-![Routed layout of release 1.2](doc/pictures/release_1_2.png)
+![Routed layout of release 1.4](doc/pictures/release_1_4.png)
 
-The routed block of release 1.2 (run 014): the eight reference-window SRAMs
+The routed block of release 1.4 (run 018): the eight reference-window SRAMs
 along the north edge, the two line-buffer SRAMs in the south-west corner, and
-the logic between them from the input pins (west) to the output pins (east).
-Drawn from the GDS by `make grade-picture`.
+the logic between them from the input pins (west) to the output pins (east),
+with cells and M2 to M7 wiring drawn from the final DEF by `make
+metal-pictures`. The 48 spare groups of release 1.3 are marked in
+[spares_1_3.png](doc/pictures/spares_1_3.png), and the 19 spares and 54 nets
+that release 1.4 changed in [change_1_4.png](doc/pictures/change_1_4.png).
 
-## Release 1.2
+## Releases 1.3 and 1.4
 
-Release 1.2 is the function of release 1.1, unchanged, in a new layout closed
-at 909 ps at SS for the SoC's 1.1 GHz bin. Both bins are the same silicon,
-and hold and the port budgets do not depend on the period, so release 1.2
-serves the 1.0 GHz bin too and replaces release 1.1 as the hand-off. It drops
-into the chip floorplan of release 1.1: the die, the pins and their order and
-the M8 and M9 supply straps are unchanged (sign-off's `frozen` check against
-release 1.1's final DEF), and the mean `clk` arrival at the registers and at
-the port registers stays within 3.0 ps of release 1.1 at SS and FF.
+Release 1.3 (first made at commit f036bb3, run 016) places 672 spare cells in 48 groups of
+14 in the free sites of the routed layout of release 1.2, by a scripted ECO
+stage on its database (`scripts/spare.mk`, Floorplan, section 15). No cell of
+release 1.2 moves or changes size and the clock tree stays as it is: the 96
+tie nets are routed with every other net held, and the release's repair then
+runs twice on sign-off's parasitics with the start cells locked, taking every
+hold end to at least +2 ps at SS and FF. Each group has an inverter, a
+buffer, the RVT hold buffer, NAND2, NOR2, AND2, OR2, XOR2, AOI21 and OAI21,
+two scan flops without reset and a tie-high and a tie-low cell; the spares
+are LVT apart from the hold buffers, their inputs tied, their outputs open,
+and the flops out of the chains. `scripts/check_spares.py` checks the final
+layout against the generated spare table and reports the reach from every
+logic cell to the nearest unused spare of each kind. Release 1.3's final DEF
+and GDS have recorded checksums, and `make signoff` compares a rebuild with
+them byte for byte (the GDS with the stream writer's dates zeroed).
 
-The release 1.1 sources are synthesized and laid out again with the core
-clock period at 909 ps (`CLK_PERIOD_PS`, written once in each constraints
-file), by the same flow scripts and settings as releases 1.0 and 1.1
-(`scripts/grade.mk`, Floorplan, section 14). Synthesis at the period closed
-the twelve stages that release 1.1 missed at 909 ps by up to 66.2 ps, with
-no RTL change and no useful skew (Timing Constraints, section 6).
-`signoff/avesta_edr_1g1.toml` signs it off with the locked limits of the
-grade.
+Release 1.4 (commit 1f4c874, run 017; final DEF sha256 `dad1382b9d022bfc`
+in run 018) adds `CTRL` bit 3 `CLAMPING`, a
+read-only copy of the active `LIMITED`, as a metal-only change on release 1.3
+(`scripts/metal.mk`, Integration Notes, section 12). `eco/clamping.patch`
+changes the RTL, model and bench after the release 1.1 patch, and
+`eco/bench_timing.patch` corrects the bench's planning of its first beat after
+a reset, so that every bench run of release 1.4 runs `clk` at 909 ps. The
+cone of the new read bit is synthesized alone to the spare kinds and mapped
+onto 19 unused spares in nine groups, and only the changed nets and released
+tie connections (54) are routed, with every other wire held: no cell is added,
+moved, resized or removed, fill included, and sign-off finds no base-layer
+change. The change starts only from a release 1.3 DEF with the recorded
+checksum.
 
-Release 1.2 is commit 9dc624d. Run 014 (`make signoff RECORD_RUN=014`
-from a clean clone of commit e8ed16d, 74.5 minutes) gave SIGNOFF PASS on all
-three configurations, and every project script passed on each layout. Releases 1.0
-and 1.1 still build byte for byte (final DEF sha256 `bff9eab2b186237a` and
-`828c6e1d30deb796`) and sign off. Run 015 (`signoff run
-signoff/avesta_edr_1g1.toml --release` on that layout) passed with 30 checks
-and nothing open, and the views of release 1.2, timed at 909 ps, passed
-`make check-views` once the check looked the layout up by its own path
-(commit 8cc9d17). The commits after e8ed16d change only the documents, the
-records, the picture target, that check and the lanes of CI. `signoff/pending`
-is empty.
-Records are in `runs/`.
+`signoff/avesta_edr_spare.toml` and `signoff/avesta_edr_metal.toml` sign the
+two releases off with the grade's locked limits, each frozen to the release
+before it. Run 018 (`make signoff RECORD_RUN=018` from a clean clone of commit
+965d412, 155.3 minutes) gave SIGNOFF PASS on all five
+configurations, releases 1.0 to 1.4, and every project script passed on each
+layout. Releases 1.0, 1.1 and 1.2 still build byte for byte (final DEF sha256
+`bff9eab2b186237a`, `828c6e1d30deb796` and `2c2ce854b12f549d`) and sign off,
+and release 1.3 rebuilds to its recorded DEF (`c38860ed8f647214`) and GDS
+(`32c2715a53d268f6` without dates). Runs 019 and 020 (`signoff run
+signoff/avesta_edr_spare.toml --release`, and the same for
+`avesta_edr_metal.toml`, on run 018's layouts) passed with 30 checks each
+and nothing open. The views of release 1.4, timed at 909 ps, were built by
+`make handoff` and passed `make check-views` in the folder of run 018
+(Integration Notes, section 12.4). The commits after 965d412 change only the
+documents and the records. `signoff/pending` is empty. Records are in `runs/`.
 
-Release 1.1 (commit e3bbee4, runs 009 and 010) added the limited-range
-output, `CTRL` bit 2 `LIMITED`, as a functional ECO on the routed layout of
-release 1.0 (commit 297a539): `eco/limited_range.patch`,
-`flow/limited_eco.tcl` and `signoff/avesta_edr_eco.toml` (Floorplan,
-section 13). Release 1.2 has the same function.
+Release 1.2 (commit 9dc624d, runs 014 and 015) is the function of release 1.1
+closed at 909 ps at SS for the SoC's 1.1 GHz bin, dropped into release 1.1's
+place: die, pins, pin order and M8 and M9 straps unchanged, and both mean
+`clk` arrivals within 3.0 ps of release 1.1 (Floorplan, section 14). Release
+1.1 (commit e3bbee4, runs 009 and 010) added the limited-range output, `CTRL`
+bit 2 `LIMITED`, as a functional ECO on the routed layout of release 1.0
+(commit 297a539).
 
 ## Targets and results
 
-Figures come from run 014, release 1.2, with the locked limits of the grade.
-The targets and results are listed below.
+Figures come from run 018, releases 1.3 and 1.4, with the locked limits of the
+grade. The targets and results are listed below.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps (1.1 GHz) | setup +30.0 ps (func), +174.9 ps (shift) | 014, sign-off |
-| Hold at SS and FF | >= 0 | +11.6 ps at SS, +0.5 ps at FF | 014, sign-off |
-| APB clock | 10 ns, asynchronous | met; crossings checked | 014, sign-off |
-| Latency | exactly 24 clocks | 24 clocks on every pixel, clamp on | 014, bench |
-| Throughput | 256 pixels per 288 clocks | 288 clocks per output line at 909 ps, clamp on | 014, bench `+test=workload +limited=1 +period_ns=0.909` |
-| Mean `clk` arrival, registers, against release 1.1 | within 10 ps at SS and FF | 238.9 ps (+0.6) at SS, 135.3 ps (+0.3) at FF | 014, clock report |
-| Mean `clk` arrival, port registers, against release 1.1 | within 10 ps at SS and FF | 240.9 ps (+3.0) at SS, 140.5 ps (+1.5) at FF | 014, clock report |
-| Clock insertion delay | <= 350 ps | 263.0 ps at SS, 157.5 ps at FF | 014, clock report |
-| Clock skew | <= 80 ps | 35.5 ps at SS, 31.1 ps at FF (sign-off 26.9 ps) | 014, clock report |
-| Port registers from their mean | <= 25 ps | 10.8 ps at SS, 11.0 ps at FF | 014, clock report |
-| Port budgets | 400 / 450 / 500 ps, APB 40% | worst port slack +159.2 ps (`fill_prev_*`) | 014, sign-off |
-| SLVT share | <= 32% of cells | 11.7% | 014, `scripts/vt_share.py` |
-| Footprint | die, pins, pin order, M8 and M9 straps of release 1.1 | 0 changes | 014, sign-off `frozen` |
-| Outline | 25,216 to 25,217 um2, 1.4:1 at 53% | die 186.786 x 135.000 um (25,216 um2) | 014, sign-off goal |
-| Synthesized area | 53% starting utilization within 1 point | 4,104.1 um2, 53.27% | 014, floorplan check |
-| Cells | about 50,000 placed, at most 100,000 | 30,921 placed (27,261 synthesized) | 014, sign-off |
-| Routing | signals M2 to M7, supply M8 and M9 | as limits, 0 router violations, DRC and LVS pass | 014, sign-off |
-| Static IR drop | <= 2% per rail, 2.2 and 3.3 mW per macro | 1.60% (11.2 mV) | 014, sign-off |
-| Interpolator and blender stages | within 272.7 ps (30% of 909 ps) | 93.6 ps spread, every stage at least +30.0 ps | 014, `runs/stage_table_1.2.rst` |
-| Power on the workload at 909 ps | -- | 72.42 mW, leakage 1.35 mW, clamp on | 014, sign-off |
-| Function | release 1.1 bit for bit | bench 12 runs, equivalence to the release 1.1 sources | 014, sign-off |
+| Target | Limit | Release 1.3 | Release 1.4 | Source |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps (1.1 GHz) | setup +30.0 ps (func), +174.4 ps (shift) | +29.9 ps (func), +161.8 ps (shift) | sign-off |
+| Read path into `rdata[3]` at SS (`pclk` to `clk` crossing) | 909 ps max delay | +300.3 ps (run 016) | +162.3 ps, through two spares | sign-off setup report |
+| Hold at SS and FF | >= +2 ps (goal of both releases) | +13.6 ps at SS, +2.5 ps at FF | +13.2 ps at SS, +2.5 ps at FF | sign-off |
+| Hold ends under +2 ps at FF, func and shift | none | 0 and 0 (release 1.2: 10 and 10) | 0 and 0 | `runs/hold_ends_1.3.rst`, `_1.4` |
+| APB clock | 10 ns, asynchronous | met; crossings checked | met; crossings checked | sign-off |
+| Latency | exactly 24 clocks | 24 clocks, clamp on | 24 clocks, clamp on | bench |
+| Throughput | 256 pixels per 288 clocks | 288 clocks per line at 909 ps | 288 clocks per line at 909 ps | bench `+test=workload +limited=1` |
+| Bench at 909 ps | every run in release 1.4 | workload at 909 ps, other runs at 1 ns (locked bench, see Open) | all 12 runs | sign-off bench, `metal-internal-checks` |
+| Mean `clk` arrival, registers, against release 1.1 | within 10 ps at SS and FF | 238.9 ps (+0.6), 135.3 ps (+0.3) | 238.9 ps (+0.6), 135.3 ps (+0.3) | clock report |
+| Mean `clk` arrival, port registers, against release 1.1 | within 10 ps at SS and FF | 240.9 ps (+3.0), 140.6 ps (+1.6) | 240.9 ps (+3.0), 140.6 ps (+1.6) | clock report |
+| Clock tree | release 1.2's, unchanged | 0 changes | 0 changes | sign-off `frozen` |
+| Clock insertion delay and skew | <= 350 ps, <= 80 ps | 263.0 / 157.5 ps, skew 35.6 / 31.2 ps at SS / FF (sign-off 26.9 ps) | the same | clock report |
+| Port registers from their mean | <= 25 ps | 10.8 ps at SS, 11.0 ps at FF (sign-off port skew 17.9 ps) | the same | clock report |
+| Placement and base layers | release 1.2's cells unmoved (1.3); every base layer (1.4) | 705 added, 0 moved, removed or resized | 0 base-layer changes, 0 cells added | sign-off `frozen` |
+| Nets routed again | goal | 162 (goal 162) | 54 (goal 54) | sign-off `frozen` |
+| Spares | about 2% of placed cells, every kind within about 20 um (16 um close) | 672 in 48 groups (2.2%), worst reach 19.6 um (general), 15.6 um (close) | 19 used in 9 groups; reach reported, not judged: NAND2 up to 50.1 um, NOR2 43.5 um, inverter 27.4 um (see Open) | `scripts/check_spares.py` |
+| Port budgets | 400 / 450 / 500 ps, APB 40% | met | met | sign-off |
+| SLVT share | <= 32% of cells | 11.4% | 11.4% | `scripts/vt_share.py` |
+| Footprint | die, pins, pin order, M8 and M9 straps of release 1.2 | 0 changes | 0 changes | sign-off `frozen` |
+| Cells | about 50,000 placed, at most 100,000 | 31,626 placed | 31,626 placed | sign-off |
+| Routing | signals M2 to M7, supply M8 and M9 | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass | sign-off |
+| Static IR drop | <= 2% per rail | 1.60% | 1.60% | sign-off |
+| Interpolator and blender stages | within 272.7 ps (30% of 909 ps) | 93.6 ps spread | 93.6 ps spread | `runs/stage_table_1.3.rst`, `_1.4` |
+| Power on the workload at 909 ps | -- | 72.42 mW, leakage 1.35 mW | 72.43 mW | sign-off |
+| Function | release 1.1 bit for bit (1.3); plus `CTRL` bit 3 (1.4) | bench 12 runs, equivalence | bench 12 runs at 909 ps, equivalence to the patched sources | sign-off |
+| Scan | nine chains, unused spare flops out | shift through all 9 chains | shift through all 9 chains | `tests/scan/scan_chains.py` |
 
 Timing, power and IR drop through the SRAM macros rest on their typical-only
-views and are estimates. Release 1.1's figures are in the record of run 009,
-and release 1.0's in that of run 006.
+views and are estimates. Release 1.2's figures are in the record of run 014,
+release 1.1's in that of run 009, and release 1.0's in that of run 006.
 
 Closed:
 
-- All three releases pass sign-off from a clean checkout (run 014), with the
+- All five releases pass sign-off from a clean checkout (run 018), with the
   locked limits, the released RTL, the bench and the release 1.1 patch under
-  the lock. Releases 1.0 and 1.1 are rebuilt byte for byte.
-- Release 1.2 closes every stage at 909 ps by synthesis at the period and
-  the flow's repair, with no RTL change and no useful skew. Release 1.1 at
-  909 ps missed by up to 66.2 ps in twelve stages (run 011). Every stage of
-  release 1.2 has at least +30.0 ps (run 014 record, section 4).
-- The grade drops into release 1.1's place: die, pins, pin order and the M8,
-  V8 and M9 shapes unchanged, and both mean `clk` arrivals within 3.0 ps of
-  release 1.1 at SS and FF (Clock Tree, section 5).
-- Power and drop come from the workload at 909 ps (72.42 mW against 65.30 mW
-  at 1 ns in release 1.1).
-- Hand-off views of release 1.2 are built by `make handoff`, timed at 909 ps,
-  and checked by `make check-views` (Integration Notes, section 2).
+  the lock. Releases 1.0 to 1.2 are rebuilt byte for byte, and release 1.3
+  rebuilds to its recorded DEF and GDS.
+- Release 1.3 holds 672 spares (2.2% of release 1.2's placed cells) within
+  20 um of every logic cell (16 um in the register file and the stripe and
+  fill control), moves no cell of release 1.2, keeps its tree, and lifts hold
+  at FF from +0.5 ps to +2.5 ps, with no end under +2 ps at SS or FF.
+- Release 1.4 adds `CTRL` bit 3 in the metal and via layers alone, with 0
+  base-layer changes, and every bench run, the new checks included, passes
+  at 909 ps.
+- The release sign-offs of releases 1.3 and 1.4 pass with nothing open
+  (runs 019 and 020, 30 checks each).
+- Hand-off views of release 1.4 are built by `make handoff`, timed at 909 ps,
+  and checked by `make check-views` (Integration Notes, sections 2 and 12).
+  Each corner's timing model is written in a session of its own.
 
 Open:
 
-- The block holds 30,921 placed cells, below the requested 50,000. All
+- After release 1.4, 35 reach figures of the spare check exceed the limits
+  of release 1.3: the nearest unused NAND2 lies up to 50.1 um from a logic
+  cell (46.7 um in the close regions), NOR2 up to 43.5 um, the inverter up to
+  27.4 um, and AND2, OR2 and OAI21 up to 25.1 um in the register file, since
+  the change took 19 spares from nine groups around it. The spare check
+  reports this reach after a metal change and does not judge it (run 018
+  record, section 3); a next change must take those kinds from farther
+  groups or map onto the kinds that remain.
+- The block holds 31,626 placed cells, below the requested 50,000. All
   orientation counts stay below it, and the largest (8) is used (run 001).
-- Hold at FF has 0.5 ps in hand, at an SRAM write-data pin.
-- Sign-off counts one mutant as a survivor (`edr_gather.sv:182`) in all three
-  releases. The internal checks of the bench catch it and the second
-  port-invisible mutant, but sign-off simulates a flattened netlist in which
-  they cannot be bound.
+- Sign-off counts one mutant as a survivor (`edr_gather.sv:182`) in every
+  release. The internal checks of the bench catch it, but sign-off simulates
+  a flattened netlist in which they cannot be bound.
 - The locked bench's `+test=core_reset` run fails at a 909 ps bench clock,
-  from its own planning of the next beat after the reset (Verification,
-  section 10). The bench's functional runs are judged at 1 ns, and only the
-  workload runs at 909 ps.
+  from its own planning of the next beat after a reset. For releases 1.2 and
+  1.3 the functional runs are therefore judged at 1 ns and the workload at
+  909 ps (Verification, section 10); release 1.4 corrects the bench by patch.
+- The timing models give one clock-to-output arc per output; the layout's
+  earliest clock-to-output lies up to 51.6 ps (SS) and 26.3 ps (FF) before
+  it, at `out_luma[5]`, so the top must time hold at those outputs on the
+  SPEF or allow that margin (Integration Notes, section 2).
+- The hold-buffer table by class was not made again for release 1.3, whose
+  tree stage is release 1.2's; the table of hold ends under +2 ps
+  (`runs/hold_ends_1.3.rst`) stands in for the change.
 
 ## Building and testing
 
@@ -132,32 +175,39 @@ sign-off on the placed DEF, the floorplan and scan check with its failing
 case, the scan shift through all chains with its failing case, the
 four-state reset test, the internal checks with their failing cases, the
 bench at four orientations, for release 1.1 the patched bench with coverage
-and mutants and the release 1.0 bench on the patched RTL, and for release
-1.2 the internal checks and the bench of its sources and its layout through
-placement with the flow checks and the early sign-off. The steps of releases
-1.1 and 1.2 run in a second lane beside those of release 1.0. On a clean
-clone of commit 352c6b8 it gave 20 passed and 0 failed in 12.9 minutes.
+and mutants and the release 1.0 bench on the patched RTL, for release 1.2 the
+internal checks and the bench of its sources and its layout through placement
+with the flow checks and the early sign-off, and for releases 1.3 and 1.4 both
+patches applied, the twelve bench runs of release 1.4 at 909 ps with the
+internal checks, and the spare check's failing case. The steps of releases
+1.1 to 1.4 run in lanes beside those of release 1.0. On a clean clone of commit 965d412 it gave 23 passed and 0 failed in 16.6 minutes, with a whole rebuild and sign-off (run 018) running beside it on 8 threads.
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, extracts it with
 the sign-off command, runs the ECO stage on those parasitics, the whole
 sign-off and the project's checks and records (`signoff-scripts`). It then
-makes release 1.1 (`signoff-eco`): the patched sources and their synthesis,
-the layout change and its repair, the whole sign-off of
-`signoff/avesta_edr_eco.toml` and the project's checks on that layout
-(`eco-scripts`). It compares both final DEFs with their released checksums
-(`release-layouts`), and makes release 1.2 (`signoff-grade`): the layout at
-909 ps, the ECO stage, the whole sign-off of `signoff/avesta_edr_1g1.toml`
-and the project's checks (`grade-scripts`). With `RECORD_RUN=N` it records
-the figures of all three in `runs/signoff.csv`, and without it they are
-compared with that file. `make handoff` writes the views of release 1.2 for
-chip integration and `make check-views` checks them (Integration Notes,
-section 2).
+makes release 1.1 (`signoff-eco`), release 1.2 (`signoff-grade`), release
+1.3 (`signoff-spare`: the spare stage on release 1.2's routed layout, its
+repair, the whole sign-off of `signoff/avesta_edr_spare.toml` and the
+project's checks, `spare-scripts`), compares the final layouts of releases
+1.0 to 1.3 with their released checksums (`release-layouts`), and makes
+release 1.4 (`signoff-metal`: the patched sources, their synthesis, the
+cone's synthesis, the change on release 1.3 once its checksum is found, the
+whole sign-off of `signoff/avesta_edr_metal.toml` and `metal-scripts`). With
+`RECORD_RUN=N` it records the figures of all five in `runs/signoff.csv`, and
+without it they are compared with that file. `make handoff` writes the views
+of release 1.4 for chip integration and `make check-views` checks them
+(Integration Notes, sections 2 and 12).
 Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
 `clock-report`, `stage-table`, `clone-record`, `hold-table`, `picture`,
 `picture-final`, `eco-source`, `eco-synth`, `eco-gates`, `eco-change`,
 `eco-layout`, `eco-release-bench`, `eco-picture`, `grade-source`,
 `grade-synth`, `grade-place`, `grade-layout`, `grade-internal-checks`,
-`grade-clock-selftest`, `grade-picture`. Results go to `build/`.
+`grade-clock-selftest`, `grade-picture`, `spare-plan`, `spare-layout`,
+`spare-check`, `spare-check-selftest`, `spare-check-case`,
+`spare-names-selftest`, `hold-ends`, `hold-ends-selftest`,
+`release-layouts-selftest`, `metal-source`, `metal-synth`, `metal-gates`,
+`metal-start`, `metal-layout`, `metal-internal-checks`, `metal-pictures`.
+Results go to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, Yosys and
@@ -171,14 +221,14 @@ The folders are listed below.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `eco/` | the release 1.1 patch to the RTL, model and bench, and the design descriptions of releases 1.1 and 1.2 |
+| `eco/` | the release 1.1 patch, the release 1.4 patches (`clamping.patch`, `bench_timing.patch`) and the design descriptions of releases 1.1, 1.2 and 1.4 |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | reference model, testbench and internal checks |
-| `tests/` | further tests (four orientations, scan shift, reset, clone merge, release 1.0 bench log) |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO, release 1.1 change and view scripts |
-| `tools/` | synthesis script, tool make includes and tool notes |
-| `scripts/` | the project's checks and reports, and the make includes of releases 1.1, 1.2 and the hand-off |
-| `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, floorplan, clock tree, constraints, verification, test, integration, review |
-| `runs/` | run table, run records, per-stage table, clone record, hold-buffer table, recorded sign-off figures |
+| `tests/` | further tests (four orientations, scan shift, reset, clone merge, release 1.0 bench log, spare check case) |
+| `constraints/` | SDC by mode, and the constraints of the changed logic of releases 1.1 and 1.4 |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO, view scripts, the release 1.1 change, the spare plan and stage of release 1.3 and the metal change of release 1.4 |
+| `tools/` | synthesis scripts, tool make includes and tool notes |
+| `scripts/` | the project's checks and reports (the spare check among them), and the make includes of releases 1.1 to 1.4 and the hand-off |
+| `signoff/` | sign-off configurations, locked limits and pending list |
+| `doc/` | specification, interface, floorplan, clock tree, constraints, verification, test, integration, review, spare table |
+| `runs/` | run table, run records, per-stage tables, clone records, hold-buffer and hold-end tables, recorded sign-off figures |
