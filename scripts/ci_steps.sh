@@ -61,11 +61,16 @@ later_releases() {
 
 # Releases 1.3 and 1.4: both patches of release 1.4 apply, its bench runs
 # every run at 909 ps with the internal checks, and the spare check passes
-# a generated case and fails on it with one group removed
+# a generated case and fails on it with one group removed. The bench at the
+# smallest orientation count builds under build/orient4 from the RTL alone,
+# so it runs in this lane too, which keeps the first lane the shortest.
 spare_releases() {
   step metal-source make BUILD="$BUILD" metal-source
   step metal-internal-checks make BUILD="$BUILD" metal-internal-checks
   step spare-check-case make BUILD="$BUILD" spare-check-case
+
+  # Design at the smallest orientation count
+  step orient4 tests/orient4/run.sh
 }
 
 later_releases > "$BUILD/ci/later_releases.out" 2>&1 &
@@ -97,9 +102,6 @@ step reset-x make BUILD="$BUILD" reset-x
 # the changes that they must catch
 step internal-checks make BUILD="$BUILD" internal-checks
 step internal-checks-selftest make BUILD="$BUILD" internal-checks-selftest
-
-# Design at the smallest orientation count
-step orient4 tests/orient4/run.sh
 
 wait "$later"
 cat "$BUILD/ci/later_releases.out"
