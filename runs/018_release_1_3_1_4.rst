@@ -138,3 +138,10 @@ beside this run: 23 passed, 0 failed, in 16.6 minutes (993 s). The lane of
 releases 1.3 and 1.4 applied both patches, ran the twelve bench runs of
 release 1.4 at 909 ps with the internal checks, and saw the spare check fail
 on its case with one group removed.
+
+Run alone afterwards, on a clean clone of commit 3769afb, CI gave 23 passed
+and 0 failed in 21.2 minutes (1,270 s), every step slower than beside run
+018; its first lane, with the bench at four orientations (401 s) last, was
+the whole time. Commit 42a783b moved that bench into the third lane, which
+held 15 s of steps, and a clean clone of it gave 23 passed and 0 failed in
+15.9 minutes (954 s), the second lane then the longest.

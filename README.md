@@ -180,7 +180,11 @@ internal checks and the bench of its sources and its layout through placement
 with the flow checks and the early sign-off, and for releases 1.3 and 1.4 both
 patches applied, the twelve bench runs of release 1.4 at 909 ps with the
 internal checks, and the spare check's failing case. The steps of releases
-1.1 to 1.4 run in lanes beside those of release 1.0. On a clean clone of commit 965d412 it gave 23 passed and 0 failed in 16.6 minutes, with a whole rebuild and sign-off (run 018) running beside it on 8 threads.
+1.1 and 1.2 run in a second lane beside those of release 1.0, and those of
+releases 1.3 and 1.4 with the bench at four orientations in a third. On a
+clean clone of commit 42a783b it gave 23 passed and 0 failed in 15.9
+minutes. With the orientation bench in the first lane, a clean clone of
+3769afb took 21.2 minutes, over the 20-minute aim.
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, extracts it with
 the sign-off command, runs the ECO stage on those parasitics, the whole
