@@ -69,7 +69,7 @@ signoff/avesta_edr_spare.toml --release`, and the same for
 and nothing open. The views of release 1.4, timed at 909 ps, were built by
 `make handoff` and passed `make check-views` in the folder of run 018
 (Integration Notes, section 12.4). The commits after 965d412 change only the
-documents and the records. `signoff/pending` is empty. Records are in `runs/`.
+documents, the records, the tool notes and the lanes of CI. `signoff/pending` is empty. Records are in `runs/`.
 
 Release 1.2 (commit 9dc624d, runs 014 and 015) is the function of release 1.1
 closed at 909 ps at SS for the SoC's 1.1 GHz bin, dropped into release 1.1's
