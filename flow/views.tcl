@@ -54,29 +54,46 @@ if {$step eq "layout"} {
 }
 
 # -----------------------------------------------------------------------------
-# Timing model of one corner
+# Library copies of one corner
 # -----------------------------------------------------------------------------
 
-# The model writer sets the derates of the constraints aside, so the
-# on-chip variation goes in through early and late copies of the libraries.
-# Wire derates are not carried.
-set corner  $::env(VIEW_CORNER)
-set copies  $::env(VIEW_LIBRARY_DIR)
-puts [exec python3 $::env(VIEW_DERATE_SCRIPT) --constraints $::env(VIEW_DERATES) --output $copies \
-  {*}$::env([dict get {ss WC ff BC} $corner]_LIB_FILES)]
+# Early and late copies scaled by the constraints' cell derates, with a
+# listing for each timing session
+if {$step eq "copies"} {
+  puts [exec python3 $::env(VIEW_DERATE_SCRIPT) --constraints $::env(VIEW_DERATES) \
+          --output $::env(VIEW_LIBRARY_DIR) {*}$::env([dict get {ss WC ff BC} $::env(VIEW_CORNER)]_LIB_FILES)]
+  exit
+}
 
-set listing [open $copies/libraries.txt]
+# -----------------------------------------------------------------------------
+# Timing model of one corner, mode and session
+# -----------------------------------------------------------------------------
+
+# The model writer sets the derates and port loads of the constraints aside.
+# Cell derates therefore come in through early and late copies of the
+# libraries, and wire derates and output loads through the parasitics, each
+# side read on its own.
+set listing [open $::env(VIEW_LIBRARIES)]
 foreach line [split [string trim [read $listing]] \n] {
   lassign $line bound library
-  read_liberty -$bound $library
+  if {$bound eq "both"} {
+    read_liberty $library
+  } else {
+    read_liberty -$bound $library
+  }
 }
 close $listing
 
 read_def $::env(VIEW_DEF)
-read_spef $views/avesta_edr_$corner.spef
+if {$::env(VIEW_SPEF_MIN) eq $::env(VIEW_SPEF_MAX)} {
+  read_spef $::env(VIEW_SPEF_MIN)
+} else {
+  read_spef -min $::env(VIEW_SPEF_MIN)
+  read_spef -max $::env(VIEW_SPEF_MAX)
+}
 
-# Each corner runs in a session of its own, because with several corners
-# loaded the fast model takes the slow corner's clock-to-output
+# Each session holds one corner, because with several corners loaded the
+# fast model takes the slow corner's clock-to-output
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name avesta_edr_$corner $views/avesta_edr_$corner.lib
+write_timing_model -library_name $::env(VIEW_LIBRARY_NAME) $::env(VIEW_MODEL)

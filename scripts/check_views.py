@@ -14,6 +14,8 @@ from concurrent.futures import ThreadPoolExecutor
 from itertools import zip_longest
 from pathlib import Path
 
+from merge_models import Model
+
 # -----------------------------------------------------------------------------
 # Tolerances
 # -----------------------------------------------------------------------------
@@ -21,11 +23,26 @@ from pathlib import Path
 # Pin shapes in database units (1 = 0.001 um), for the decimals of the LEF
 PIN_TOLERANCE = 1
 
-# Setup and hold arcs pass within 5 ps or 3% of the layout's value, the
-# larger. Clock-to-output arcs get 8 ps or 5%, because the model's tables are
-# indexed by the load outside the block and leave out the capacitance of the
-# port's own net, which the layout's arc carries.
-ARC_TOLERANCES = {"setup": (5.0, 0.03), "hold": (5.0, 0.03), "clock_to_output": (8.0, 0.05)}
+# A model arc is on the safe side when it is at or above the flat figure
+# (setup, hold, latest clock-to-output, latest insertion) or at or below it
+# (earliest clock-to-output, earliest insertion), to within SAFE_PS. Its
+# pessimism is bounded by a floor in ps or a share of the flat figure, the
+# larger: 5 ps or 3% at inputs and the clock, 8 ps or 5% at outputs.
+SAFE_PS = 0.5
+ARC_RULES = {
+    # kind: (model, direction, floor, share)
+    "setup": ("late", 1, 5.0, 0.03),
+    "hold": ("early", 1, 5.0, 0.03),
+    "clock_to_output": ("late", 1, 8.0, 0.05),
+    "earliest_output": ("early", -1, 8.0, 0.05),
+    "latest_insertion": ("late", 1, 5.0, 0.03),
+    "earliest_insertion": ("early", -1, 5.0, 0.03),
+}
+
+# Liberty timing type of each kind of arc
+TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge",
+                "earliest_output": "rising_edge", "latest_insertion": "max_clock_tree_path",
+                "earliest_insertion": "min_clock_tree_path"}
 
 # Port slacks of the resolved constraints against the original ones (ps)
 SLACK_TOLERANCE_PS = 1.0
@@ -354,7 +371,8 @@ def read_results(path):
         raise Unparsed(f"{path}: the session's results end early")
     for number, line in enumerate(lines[:-1], 1):
         fields = line.split("\t")
-        sizes = {"arc": 6, "clock": 4, "load": 3, "slack": 4, "helper": 2}
+        sizes = {"arc": 6, "clock": 4, "load": 3, "slack": 4, "helper": 2, "budget": 5, "launch": 3,
+                 "derate": 4, "insertion": 6}
         if fields[0] not in sizes or len(fields) != sizes[fields[0]]:
             raise Unparsed(f"{path}:{number}: {line}")
         found.setdefault(fields[0], []).append(fields[1:])
@@ -388,74 +406,212 @@ def value(text):
 # Timing models against the layout
 # -----------------------------------------------------------------------------
 
-def compare_arcs(report, corner, layout, model):
-    group = corner.upper()
-    layout_arcs = {(port, kind): (clock, value(rise), value(fall)) for port, kind, clock, rise, fall in layout["arc"]}
-    model_arcs = {(port, kind): (clock, value(rise), value(fall)) for port, kind, clock, rise, fall in model["arc"]}
-    if set(layout_arcs) != set(model_arcs):
-        report.item(False, group, "the model session measured other ports than the layout's")
-        return
+def model_file(views, mode, corner, bound):
+    return views / f"avesta_edr_{mode}_{corner}_{bound}.lib"
 
-    for kind in ("setup", "hold", "clock_to_output"):
-        ports = [port for port, arc_kind in layout_arcs if arc_kind == kind]
-        for label, names in port_groups(ports).items():
-            worst, where, failed, arcs = -1.0, "", False, 0
-            for name in names:
-                for edge, layout_value, model_value in zip(("rise", "fall"), layout_arcs[name, kind][1:],
-                                                            model_arcs[name, kind][1:]):
-                    if layout_value is None and model_value is None:
-                        continue
-                    if layout_value is None or model_value is None:
-                        failed = True
-                        report.item(False, group, f"{kind} {name} {edge}: only the "
-                                    f"{'model' if layout_value is None else 'layout'} has this arc")
-                        continue
-                    arcs += 1
-                    offset = abs(model_value - layout_value)
-                    floor, share = ARC_TOLERANCES[kind]
-                    limit = max(floor, share * abs(layout_value))
-                    if offset > limit:
-                        failed = True
-                        report.item(False, group, f"{kind} {name} {edge}: model {model_value:.2f} ps, "
-                                    f"layout {layout_value:.2f} ps, off by {offset:.2f} (limit {limit:.2f})")
-                    if offset > worst:
-                        worst, where = offset, f"{name} {edge}, {model_value:.2f} against {layout_value:.2f}"
-            if failed:
+
+def group_values(lines):
+    """The first value of each cell_rise and cell_fall table of a timing group."""
+    found = {}
+    table = None
+    for line in lines:
+        if match := re.match(r"\s*cell_(rise|fall)\s*\(", line):
+            table = match.group(1)
+        elif table and (match := re.match(r'\s*values\s*\(\s*"([^",]+)', line)):
+            found[table] = float(match.group(1))
+            table = None
+    if set(found) != {"rise", "fall"}:
+        raise Unparsed(f"timing group without a rise and a fall value: {lines[0].strip()}")
+    return found
+
+
+def check_libraries(report, group, late_path, early_path):
+    """Names, arcs and sessions of one pair of models; returns (late, early, sessions)."""
+    models = {"late": Model(late_path), "early": Model(early_path)}
+    for bound, model in models.items():
+        report.item(model.library == model.path.stem, group,
+                    f"{model.path.name} holds library {model.library}")
+    same = set(models["late"].groups) == set(models["early"].groups)
+    different = sorted(set(models["late"].groups) ^ set(models["early"].groups))
+    report.item(same, group, f"late and early models have the same {len(models['late'].groups)} timing groups"
+                + (f", but differ in {len(different)}: "
+                   + "; ".join(f"{pin} {timing_type} {related}" for pin, related, timing_type, _ in different[:4])
+                   if different else ""))
+
+    # Session of every timing group, from the mark that the merge wrote
+    sessions = {}
+    for bound, model in models.items():
+        counts = {}
+        for key, (first, last) in model.groups.items():
+            match = re.match(r"\s*/\* session (\S+) \*/", model.lines[first + 1]) if first + 1 <= last else None
+            session = match.group(1) if match else None
+            sessions[bound, key] = session
+            counts[session] = counts.get(session, 0) + 1
+        unmarked = counts.pop(None, 0)
+        report.item(unmarked == 0, group, f"{model.path.name}: "
+                    + ", ".join(f"{count} timing groups from session {name}" for name, count in sorted(counts.items()))
+                    + (f", {unmarked} without a session" if unmarked else ""))
+    return models, sessions
+
+
+def arc_session(sessions, bound, port, clock_port, kind):
+    for (side, (pin, related, timing_type, _)), session in sessions.items():
+        if side == bound and pin == port and related == clock_port and timing_type == TIMING_TYPES[kind]:
+            return session
+    return None
+
+
+def offsets(kind, layout_value, model_value):
+    _, direction, floor, share = ARC_RULES[kind]
+    offset = direction * (model_value - layout_value)
+    limit = max(floor, share * abs(layout_value))
+    return offset, limit
+
+
+def compare_models(report, mode, corner, layout, model, models, sessions, summary):
+    group = f"{corner.upper()} {mode}"
+    clock_ports = {name: port for name, port, _ in layout.get("clock", [])}
+    layout_arcs = {(port, kind, clock): (value(rise), value(fall)) for port, kind, clock, rise, fall in layout["arc"]}
+    model_arcs = {(port, kind, clock): (value(rise), value(fall)) for port, kind, clock, rise, fall in model["arc"]}
+
+    # Clock-tree arcs of the models against the flat insertion
+    for clock, early_rise, early_fall, late_rise, late_fall in layout.get("insertion", []):
+        port = clock_ports[clock]
+        for kind, flat in (("earliest_insertion", (early_rise, early_fall)), ("latest_insertion", (late_rise, late_fall))):
+            bound = ARC_RULES[kind][0]
+            key = (port, "", TIMING_TYPES[kind], "positive_unate")
+            if key not in models[bound].groups:
+                report.item(False, group, f"{bound} model has no {TIMING_TYPES[kind]} arc at {port}")
                 continue
-            if arcs == 0:
-                report.item(True, group, f"{kind} {label}: no arc in the layout or the model")
-            else:
-                report.item(True, group, f"{kind} {label}: {arcs} arcs, worst {worst:.2f} ps off ({where})")
+            values = group_values(models[bound].group_lines(key))
+            layout_arcs[port, kind, clock] = tuple(float(text) for text in flat)
+            model_arcs[port, kind, clock] = (values["rise"], values["fall"])
 
-    # The model has one clock-to-output arc for each edge, the latest
-    shortfall, where = 0.0, ""
-    for (port, kind), (clock, *earliest) in layout_arcs.items():
-        if kind != "earliest_output":
-            continue
-        for edge, early, late in zip(("rise", "fall"), earliest, model_arcs[port, "clock_to_output"][1:]):
-            if early is not None and late is not None and late - early > shortfall:
-                shortfall, where = late - early, f"{port} {edge}"
-    report.note(group, f"the earliest clock-to-output is up to {shortfall:.1f} ps before the model's arc ({where})")
+    for key in sorted(set(layout_arcs) ^ set(model_arcs)):
+        side = "flat layout" if key in layout_arcs else "model"
+        report.item(False, group, f"{key[1]} {key[0]} {key[2]}: only the {side} has this arc")
+
+    for kind, (bound, *_) in ARC_RULES.items():
+        keys = [key for key in layout_arcs if key[1] == kind and key in model_arcs]
+        by_clock = {}
+        for port, _, clock in keys:
+            by_clock.setdefault(clock, []).append(port)
+        low = high = None
+        for clock, ports in sorted(by_clock.items()):
+            for label, names in port_groups(ports).items():
+                failed, count, least, most, names_seen = False, 0, None, None, set()
+                for name in names:
+                    session = arc_session(sessions, bound, name, clock_ports.get(clock, clock), kind)
+                    names_seen.add(session)
+                    for edge, layout_value, model_value in zip(("rise", "fall"), layout_arcs[name, kind, clock],
+                                                                model_arcs[name, kind, clock]):
+                        if layout_value is None and model_value is None:
+                            continue
+                        if layout_value is None or model_value is None:
+                            failed = True
+                            report.item(False, group, f"{bound} {kind} {name} {clock} {edge}: only the "
+                                        f"{'model' if layout_value is None else 'flat layout'} has this arc")
+                            continue
+                        count += 1
+                        offset, limit = offsets(kind, layout_value, model_value)
+                        where = (offset, f"{name} {edge}, {model_value:.2f} against {layout_value:.2f}")
+                        if offset < -SAFE_PS or offset > limit:
+                            failed = True
+                            side = "optimistic" if offset < -SAFE_PS else "pessimistic"
+                            report.item(False, group, f"{bound} {kind} {name} {clock} {edge}: model "
+                                        f"{model_value:.2f} ps, flat {layout_value:.2f} ps, {side} by "
+                                        f"{abs(offset):.2f} (limits -{SAFE_PS} and +{limit:.2f})")
+                        least = where if least is None or offset < least[0] else least
+                        most = where if most is None or offset > most[0] else most
+                        low = where if low is None or offset < low[0] else low
+                        high = where if high is None or offset > high[0] else high
+                if failed or count == 0:
+                    continue
+                session_text = ", ".join(sorted(str(name) for name in names_seen))
+                report.item(True, group, f"{bound} {kind} {label} {clock}: {count} arcs, offsets "
+                            f"{least[0]:+.2f} ({least[1]}) to {most[0]:+.2f} ({most[1]}), session {session_text}")
+        if low is not None:
+            summary[mode, corner, bound, kind] = (len(keys), low, high)
+            report.note(group, f"{bound} {kind}: {len(keys)} ports, offsets {low[0]:+.2f} ps ({low[1]}) "
+                        f"to {high[0]:+.2f} ps ({high[1]})")
+
+
+def compare_slews(report, mode, corner, single, double):
+    """Change of the flat arcs at twice the planned input transition."""
+    group = f"{corner.upper()} {mode}"
+    first = {(port, kind, clock): (value(rise), value(fall)) for port, kind, clock, rise, fall in single["arc"]}
+    second = {(port, kind, clock): (value(rise), value(fall)) for port, kind, clock, rise, fall in double["arc"]}
+    for kind in ("setup", "hold", "clock_to_output", "earliest_output"):
+        largest = None
+        for key, values in first.items():
+            if key[1] != kind or key not in second:
+                continue
+            for edge, before, after in zip(("rise", "fall"), values, second[key]):
+                if before is None or after is None:
+                    continue
+                if largest is None or abs(after - before) > abs(largest[0]):
+                    largest = (after - before, f"{key[0]} {edge}")
+        if largest:
+            report.note(group, f"at twice the input transition the flat {kind} arcs change by up to "
+                        f"{largest[0]:+.2f} ps ({largest[1]})")
+
+
+def derates_of(path):
+    """The constraints' derates for every cell and net, by side, from the timer's reading."""
+    found = {}
+    for line in path.read_text().splitlines():
+        if match := re.fullmatch(r"set_timing_derate -(early|late) (\S+)", line.strip()):
+            found[match.group(1)] = match.group(2)
+    if set(found) != {"early", "late"}:
+        raise Unparsed(f"{path}: no derate for every cell and net on each side")
+    return found
 
 
 def check_timing_models(report, options, sessions):
     signoff = options.signoff
-    sdc = options.work / "func_without_drivers.sdc"
-    text = (options.constraints / "func.sdc").read_text()
-    sdc.write_text("".join(line for line in text.splitlines(True) if not line.startswith("set_driving_cell")))
     wrapper = options.work / "wrapper.v"
     write_wrapper(options.views / "avesta_edr.v", wrapper)
+    script = Path(__file__).with_name("view_constraints.py")
 
-    def corner_check(corner):
-        layout, _ = sessions(f"layout_{corner}", side="layout", corner=corner,
-                             netlist=signoff / "layout" / "final.v",
-                             spef=signoff / "parasitics" / f"{corner.upper()}.spef", sdc=sdc)
-        model, _ = sessions(f"model_{corner}", side="model", corner=corner,
-                            liberty=options.views / f"avesta_edr_{corner}.lib", wrapper=wrapper,
-                            layout_results=options.work / f"layout_{corner}.tsv")
-        return layout, model
+    def flat_constraints(mode, corner, scale):
+        target = options.work / f"flat_{mode}_{corner}_{scale:g}x.sdc"
+        subprocess.run([sys.executable, script, "--source", options.constraints / f"{mode}.sdc",
+                        "--transitions", options.resolved / f"transitions_{mode}_{corner}.sdc",
+                        "--mode", mode, "--purpose", "flat", "--scale", str(scale), target],
+                       check=True, capture_output=True, text=True)
+        return target
 
-    return {corner: (lambda corner=corner: corner_check(corner)) for corner in CORNERS}
+    def job(mode, corner):
+        derates = derates_of(options.resolved / f"{mode}_{corner}.effective.sdc")
+        common = dict(side="layout", corner=corner, netlist=signoff / "layout" / "final.v",
+                      spef=signoff / "parasitics" / f"{corner.upper()}.spef",
+                      top_derate_early=derates["early"], top_derate_late=derates["late"])
+        layout = sessions(f"layout_{mode}_{corner}", sdc=flat_constraints(mode, corner, 1), budgets=1, **common)
+        with ThreadPoolExecutor(max_workers=2) as pair:
+            double = pair.submit(sessions, f"layout_{mode}_{corner}_slew2x",
+                                 sdc=flat_constraints(mode, corner, 2), budgets=0, **common)
+            model = pair.submit(sessions, f"model_{mode}_{corner}", side="model", corner=corner,
+                                late=model_file(options.views, mode, corner, "late"),
+                                early=model_file(options.views, mode, corner, "early"),
+                                wrapper=wrapper, layout_results=options.work / f"layout_{mode}_{corner}.tsv",
+                                transitions=options.resolved / f"transitions_{mode}_{corner}.sdc",
+                                model_derate=options.model_derate)
+            return layout, double.result(), model.result()
+
+    return {(mode, corner): (lambda mode=mode, corner=corner: job(mode, corner))
+            for mode in MODES for corner in CORNERS}
+
+
+def session_warnings(output):
+    """Warnings and errors printed while a session read its constraints."""
+    warnings = []
+    reading = False
+    for line in output.splitlines():
+        if line.startswith("CHECK constraints"):
+            reading = line.endswith("start")
+        elif reading and re.match(r"(\[)?(Warning|Error|WARNING|ERROR)", line):
+            warnings.append(line.strip())
+    return warnings
 
 
 # -----------------------------------------------------------------------------
@@ -477,13 +633,7 @@ def compare_slacks(report, mode, corner, original, resolved):
     name = f"avesta_edr_{mode}_{corner}.sdc"
     original_data, _ = original
     resolved_data, output = resolved
-    warnings = []
-    reading = False
-    for line in output.splitlines():
-        if line.startswith("CHECK constraints"):
-            reading = line.endswith("start")
-        elif reading and re.match(r"(\[)?(Warning|Error|WARNING|ERROR)", line):
-            warnings.append(line.strip())
+    warnings = session_warnings(output)
     report.item(not warnings, "SDC", f"{name} reads with only the handed views and the kit's libraries"
                 + (f", but: {warnings[0]}" if warnings else ""))
     report.item(resolved_data["helper"] == [["0"]], "SDC", f"{name} is read without the sign-off helper")
@@ -514,9 +664,10 @@ def compare_slacks(report, mode, corner, original, resolved):
 # Main
 # -----------------------------------------------------------------------------
 
-EXPECTED = ["avesta_edr.gds", "avesta_edr.lef", "avesta_edr.v", "avesta_edr_ss.lib", "avesta_edr_ff.lib",
-            "avesta_edr_ss.spef", "avesta_edr_ff.spef"] + \
-           [f"avesta_edr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+EXPECTED = ["avesta_edr.gds", "avesta_edr.lef", "avesta_edr.v", "avesta_edr_ss.spef", "avesta_edr_ff.spef"] + \
+           [f"avesta_edr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + \
+           [f"avesta_edr_{mode}_{corner}_{bound}.lib" for mode in MODES for corner in CORNERS
+            for bound in ("late", "early")]
 
 
 def guarded(report, group, work):
@@ -539,9 +690,13 @@ def main():
     parser.add_argument("--layout-run", required=True, help="the same for OpenROAD")
     parser.add_argument("--logs", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--resolved", type=Path, required=True,
+                        help="folder of the timer's constraints and the port transitions of each mode and corner")
+    parser.add_argument("--model-derate", default="1.0 1.0",
+                        help="early and late cell derate that the wrapper gives the model")
     options = parser.parse_args()
     def_given = options.def_path.as_posix()
-    for name in ("views", "def_path", "gds", "signoff", "constraints", "work"):
+    for name in ("views", "def_path", "gds", "signoff", "constraints", "work", "resolved"):
         setattr(options, name, getattr(options, name).resolve())
     options.work.mkdir(parents=True, exist_ok=True)
     report = Report()
@@ -573,10 +728,22 @@ def main():
                     pool.submit(sessions, f"{mode}_{corner}_resolved", netlist=options.views / "avesta_edr.v",
                                 sdc=options.views / f"avesta_edr_{mode}_{corner}.sdc", **common))
 
-        for corner, job in model_jobs.items():
-            result = guarded(report, corner.upper(), job.result)
-            if result:
-                guarded(report, corner.upper(), lambda: compare_arcs(report, corner, *result))
+        summary = {}
+        for (mode, corner), job in model_jobs.items():
+            group = f"{corner.upper()} {mode}"
+            pair = guarded(report, group, lambda: check_libraries(
+                report, group, model_file(options.views, mode, corner, "late"),
+                model_file(options.views, mode, corner, "early")))
+            result = guarded(report, group, job.result)
+            if not result or not pair:
+                continue
+            (layout, layout_output), (double, _), (model, model_output) = result
+            for side, output in (("flat", layout_output), ("model", model_output)):
+                warnings = session_warnings(output)
+                report.item(not warnings, group, f"the {side} session reads its constraints without a warning"
+                            + (f", but: {warnings[0]} ({len(warnings)} in all)" if warnings else ""))
+            guarded(report, group, lambda: compare_models(report, mode, corner, layout, model, *pair, summary))
+            guarded(report, group, lambda: compare_slews(report, mode, corner, layout, double))
         for (mode, corner), (original, resolved) in slack_jobs.items():
             path = options.views / f"avesta_edr_{mode}_{corner}.sdc"
             guarded(report, "SDC", lambda: constraint_header(report, path, mode, layout_sum))

@@ -42,6 +42,30 @@ def read_derates(constraints):
     return derates
 
 
+PIN_CAPACITANCE = re.compile(
+    r"(?P<indent>[ \t]*)capacitance\s*:\s*\S+\s*;\s*"
+    r"rise_capacitance\s*:\s*\S+\s*;\s*rise_capacitance_range\s*\(\s*(?P<rise>[^,\s]+)\s*,\s*[^)\s]+\s*\)\s*;\s*"
+    r"fall_capacitance\s*:\s*\S+\s*;\s*fall_capacitance_range\s*\(\s*(?P<fall>[^,\s]+)\s*,\s*[^)\s]+\s*\)\s*;")
+
+
+def lower_capacitances(target):
+    """Pin capacitances at the low end of their ranges, as a minimum analysis takes them.
+
+    A model writer builds clock-to-output from the maximum analysis of its
+    session, which takes the high end of each pin's capacitance range, so the
+    early session reads copies whose pins hold the low end on both sides."""
+    def low(match):
+        indent, rise, fall = match.group("indent"), match.group("rise"), match.group("fall")
+        lines = [f"capacitance : {min(float(rise), float(fall)):.6g};",
+                 f"rise_capacitance : {rise};", f"rise_capacitance_range ({rise}, {rise});",
+                 f"fall_capacitance : {fall};", f"fall_capacitance_range ({fall}, {fall});"]
+        return "\n".join(indent + line for line in lines)
+
+    text, count = PIN_CAPACITANCE.subn(low, target.read_text())
+    target.write_text(text)
+    return count
+
+
 def write_copy(source, target, library_suffix, factors):
     """Scales the cell_rise and cell_fall tables of each cell by its factor."""
     opener = gzip.open if source.suffix == ".gz" else open
@@ -93,18 +117,28 @@ def main():
     derates = read_derates(options.constraints)
     options.output.mkdir(parents=True, exist_ok=True)
 
-    # One line a copy, "min FILE" or "max FILE", for the timing session
-    listing = []
+    # One line a copy, "min FILE", "max FILE" or "both FILE", for each
+    # session: the released session reads early copies as minimum and late
+    # ones as maximum, the early session reads early copies for both
+    copies = {}
     for library in options.libraries:
         stem = library.name.removesuffix(".gz").removesuffix(".lib")
-        for side, bound in (("early", "min"), ("late", "max")):
+        for side in ("early", "late"):
             target = options.output / f"{stem}_{side}.lib"
             tables = write_copy(library, target, f"_{side}", derates[side])
             if tables == 0:
                 sys.exit(f"{library}: no delay table found")
-            listing.append(f"{bound} {target}")
-            print(f"{target.name}: {tables} delay tables")
-    (options.output / "libraries.txt").write_text("\n".join(listing) + "\n")
+            lowered = lower_capacitances(target) if side == "early" else 0
+            copies.setdefault(side, []).append(target)
+            print(f"{target.name}: {tables} delay tables" + (f", {lowered} pins at their lowest capacitance"
+                                                             if lowered else ""))
+    sessions = {"released": (("min", "early"), ("max", "late")), "early": (("both", "early"),)}
+    for session, bounds in sessions.items():
+        listing = []
+        for early, late in zip(copies["early"], copies["late"]):
+            chosen = {"early": early, "late": late}
+            listing += [f"{bound} {chosen[side]}" for bound, side in bounds]
+        (options.output / f"{session}.txt").write_text("\n".join(listing) + "\n")
 
 
 if __name__ == "__main__":

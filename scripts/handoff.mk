@@ -30,12 +30,25 @@ define quiet
 $(1) RUN_LOG_NAME_STEM=$(2) > /dev/null || { tail -n 40 $(HANDOFF_LOGS)/$(2).log; exit 1; }
 endef
 
+MODES   = func shift
+CORNERS = ss ff
+STATES  = $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+
 LAYOUT_VIEWS = $(addprefix $(HANDOFF)/avesta_edr,.lef .v _ss.spef _ff.spef)
-SDC_VIEWS    = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/avesta_edr_$(mode)_$(corner).sdc))
-TIMING_VIEWS = $(HANDOFF)/avesta_edr_ss.lib $(HANDOFF)/avesta_edr_ff.lib
+SDC_VIEWS    = $(foreach state,$(STATES),$(HANDOFF)/avesta_edr_$(state).sdc)
+TIMING_VIEWS = $(foreach state,$(STATES),$(foreach bound,late early,$(HANDOFF)/avesta_edr_$(state)_$(bound).lib))
 VIEWS        = $(HANDOFF)/avesta_edr.gds $(LAYOUT_VIEWS) $(SDC_VIEWS) $(TIMING_VIEWS)
 
-.SECONDARY: $(patsubst $(HANDOFF)/avesta_edr_%.sdc,$(HANDOFF_WORK)/%.effective.sdc,$(SDC_VIEWS))
+.SECONDARY: $(foreach state,$(STATES),$(HANDOFF_WORK)/$(state).effective.sdc \
+              $(HANDOFF_WORK)/transitions_$(state).sdc $(HANDOFF_WORK)/views_$(state).sdc \
+              $(HANDOFF_WORK)/views_$(state)_early.sdc \
+              $(HANDOFF_WORK)/sessions/avesta_edr_$(state)_released.lib \
+              $(HANDOFF_WORK)/sessions/avesta_edr_$(state)_early.lib) \
+            $(foreach corner,$(CORNERS),$(HANDOFF_WORK)/liberty_$(corner)/released.txt \
+              $(HANDOFF_WORK)/avesta_edr_$(corner)_early.spef $(HANDOFF_WORK)/avesta_edr_$(corner)_late.spef)
+
+mode_of   = $(firstword $(subst _, ,$(1)))
+corner_of = $(lastword $(subst _, ,$(1)))
 
 .PHONY: handoff
 handoff: $(VIEWS)
@@ -59,32 +72,87 @@ $(LAYOUT_VIEWS) &: $(HANDOFF_DEF) flow/views.tcl
 
 # Each mode and corner gets its own copy, named avesta_edr_MODE_CORNER.sdc,
 # because the register nearest the mean clock arrival differs by corner. The
-# timer's reading of the constraints goes to the work folder, for the derates.
-$(HANDOFF)/avesta_edr_%.sdc $(HANDOFF_WORK)/%.effective.sdc: scripts/sdc_resolve.tcl \
-    constraints/func.sdc constraints/shift.sdc $(HANDOFF_DEF) $(LAYOUT_VIEWS)
+# timer's reading of the constraints goes to the work folder, for the derates,
+# with the transitions that the port drivers give at their loads.
+$(HANDOFF)/avesta_edr_%.sdc $(HANDOFF_WORK)/%.effective.sdc $(HANDOFF_WORK)/transitions_%.sdc: \
+    scripts/sdc_resolve.tcl constraints/func.sdc constraints/shift.sdc $(HANDOFF_DEF) $(LAYOUT_VIEWS)
 	mkdir -p $(HANDOFF_WORK)
 	$(call quiet,$(RESOLVE) \
-	  RESOLVE_SDC=$(abspath constraints/$(firstword $(subst _, ,$*)).sdc) \
-	  RESOLVE_CORNER=$(lastword $(subst _, ,$*)) \
-	  RESOLVE_SPEF=$(abspath $(HANDOFF))/avesta_edr_$(lastword $(subst _, ,$*)).spef \
+	  RESOLVE_SDC=$(abspath constraints/$(call mode_of,$*).sdc) \
+	  RESOLVE_CORNER=$(call corner_of,$*) \
+	  RESOLVE_SPEF=$(abspath $(HANDOFF))/avesta_edr_$(call corner_of,$*).spef \
 	  RESOLVE_OUTPUT=$(abspath $(HANDOFF))/avesta_edr_$*.sdc \
-	  RESOLVE_EFFECTIVE=$(abspath $(HANDOFF_WORK))/$*.effective.sdc,resolve_$*)
+	  RESOLVE_EFFECTIVE=$(abspath $(HANDOFF_WORK))/$*.effective.sdc \
+	  RESOLVE_TRANSITIONS=$(abspath $(HANDOFF_WORK))/transitions_$*.sdc,resolve_$*)
 
 # -----------------------------------------------------------------------------
 # Timing models
 # -----------------------------------------------------------------------------
 
-# The models are written from the functional constraints without the port
-# drivers, because the model would otherwise count the driver of the clock
-# port into every arc. The derates go in through the libraries instead.
-$(HANDOFF)/avesta_edr_%.lib: $(HANDOFF)/avesta_edr_func_%.sdc $(HANDOFF_WORK)/func_%.effective.sdc \
-    scripts/derate_liberty.py flow/views.tcl $(LAYOUT_VIEWS)
-	grep -v -e '^set_driving_cell' -e '^set_timing_derate' $< > $(HANDOFF_WORK)/views_$*.sdc
-	$(call quiet,$(VIEW_RUN) VIEW_STEP=timing VIEW_CORNER=$* \
-	  VIEW_SDC=$(abspath $(HANDOFF_WORK))/views_$*.sdc \
-	  VIEW_DERATES=$(abspath $(HANDOFF_WORK))/func_$*.effective.sdc \
-	  VIEW_DERATE_SCRIPT=$(abspath scripts/derate_liberty.py) \
-	  VIEW_LIBRARY_DIR=$(abspath $(HANDOFF_WORK))/liberty_$*,views_$*)
+# Eight models: late and early, for each mode and corner. Cell derates go in
+# through early and late copies of the libraries, wire derates and output
+# loads through the parasitics, and port drivers through their input
+# transitions, because the model writer sets derates, loads and port delays
+# aside and would count a driver into every arc.
+$(HANDOFF_WORK)/liberty_%/released.txt: $(HANDOFF_WORK)/func_%.effective.sdc scripts/derate_liberty.py flow/views.tcl
+	mkdir -p $(@D)
+	$(call quiet,$(VIEW_RUN) VIEW_STEP=copies VIEW_CORNER=$* \
+	  VIEW_DERATES=$(abspath $<) VIEW_DERATE_SCRIPT=$(abspath scripts/derate_liberty.py) \
+	  VIEW_LIBRARY_DIR=$(abspath $(@D)),copies_$*)
+
+$(HANDOFF_WORK)/avesta_edr_%_early.spef: $(HANDOFF)/avesta_edr_%.spef $(HANDOFF_WORK)/func_%.effective.sdc \
+    scripts/scale_spef.py
+	python3 scripts/scale_spef.py --constraints $(HANDOFF_WORK)/func_$*.effective.sdc --side early $< $@
+
+$(HANDOFF_WORK)/avesta_edr_%_late.spef: $(HANDOFF)/avesta_edr_%.spef $(HANDOFF_WORK)/func_%.effective.sdc \
+    scripts/scale_spef.py
+	python3 scripts/scale_spef.py --constraints $(HANDOFF_WORK)/func_$*.effective.sdc --side late $< $@
+
+$(HANDOFF_WORK)/views_%.sdc: $(HANDOFF)/avesta_edr_%.sdc $(HANDOFF_WORK)/transitions_%.sdc scripts/view_constraints.py
+	python3 scripts/view_constraints.py --source $< --transitions $(HANDOFF_WORK)/transitions_$*.sdc \
+	  --mode $(call mode_of,$*) --purpose model $@
+
+$(HANDOFF_WORK)/views_%_early.sdc: $(HANDOFF)/avesta_edr_%.sdc $(HANDOFF_WORK)/transitions_%.sdc \
+    scripts/view_constraints.py
+	python3 scripts/view_constraints.py --source $< --transitions $(HANDOFF_WORK)/transitions_$*.sdc \
+	  --mode $(call mode_of,$*) --purpose model --bound early $@
+
+# model_session(state, session, listing, minimum spef, maximum spef, constraints)
+define model_session
+	mkdir -p $(HANDOFF_WORK)/sessions
+	$(call quiet,$(VIEW_RUN) VIEW_STEP=timing \
+	  VIEW_LIBRARIES=$(abspath $(3)) VIEW_SPEF_MIN=$(abspath $(4)) VIEW_SPEF_MAX=$(abspath $(5)) \
+	  VIEW_SDC=$(abspath $(6)) VIEW_LIBRARY_NAME=avesta_edr_$(1)_$(2) \
+	  VIEW_MODEL=$(abspath $(HANDOFF_WORK))/sessions/avesta_edr_$(1)_$(2).lib,model_$(1)_$(2))
+endef
+
+.SECONDEXPANSION:
+
+# The released session: early copies and parasitics as minimum, late ones as maximum
+$(HANDOFF_WORK)/sessions/avesta_edr_%_released.lib: $(HANDOFF_WORK)/views_%.sdc flow/views.tcl \
+    $$(HANDOFF_WORK)/liberty_$$(call corner_of,$$*)/released.txt \
+    $$(HANDOFF_WORK)/avesta_edr_$$(call corner_of,$$*)_early.spef \
+    $$(HANDOFF_WORK)/avesta_edr_$$(call corner_of,$$*)_late.spef
+	$(call model_session,$*,released,$(HANDOFF_WORK)/liberty_$(call corner_of,$*)/released.txt,\
+	  $(HANDOFF_WORK)/avesta_edr_$(call corner_of,$*)_early.spef,$(HANDOFF_WORK)/avesta_edr_$(call corner_of,$*)_late.spef,\
+	  $(HANDOFF_WORK)/views_$*.sdc)
+
+# The early session: early copies, parasitics and transitions on both sides
+$(HANDOFF_WORK)/sessions/avesta_edr_%_early.lib: $(HANDOFF_WORK)/views_%_early.sdc flow/views.tcl \
+    $$(HANDOFF_WORK)/liberty_$$(call corner_of,$$*)/released.txt \
+    $$(HANDOFF_WORK)/avesta_edr_$$(call corner_of,$$*)_early.spef
+	$(call model_session,$*,early,$(HANDOFF_WORK)/liberty_$(call corner_of,$*)/early.txt,\
+	  $(HANDOFF_WORK)/avesta_edr_$(call corner_of,$*)_early.spef,$(HANDOFF_WORK)/avesta_edr_$(call corner_of,$*)_early.spef,\
+	  $(HANDOFF_WORK)/views_$*_early.sdc)
+
+$(HANDOFF)/avesta_edr_%_late.lib $(HANDOFF)/avesta_edr_%_early.lib: scripts/merge_models.py scripts/scale_spef.py \
+    $(HANDOFF_WORK)/sessions/avesta_edr_%_released.lib $(HANDOFF_WORK)/sessions/avesta_edr_%_early.lib \
+    $$(HANDOFF_WORK)/func_$$(call corner_of,$$*).effective.sdc
+	python3 scripts/merge_models.py \
+	  --released $(HANDOFF_WORK)/sessions/avesta_edr_$*_released.lib \
+	  --early-session $(HANDOFF_WORK)/sessions/avesta_edr_$*_early.lib \
+	  --late $(HANDOFF)/avesta_edr_$*_late.lib --early $(HANDOFF)/avesta_edr_$*_early.lib \
+	  --constraints $(HANDOFF_WORK)/func_$(call corner_of,$*).effective.sdc
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -99,16 +167,19 @@ CHECK_OPENROAD = $(HANDOFF_MAKE) NUM_CORES=1 OPENROAD_EXE=$(shell command -v ope
 CHECK_VIEWS    = python3 scripts/check_views.py --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) \
                    --signoff $(HANDOFF_SIGNOFF) --constraints constraints \
                    --sta-run '$(CHECK_STA)' --layout-run '$(CHECK_OPENROAD)' \
-                   --logs $(HANDOFF_LOGS) --jobs $(HANDOFF_CORES)
+                   --resolved $(HANDOFF_WORK) --logs $(HANDOFF_LOGS) --jobs $(HANDOFF_CORES)
 
 .PHONY: check-views
 check-views: $(VIEWS)
 	$(CHECK_VIEWS) --views $(HANDOFF) --work $(HANDOFF_WORK)/check
 
 # The check must fail on a copy of the views in which one LEF pin has moved
-# by 0.1 um, one setup arc has grown by 20 ps and the netlist has one byte
-# more
+# by 0.1 um, the netlist has one byte more, the early FF model's
+# clock-to-output at out_luma[5] is 10 ps later, the late SS model's setup arc
+# at in_luma[3] is 10 ps smaller, the early SS shift model has lost its hold
+# arc at scan_in[0], and the wrapper derates the model by 0.95
 VIEWS_SELFTEST = $(HANDOFF_WORK)/selftest
+ALTER_MODEL    = python3 scripts/alter_model.py
 
 .PHONY: check-views-selftest
 check-views-selftest: $(VIEWS)
@@ -117,16 +188,19 @@ check-views-selftest: $(VIEWS)
 	cp $(VIEWS) $(VIEWS_SELFTEST)/views/
 	awk '/^  PIN in_valid$$/ {pin = 1} pin && /^ +RECT / {$$2 += 0.1; $$4 += 0.1} /^  END in_valid$$/ {pin = 0} {print}' \
 	  $(HANDOFF)/avesta_edr.lef > $(VIEWS_SELFTEST)/views/avesta_edr.lef
-	awk '/pin\("in_luma\[3\]"\)/ {pin = 1} pin && /setup_rising/ {arc = 1} \
-	  arc && /values\("/ {match($$0, /"[^"]*"/); value = substr($$0, RSTART + 1, RLENGTH - 2); \
-	    sub(/"[^"]*"/, "\"" value + 20 "\""); arc = 0; pin = 0} {print}' \
-	  $(HANDOFF)/avesta_edr_ss.lib > $(VIEWS_SELFTEST)/views/avesta_edr_ss.lib
 	echo >> $(VIEWS_SELFTEST)/views/avesta_edr.v
-	if $(CHECK_VIEWS) --views $(VIEWS_SELFTEST)/views --work $(VIEWS_SELFTEST)/check \
+	$(ALTER_MODEL) --pin 'out_luma[5]' --type rising_edge --add 10 \
+	  $(HANDOFF)/avesta_edr_func_ff_early.lib $(VIEWS_SELFTEST)/views/avesta_edr_func_ff_early.lib
+	$(ALTER_MODEL) --pin 'in_luma[3]' --type setup_rising --add -10 \
+	  $(HANDOFF)/avesta_edr_func_ss_late.lib $(VIEWS_SELFTEST)/views/avesta_edr_func_ss_late.lib
+	$(ALTER_MODEL) --pin 'scan_in[0]' --type hold_rising --remove \
+	  $(HANDOFF)/avesta_edr_shift_ss_early.lib $(VIEWS_SELFTEST)/views/avesta_edr_shift_ss_early.lib
+	if $(CHECK_VIEWS) --views $(VIEWS_SELFTEST)/views --work $(VIEWS_SELFTEST)/check --model-derate '0.95 0.95' \
 	  > $(VIEWS_SELFTEST)/check.log 2>&1; then \
 	  echo "check-views passed the altered views"; exit 1; fi
-	grep '^FAIL' $(VIEWS_SELFTEST)/check.log
-	for item in 'in_valid' 'SS setup in_luma\[3\]' 'netlist'; do \
+	grep '^FAIL' $(VIEWS_SELFTEST)/check.log | cut -c1-160 | head -n 40
+	for item in 'in_valid' 'netlist' 'FF func early earliest_output out_luma\[5\]' \
+	  'SS func late setup in_luma\[3\]' 'SS shift.*scan_in\[0\]' 'FF shift late clock_to_output.*optimistic'; do \
 	  grep -q "^FAIL.*$$item" $(VIEWS_SELFTEST)/check.log || { echo "no FAIL line for $$item"; exit 1; }; \
 	done
 	@echo "check-views failed on each altered view, as it must"

@@ -104,3 +104,31 @@ set handle [open $output w]
 puts $handle [join $text \n]
 close $handle
 puts "Wrote $output with [dict size $expansions] reference pins"
+
+# -----------------------------------------------------------------------------
+# Input transitions of the port drivers
+# -----------------------------------------------------------------------------
+
+# The timing models and their check replace each port driver by the
+# transition that it gives at its load, because the model writer would count
+# the driver's own delay into every arc
+if {[info exists ::env(RESOLVE_TRANSITIONS)]} {
+  set_cmd_units -time ps
+  set lines [list "# Input transitions of the port drivers at $upper, in ps, on [file tail $layout]"]
+  foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [all_inputs]] {
+    set name [get_full_name $port]
+    foreach bound {max min} {
+      foreach edge {rise fall} {
+        set slew [get_property $port slew_${bound}_$edge]
+        if {![string is double -strict $slew] || $slew <= 0} {
+          error "$name has no $bound $edge transition: $slew"
+        }
+        lappend lines [format "set_input_transition -%s -%s %.3f \[get_ports {%s}\]" $edge $bound $slew $name]
+      }
+    }
+  }
+  set handle [open $::env(RESOLVE_TRANSITIONS) w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts "Wrote $::env(RESOLVE_TRANSITIONS) for [llength [all_inputs]] inputs"
+}
