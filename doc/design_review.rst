@@ -8,8 +8,9 @@ AVESTA-EDR Design Review
 The block's design description went through two design reviews, the first
 before any design work and the second later, from the requirements and the
 description alone. The change of release 1.1 and the 1.1 GHz grade of
-release 1.2 each had a review of their own, and the spare cells of release
-1.3 and the metal-only change of release 1.4 were reviewed together. Each
+release 1.2 each had a review of their own, the spare cells of release
+1.3 and the metal-only change of release 1.4 were reviewed together, and the
+timing models of views 1.4.1 had a review of their own. Each
 finding below comes with a concrete failing case.
 The Specification was changed for each finding, and each fix is checked by a
 run of the testbench or a flow run. Testbench runs are named by
@@ -186,3 +187,48 @@ release comparison of releases 1.0 to 1.3, and the spare check (reach judged
 on release 1.3, worst 19.6 um and 15.6 um; reported on release 1.4). The
 self-tests ran on run 018's layouts after it and each failed its bad input
 (run 018 record, section 2).
+
+7 Review of the Hand-off Timing Models
+======================================
+
+The timing models of views 1.4.1 (Integration Notes, section 2) were
+reviewed against the released view scripts, the constraints, the integration
+notes and the model writer's behaviour, for setup and hold at the top in
+both modes. Its five findings are listed below with the fix now in the
+description.
+
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Checked by
+====  ===================================================  ========  ================================================  ================================
+V1    The model writer builds clock-to-output from the     high      The late model and the early model's setup and    ``make check-views``, every arc
+      late side only. A session with early libraries on              hold arcs come from the released session. A       of both models in both modes,
+      both sides loses the late-early clock spread in                second session with early libraries,              with the session of each arc
+      the hold arcs, about 24 ps at SS, while the                    parasitics and transitions on both sides gives    printed
+      released session leaves the earliest clock-to-                 the earliest clock-to-output and insertion, and
+      output 26.3 ps late at FF.                                     the early model takes those timing groups whole
+                                                                     from it, each marked with its session.
+V2    The functional constraints count every port          medium    The check stays arc by arc. The model side gets   ``make check-views`` in both
+      budget from the mean arrival at internal                       each input's external arrival from the flat       modes, with every session's
+      registers, which a wrapper around a model does not             session as a number for each clock, and reads     reading of its constraints
+      have, and name internal cells.                                 no constraint that names an internal object.      free of warnings
+V3    The wrapper would derate the model a second time,    high      The wrapper gives the model's cell a derate of    ``make check-views-selftest``,
+      so a correct early arc of about 250 ps at FF loses             1.0 and the top's own cells the constraints'      wrapper derate 0.95 on the
+      another 12.5 ps and optimism goes unseen.                      derates, as the integration notes tell the top.   model
+V4    Scan shift has no models, so the top has no hold     medium    Late and early models of the ``shift`` mode at    ``make check-views`` in the
+      arc at ``scan_in`` (+32.8 ps at SS in sign-off)                each corner, with ``scan_en``, ``scan_in``,       shift mode;
+      and none at ``scan_en`` into 7,805 flops.                      ``scan_out`` and the reset ports timed for        ``make check-views-selftest``,
+                                                                     setup and hold.                                   hold arc at ``scan_in[0]``
+                                                                                                                       removed
+V5    Models and check assume zero input slew, while a     low       Models and check read the transition that the     ``make check-views`` at the
+      real slew on ``clk`` delays the tree, which is                 planned driver gives at each input's load,        planned transitions; the flat
+      optimistic for hold at inputs and setup at                     ``clk`` and ``pclk`` included, and the notes      arcs at twice them
+      outputs.                                                       give the arcs' change at twice that.
+====  ===================================================  ========  ================================================  ================================
+
+Each check in the last column ran in run 021 on the layout of release 1.4
+and passed: ``make check-views`` in both modes at SS and FF, with every arc
+of the eight models on the safe side to 0.5 ps (-0.27 ps at worst) and at
+most 4.25 ps pessimistic, the session of every timing group printed, the
+planned transitions read on both sides and no warning while either side
+read its constraints. ``make check-views-selftest`` failed on each altered
+view (run 021 record, section 4).

@@ -35,7 +35,8 @@ Releases 1.3 and 1.4 keep the layout of release 1.2. Release 1.3 adds 48
 groups of spare cells in its free sites without moving a cell, and replaces
 release 1.2 as the hand-off and the base-layer tape-out (section 11).
 Release 1.4 adds the read-only ``CTRL.CLAMPING`` in the metal and via layers
-of release 1.3 alone (section 12), and ``make handoff`` builds its views.
+of release 1.3 alone (section 12), and ``make handoff`` builds its views,
+views 1.4.1, with late and early timing models for both modes (section 2).
 Both keep the die, the pins and their order, the supply straps and the
 clock tree of release 1.2. The figures of sections 3 to 10 are those of
 release 1.2, and the clock arrivals of releases 1.3 and 1.4 are given in the
@@ -46,8 +47,10 @@ Clock Tree document, section 6.
 
 ``make handoff`` writes the views below into ``build/handoff`` from the final
 layout of release 1.4, ``build/metal/layout/final.def`` and the GDS beside
-it, timed with ``clk`` at 909 ps (section 12.4). The views of release 1.3
-come from ``HANDOFF_DEF=build/spare/layout/final.def`` with
+it, timed with ``clk`` at 909 ps (section 12.4). These are views 1.4.1: the
+layout, netlist, parasitics and constraints of release 1.4 as before, and
+eight timing models, late and early for each corner and mode. The views of
+release 1.3 come from ``HANDOFF_DEF=build/spare/layout/final.def`` with
 ``HANDOFF_SIGNOFF=build/signoff/avesta_edr_spare``, and those of release 1.2
 from ``HANDOFF_DEF=build/grade/layout/final.def`` with
 ``HANDOFF_SIGNOFF=build/signoff/avesta_edr_1g1``. The views of release 1.1
@@ -55,29 +58,31 @@ come from ``HANDOFF_DEF=build/eco/layout/final.def`` with
 ``HANDOFF_SIGNOFF=build/signoff/avesta_edr_eco`` and
 ``HANDOFF_PERIOD_PS=1000``, those of release 1.0 from
 ``build/layout/final.def`` and ``build/signoff/avesta_edr``, and ``HANDOFF``
-and ``HANDOFF_WORK`` then name folders of their own. Every session reads the routed layout or the views
-written from it, and each timing session holds one corner. The views are
-built, never committed, and ``make check-views`` reads them back and compares
-them with the layout and with the sign-off run of that layout.
+and ``HANDOFF_WORK`` then name folders of their own. Every session reads the
+routed layout or the views written from it, and each timing session holds
+one corner and one mode. The views are built, never committed, and ``make
+check-views`` reads them back and compares them with the layout and with the
+sign-off run of that layout.
 
 The files and the way each is made and checked are listed below, with CORNER
 for ``ss`` or ``ff`` and MODE for ``func`` or ``shift``.
 
-================================  ===================================  ==============================================
-File                              Made by                              Checked against
-================================  ===================================  ==============================================
-``avesta_edr.gds``                copy of the layout's GDS             checksum of the layout's and sign-off's GDS
-``avesta_edr.lef``                OpenROAD abstract of the DEF         every pin's layer, edge and shapes, and the
-                                                                       macro size, against the DEF
-``avesta_edr.v``                  OpenROAD netlist of the DEF, fill,   checksum of the netlist that sign-off's
-                                  tap and decap cells left out         equivalence checks read
-``avesta_edr_CORNER.spef``        extraction with the platform's       sign-off's extraction of the same layout
-                                  rules and via resistances
-``avesta_edr_CORNER.lib``         timing model of one corner, in a     port arcs of the flat layout with sign-off's
-                                  session of its own                   parasitics and the functional constraints
-``avesta_edr_MODE_CORNER.sdc``    ``scripts/sdc_resolve.tcl`` on the   port slacks of the original constraints
-                                  DEF and the handed parasitics
-================================  ===================================  ==============================================
+====================================  ===================================  ==============================================
+File                                  Made by                              Checked against
+====================================  ===================================  ==============================================
+``avesta_edr.gds``                    copy of the layout's GDS             checksum of the layout's and sign-off's GDS
+``avesta_edr.lef``                    OpenROAD abstract of the DEF         every pin's layer, edge and shapes, and the
+                                                                           macro size, against the DEF
+``avesta_edr.v``                      OpenROAD netlist of the DEF, fill,   checksum of the netlist that sign-off's
+                                      tap and decap cells left out         equivalence checks read
+``avesta_edr_CORNER.spef``            extraction with the platform's       sign-off's extraction of the same layout
+                                      rules and via resistances
+``avesta_edr_MODE_CORNER.sdc``        ``scripts/sdc_resolve.tcl`` on the   port slacks of the original constraints
+                                      DEF and the handed parasitics
+``avesta_edr_MODE_CORNER_late.lib``   late timing model (section 2.2)      every arc against the flat layout with
+                                                                           sign-off's parasitics (section 2.3)
+``avesta_edr_MODE_CORNER_early.lib``  early timing model (section 2.2)     as above
+====================================  ===================================  ==============================================
 
 The netlist is written the way sign-off writes its own from the DEF, so the
 two files are equal byte for byte and the netlist needs no second proof. The
@@ -115,24 +120,71 @@ Clock     Corner  Mean arrival  Reference pin
 2.2 Timing Models
 -----------------
 
-Each model is written from the functional constraints of its corner without
-the port drivers, because the timer would otherwise count the driver of the
-clock port into every arc. The timer sets the derates of the constraints
-aside when it writes a model, so the session reads early and late copies of
-the cell libraries instead, scaled by the constraints' cell derates (0.95 and
-1.05, and 0.90 and 1.10 on the SRAM macros). The models therefore carry the
-block's on-chip variation, and the top must give the macro's library cell a
-derate of 1.0. Wire derates are not carried.
+Each corner and mode has a late and an early model of the cell
+``avesta_edr``, in libraries named after their files
+(``avesta_edr_func_ss_late`` and so on). The top reads one corner at a time,
+the late model as the maximum library and the early model as the minimum
+library (``read_liberty -max`` and ``read_liberty -min``), with propagated
+clocks. The models carry the block's on-chip variation, so the top gives
+the block's cell a derate of 1.0 on both sides
+(``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
+``[get_lib_cells */avesta_edr]``) while its own cells keep theirs. The
+functional models serve the functional analysis and the shift models the
+scan shift analysis, in which ``scan_en`` is timed against both clocks.
+The arcs that each model serves are listed below.
 
-The insertion delay of the block's own tree is held in clock-tree-path arcs,
-which the timer adds to every arc only when the top's clocks are propagated.
-The model has one clock-to-output arc for each edge, the latest. Hold into
-the receiving blocks must therefore be checked flat, with the handed netlist,
-parasitics and constraints, because the earliest arrival lies up to 51.6 ps
-(SS) and 26.3 ps (FF) before the model's arc (run 014). The clock-to-output
-tables are indexed by the load outside the block and leave out the
-capacitance of the port's own net, so they read a few picoseconds early for
-a 10 fF load (up to 4.8 ps in run 014, on ``apb_prdata``).
+===================================  =============================  ==================================================
+Analysis at the top                  Model                          Arcs
+===================================  =============================  ==================================================
+Setup into the block                 late, as maximum               setup arcs of every input and clock
+Setup out of the block               late, as maximum               latest clock-to-output, latest clock-tree
+                                                                    insertion
+Hold into the block                  early, as minimum              hold arcs of every input and clock
+Hold out of the block                early, as minimum              earliest clock-to-output, earliest clock-tree
+                                                                    insertion
+===================================  =============================  ==================================================
+
+The model writer sets the derates, the port loads and the port delays of
+its session's constraints aside, and builds every clock-to-output arc from
+the maximum analysis of the session. Two sessions of each corner and mode
+therefore write the models, and each timing group of a model is marked with
+the session that wrote it:
+
+- The released session reads early library copies as minimum and late ones
+  as maximum, and gives the late model whole and the early model's setup
+  and hold arcs.
+- The early session reads the early copies as both, with early parasitics
+  and transitions, and gives the early model's clock-to-output and
+  clock-tree arcs, copied as whole timing groups.
+
+The sessions carry the variation and the planned surroundings as follows:
+
+- The library copies scale every cell delay by the constraints' cell derates
+  (0.95 and 1.05, and 0.90 and 1.10 on the SRAM macros). In the early copies
+  every pin holds the low end of its capacitance range, which a minimum
+  analysis takes and the model writer's maximum analysis would not.
+- The parasitics scale every resistance and capacitance by the square root
+  of the wire derate of their side (0.95 and 1.05), so that each RC delay
+  scales by the derate, and hold the constraints' 10 fF at each output's
+  port node. The writer then counts the port net's own wire delay into that
+  load, and the model's output pins carry the port net's capacitance alone.
+- Every input, ``clk`` and ``pclk`` included, has the transition that the
+  planned driver (``BUFx4_ASAP7_75t_R``) gives at its load, taken from the
+  constraints' driver on the layout. The early session takes the earliest
+  transitions on both sides.
+- In the shift mode the reset ports keep their hold check, so that the
+  shift models give the test-mode resets a hold arc. The block's shift
+  constraints leave it out, because the tester holds them steady, and the
+  top may do the same.
+
+The models still leave out the following. Setup and hold arcs are single
+values at the planned input transitions, and the clock-to-output tables are
+indexed by the output load alone, so a transition or load other than the
+planned ones moves the arcs: at twice the planned transition the flat arcs
+change by the figures of section 2.4. The port net's wire delay is counted
+for the planned 10 fF only. The models hold no paths inside the block and no
+arcs from inputs to outputs (the block has none), and every arc through an
+SRAM macro rests on its typical-only view and is an estimate.
 
 2.3 Checks
 ----------
@@ -140,8 +192,9 @@ a 10 fF load (up to 4.8 ps in run 014, on ``apb_prdata``).
 ``make check-views`` reads each view back in plain OpenROAD or OpenSTA
 sessions, without the sign-off procedure, and prints one line for each item,
 with ``FAIL`` lines for every miss. It exits with an error on any miss, on a
-missing file and on a line of the LEF, DEF or session results that it cannot
-parse. The items and their tolerances are listed below.
+missing file, on a session that does not end, and on a line of the LEF, DEF,
+Liberty or session results that it cannot parse. The items and their
+tolerances are listed below.
 
 ================  =======================================================  ==================
 Item              Comparison                                               Tolerance
@@ -154,62 +207,123 @@ Netlist           checksum against the netlist of sign-off's equivalence   exact
                   passed ``equiv`` and ``rtl``
 GDS               checksum against the layout and sign-off's record        exact
 Parasitics        every line against sign-off's extraction of the corner   exact, date aside
-Setup and hold    model arcs of ``in_*``, ``fill_*`` and the ``apb_*``     5 ps or 3 %, the
-                  inputs against the flat layout with sign-off's           larger
-                  parasitics and ``func.sdc`` without port drivers
-Clock-to-output   model arcs of ``out_*``, ``apb_prdata``, ``apb_pready``  8 ps or 5 %, the
-                  and ``apb_pslverr``, as above                            larger
+Model pair        library names, the same timing groups in the late and    exact
+                  early model, and the session of every timing group
+Setup and hold    late setup and early hold arcs of every input against    at or above the
+                  the flat layout, for each capturing clock                flat arc to 0.5 ps,
+                                                                           at most 5 ps or 3 %
+                                                                           above
+Clock-to-output   late arcs of every output at or above the flat layout's  to 0.5 ps, at most
+                  latest arrival, early arcs at or below its earliest      8 ps or 5 % off
+Clock insertion   late and early clock-tree arcs against the latest and    as setup and hold
+                  earliest network latency of each clock
 Constraints       port slacks of each copy against the original file on    1 ps
                   the handed netlist and parasitics, with no warning
                   while the copy is read
 ================  =======================================================  ==================
 
-The model is timed in a wrapper with the clocks, output loads and port clocks
-of the flat session, with propagated clocks, rise and fall apart. The wider
-tolerance of the clock-to-output arcs covers the output net's capacitance of
-section 2.2. ``make check-views-selftest`` moves the LEF pin of ``in_valid``
-by 0.1 um, raises the SS setup arc of ``in_luma[3]`` by 20 ps and adds one
-byte to the netlist in a copy of the views, and requires a ``FAIL`` line for
-each.
+The flat side reads sign-off's netlist of the layout with sign-off's parasitics,
+the mode's constraints with the port drivers replaced by their transitions,
+propagated clocks and the constraints' 5% derates on cells and wires. An
+input's setup arc is its latest data delay to a register plus the setup
+time less the earliest clock delay there, and its hold arc the latest clock
+delay plus the hold time less the earliest data delay, taken over every
+register that it reaches, rise and fall apart, as the model writer takes
+them. An output's arcs are its latest and earliest arrivals after the edge
+of the launching clock. The model side is a wrapper with the block's ports
+around one instance, read as the top reads the models (section 2.2), with the
+flat session's clocks, output loads, transitions and derates. Each input's
+external arrival, which the constraints count from the mean arrival at the
+registers, comes to the model side as a number for each clock from the flat
+session, so the model side names no internal object. Both sides must read
+their constraints without a warning. The flat session runs again at twice
+the planned transitions, and the check reports how far each kind of arc
+moves.
+
+``make check-views-selftest`` runs the check on a copy of the views in which
+the LEF pin of ``in_valid`` has moved by 0.1 um, the netlist has one byte
+more, the early FF functional model's clock-to-output at ``out_luma[5]`` is
+10 ps later, the late SS functional model's setup arc at ``in_luma[3]`` is
+10 ps smaller and the early SS shift model has lost its hold arc at
+``scan_in[0]``, with the wrapper's derate on the model at 0.95, and requires a
+``FAIL`` line for each.
 
 2.4 Check Results
 -----------------
 
-The views of release 1.2 were built and checked in the folder of run 014 on
-its final layout, ``build/grade/layout/final.def`` sha256
-``2c2ce854b12f549d`` (first 16 digits), against the sign-off run of that
-layout (verdict PASS), whose ``report.json`` records the checksum. The
+Views 1.4.1 were built and checked in run 021, in the folder of run 018, on
+its final layout of release 1.4 (``build/metal/layout/final.def`` sha256
+``dad1382b9d022bfc``, first 16 digits) against the sign-off run of that
+layout (verdict PASS), whose ``report.json`` records the checksum.
+``make check-views`` ended with ``Views check: passed`` and 347 items. The
 handed netlist equals sign-off's ``layout/final.v`` (sha256
-``729844f335a2e091``), which sign-off proved against the synthesized netlist
-and the RTL, and the GDS equals the layout's (sha256 ``1444a82a86474f11``).
-All 419 LEF pins lie exactly on their DEF shapes, and both parasitics files
-equal sign-off's extraction apart from the date. The first check of these
-views failed, because the check took the checksum of release 1.1's DEF,
-which the grade's sign-off records as the start of its frozen check. The
-check now looks the layout up by its own path, and passed with the script of
-commit 8cc9d17. The views of releases 1.1 (run 009) and 1.0 (run 006) passed
-the same checks.
+``e6c0e6012dc37b77``), which sign-off proved against the synthesized netlist
+and the RTL, and the GDS equals the layout's (sha256 ``56080b1f90864308``).
+All 419 LEF pins lie exactly on their DEF shapes, both parasitics files equal
+sign-off's extraction apart from the date, and the four constraint copies
+give the same slacks as the original files on all 417 ports, to 0.000 ps.
+Every late model holds 758 timing groups (``func``) or 431 (``shift``) from
+the released session, and every early model the same groups, 61 of them
+(the clock-to-output and clock-tree arcs) from the early session.
 
-The largest offset of each kind of model arc is listed below.
+The offsets of the model arcs from the flat layout are listed below, as the
+model's arc less the flat arc, with the sign turned for the earliest
+clock-to-output and insertion, so that a positive offset is on the safe side.
+Each row counts pairs of port and clock, each with a rise and a fall arc.
+The two modes give the same setup, clock-to-output and insertion arcs at a
+corner, and the shift mode's hold arcs are those of ``scan_en``, ``scan_in``
+and the reset ports.
 
-======  ===============  ====  ==================  ==========================
-Corner  Arc              Arcs  Largest offset      Port
-======  ===============  ====  ==================  ==========================
-SS      setup            686   1.69 ps             ``in_sof`` rise
-SS      hold             686   1.65 ps             ``in_sof`` rise
-SS      clock-to-output  96    4.78 ps (1.6 %)     ``apb_prdata[5]`` rise
-FF      setup            686   1.62 ps             ``in_sol`` fall
-FF      hold             686   1.78 ps             ``in_sol`` fall
-FF      clock-to-output  96    4.64 ps (3.4 %)     ``apb_prdata[3]`` fall
-======  ===============  ====  ==================  ==========================
+======  ======  ================================  =====  ==================================  ==================================
+Corner  Mode    Arc (model)                       Pairs  Least offset                        Largest offset
+======  ======  ================================  =====  ==================================  ==================================
+SS      both    setup (late)                      354    +0.22 ps, ``scan_in[8]`` fall       +4.25 ps, ``in_sol`` rise
+SS      func    hold (early)                      343    +0.21 ps, ``apb_pwdata[16]`` rise   +3.95 ps, ``in_sol`` rise
+SS      shift   hold (early)                      13     +0.03 ps, ``scan_en`` fall          +2.30 ps, ``rst_n`` fall
+SS      both    latest clock-to-output (late)     57     +0.03 ps, ``out_luma[0]`` rise      +3.73 ps, ``apb_prdata[16]`` fall
+SS      both    earliest clock-to-output (early)  57     +0.10 ps, ``out_luma[0]`` fall      +3.43 ps, ``apb_prdata[12]`` fall
+SS      both    latest insertion (late)           2      +0.02 ps, ``pclk`` rise             +0.94 ps, ``clk`` fall
+SS      both    earliest insertion (early)        2      +0.08 ps, ``pclk`` rise             +0.59 ps, ``clk`` fall
+FF      both    setup (late)                      354    -0.03 ps, ``scan_in[5]`` rise       +1.68 ps, ``in_sol`` rise
+FF      func    hold (early)                      343    +0.04 ps, ``apb_pwdata[16]`` rise   +1.50 ps, ``in_sol`` rise
+FF      shift   hold (early)                      13     -0.17 ps, ``scan_in[0]`` rise       +0.69 ps, ``rst_n`` fall
+FF      both    latest clock-to-output (late)     57     -0.18 ps, ``out_luma[2]`` rise      +1.30 ps, ``apb_prdata[16]`` fall
+FF      both    earliest clock-to-output (early)  57     -0.27 ps, ``out_luma[9]`` rise      +1.23 ps, ``apb_prdata[12]`` fall
+FF      both    latest insertion (late)           2      -0.08 ps, ``pclk`` rise             +0.45 ps, ``clk`` fall
+FF      both    earliest insertion (early)        2      -0.01 ps, ``clk`` rise              +0.19 ps, ``clk`` fall
+======  ======  ================================  =====  ==================================  ==================================
 
-The setup and hold offsets are the wire derates that the models leave out.
-The four constraint copies give the same slacks as the original files on all
-417 ports, to 0.000 ps, with ``clk`` at 909 ps in the functional copies. The
-earliest clock-to-output of run 014 lies up to 51.6 ps (SS) and 26.3 ps (FF)
-before the model's arc, at ``out_luma[5]``. On 4 cores ``make handoff`` and
-``make check-views`` took 9.9 minutes together in run 014, beside a sign-off
-run.
+The shift mode's setup rows hold 357 pairs, the 354 of the functional mode
+and the second clock of ``scan_en``, ``rst_n`` and ``presetn``, with the same
+least and largest offsets. The models of run 018, one functional model a
+corner, read in the same frame up to 13.6 ps early in setup, 12.8 ps in hold,
+25.8 ps in the latest clock-to-output and 44.1 ps in the earliest
+clock-to-output at SS (run 021 record, section 4), and had no arc for the
+shift mode's hold at ``scan_en`` and ``scan_in``.
+
+At twice the planned input transitions the flat arcs change as listed below.
+A top whose drivers are slower than planned adds these changes in proportion.
+
+========================  ==================================  ==================================
+Arc                       SS                                  FF
+========================  ==================================  ==================================
+Setup                     +13.04 ps, ``scan_in[7]`` rise      +5.34 ps, ``scan_in[1]`` fall
+Hold, func                -7.84 ps, ``fill_prev_data[80]``    -3.30 ps, ``fill_prev_data[80]``
+                          rise                                fall
+Hold, shift               -9.64 ps, ``scan_in[1]`` rise       -3.87 ps, ``scan_in[1]`` fall
+Latest clock-to-output    +10.90 ps, ``scan_out[2]`` rise     +4.01 ps, ``scan_out[5]`` rise
+Earliest clock-to-output  +9.77 ps, ``out_frame_start`` rise  +3.59 ps, ``scan_out[5]`` rise
+========================  ==================================  ==================================
+
+``make check-views-selftest`` failed on each altered view in run 021, with
+772 ``FAIL`` lines: the moved LEF pin, the netlist's checksum, the setup arc
+at ``in_luma[3]`` (9.01 ps optimistic at SS), the clock-to-output at
+``out_luma[5]`` (0.61 ps optimistic at FF with the wrapper's derate of 0.95),
+the early SS shift model without the hold arc at ``scan_in[0]`` (the two
+models then differ in one timing group), and, from the derate of 0.95 on the
+model, every late clock-to-output optimistic by up to 22.6 ps (SS) and
+13.3 ps (FF). On 8 cores ``make handoff`` took 4.4 minutes and
+``make check-views`` 36 minutes in run 021, most of it in the flat sessions.
 
 3 Pins and Supplies
 ===================
@@ -724,25 +838,34 @@ exceptions, as release 1.3 lists its spare flops.
 12.4 Views
 ----------
 
-``make handoff`` builds the views of release 1.4 from
+``make handoff`` builds views 1.4.1 of release 1.4 from
 ``build/metal/layout/final.def`` and the GDS beside it, timed with ``clk``
 at 909 ps, and ``make check-views`` checks them against sign-off's run of
 that layout (``build/signoff/avesta_edr_metal``). The views and the checks
 are those of section 2. Both ran in the folder of run 018 after its
-sign-off, on 4 cores beside the release sign-off of release 1.3 (run
-019), in 16.9 minutes together. The results are listed
-below. The earliest clock-to-output of the layout lies up to 51.6 ps (SS)
-and 26.3 ps (FF) before the model's arc, at ``out_luma[5]``, as in release
-1.2 (section 2).
+sign-off, in run 021, and the results are listed below. The layout,
+netlist, GDS and parasitics are those that sign-off passed, and only the
+timing models and their check are new since run 018.
 
 =================================================  ==============================
-Figure                                             Release 1.4 (run 018)
+Figure                                             Release 1.4 (run 021)
 =================================================  ==============================
 Final DEF, sha256 (first 16 digits)                ``dad1382b9d022bfc``
 GDS, sha256 (first 16 digits)                      ``56080b1f90864308``
 Netlist, sha256, equal to sign-off's               ``e6c0e6012dc37b77``
-Views check                                        passed
-Largest setup or hold offset, SS and FF            1.69 ps, 1.78 ps
-Largest clock-to-output offset, SS and FF          4.78 ps, 4.64 ps
+Views check                                        passed, 347 items
+Timing models                                      8, late and early, SS and FF,
+                                                   ``func`` and ``shift``
+Setup and hold, offsets at SS                      +0.03 to +4.25 ps
+Setup and hold, offsets at FF                      -0.17 to +1.68 ps
+Clock-to-output, offsets at SS                     +0.03 to +3.73 ps
+Clock-to-output, offsets at FF                     -0.27 to +1.30 ps
+Clock insertion, offsets at SS and FF              -0.08 to +0.94 ps
 Constraint copies, largest port slack offset       0.000 ps on 417 ports
 =================================================  ==============================
+
+A positive offset is on the safe side (section 2.4). The earliest
+clock-to-output at ``out_luma[5]``, which lay 51.6 ps (SS) and 26.3 ps (FF)
+before the single arc of the models of release 1.2, now has an arc of its
+own in the early models, 0.42 ps (SS) and 0.01 ps (FF) before the flat
+arrival.

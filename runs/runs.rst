@@ -34,6 +34,7 @@ Run  Commit   Stage reached               WNS (ps)    TNS (ps)  Hold      Overfl
 018  965d412  clean rebuild, PASS         +29.9       0         +2.5 FF   0         0    31626  23,845 core
 019  965d412  1.3 release, PASS           +29.9       0         +2.5 FF   0         0    31626  23,845 core
 020  965d412  1.4 release, PASS           +29.9       0         +2.5 FF   0         0    31626  23,845 core
+021  96f1d5c  1.4 views 1.4.1, checked    +29.9       0         +2.5 FF   0         0    31626  23,845 core
 ===  =======  ==========================  ==========  ========  ========  ========  ===  =====  ===================
 
 The cell counts exclude tap cells, fill and macros. Run 001's slack is the
@@ -57,7 +58,9 @@ change of release 1.4 on it; their rows give the release's own sign-off
 figures. Run 018 rebuilt all five releases from a clean clone (releases 1.0
 to 1.3 byte for byte) and its row gives release 1.4's figures, which equal
 run 017's; runs 019 and 020 are the release sign-offs of releases 1.3 and
-1.4 on its layouts. The per-stage tables (``stage_table_1.4.rst``,
+1.4 on its layouts. Run 021 built and checked views 1.4.1 of release 1.4 on
+run 018's layout, which it did not change, and its row repeats that
+layout's figures. The per-stage tables (``stage_table_1.4.rst``,
 ``_1.3`` and ``_1.2`` for releases 1.4, 1.3 and 1.2, ``stage_table.rst`` for
 release 1.1, ``stage_table_1.0.rst`` for release 1.0), the clone records and
 hold-buffer tables (``_1.2`` for release 1.2, the others for release 1.0),

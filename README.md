@@ -66,10 +66,30 @@ and release 1.3 rebuilds to its recorded DEF (`c38860ed8f647214`) and GDS
 (`32c2715a53d268f6` without dates). Runs 019 and 020 (`signoff run
 signoff/avesta_edr_spare.toml --release`, and the same for
 `avesta_edr_metal.toml`, on run 018's layouts) passed with 30 checks each
-and nothing open. The views of release 1.4, timed at 909 ps, were built by
-`make handoff` and passed `make check-views` in the folder of run 018
-(Integration Notes, section 12.4). The commits after 965d412 change only the
-documents, the records, the tool notes and the lanes of CI. `signoff/pending` is empty. Records are in `runs/`.
+and nothing open. The commits after 965d412 change only the documents, the
+records, the tool notes, the lanes of CI and the scripts of the hand-off
+views below. `signoff/pending` is empty. Records are in `runs/`.
+
+## Views 1.4.1
+
+Views 1.4.1 (commit 96f1d5c, run 021) are the hand-off views of release 1.4
+with eight Liberty timing models: late and early, at SS and FF, for the
+functional and the scan shift mode. The top reads one corner at a time, the
+late model as its maximum library and the early one as its minimum, with a
+derate of 1.0 on the block. The late model and the early model's setup and
+hold arcs come from the released timing session, and the early model's
+earliest clock-to-output and insertion from a second session with the early
+libraries, parasitics and transitions on both sides; every timing group names
+its session. Cell derates, wire derates, the outputs' planned load and the
+planned port drivers' transitions go into the sessions through library
+copies, scaled parasitics and input transitions, because the model writer
+sets derates, loads and port delays aside (Integration Notes, section 2).
+`make check-views` compares every arc of every model with the flat layout
+with sign-off's parasitics and 5% OCV: in run 021, on release 1.4's layout,
+every arc was on the safe side to 0.5 ps (-0.27 ps at worst) and at most
+4.25 ps pessimistic, where the models of run 018 read up to 44.1 ps
+optimistic at the earliest clock-to-output. The layout, netlist, GDS and
+parasitics keep their checksums.
 
 Release 1.2 (commit 9dc624d, runs 014 and 015) is the function of release 1.1
 closed at 909 ps at SS for the SoC's 1.1 GHz bin, dropped into release 1.1's
@@ -81,7 +101,8 @@ bit 2 `LIMITED`, as a functional ECO on the routed layout of release 1.0
 
 ## Targets and results
 
-Figures come from run 018, releases 1.3 and 1.4, with the locked limits of the
+Figures come from run 018, releases 1.3 and 1.4, except the Liberty models'
+row, which comes from run 021, with the locked limits of the
 grade. The targets and results are listed below.
 
 | Target | Limit | Release 1.3 | Release 1.4 | Source |
@@ -112,6 +133,7 @@ grade. The targets and results are listed below.
 | Power on the workload at 909 ps | -- | 72.42 mW, leakage 1.35 mW | 72.43 mW | sign-off |
 | Function | release 1.1 bit for bit (1.3); plus `CTRL` bit 3 (1.4) | bench 12 runs, equivalence | bench 12 runs at 909 ps, equivalence to the patched sources | sign-off |
 | Scan | nine chains, unused spare flops out | shift through all 9 chains | shift through all 9 chains | `tests/scan/scan_chains.py` |
+| Liberty models at SS and FF | every arc on the safe side of the layout to 0.5 ps, pessimism within 5 ps or 3% (inputs), 8 ps or 5% (outputs) | -- | views 1.4.1: 8 models, offsets -0.27 to +4.25 ps (run 021) | `make check-views` |
 
 Timing, power and IR drop through the SRAM macros rest on their typical-only
 views and are estimates. Release 1.2's figures are in the record of run 014,
@@ -132,9 +154,11 @@ Closed:
   at 909 ps.
 - The release sign-offs of releases 1.3 and 1.4 pass with nothing open
   (runs 019 and 020, 30 checks each).
-- Hand-off views of release 1.4 are built by `make handoff`, timed at 909 ps,
-  and checked by `make check-views` (Integration Notes, sections 2 and 12).
-  Each corner's timing model is written in a session of its own.
+- Views 1.4.1 of release 1.4 are built by `make handoff`, timed at 909 ps,
+  with late and early timing models for both modes, and pass `make
+  check-views` with every arc on the safe side (run 021, Integration Notes,
+  sections 2 and 12.4). Each corner and mode's models are written in
+  sessions of their own.
 
 Open:
 
@@ -155,10 +179,12 @@ Open:
   from its own planning of the next beat after a reset. For releases 1.2 and
   1.3 the functional runs are therefore judged at 1 ns and the workload at
   909 ps (Verification, section 10); release 1.4 corrects the bench by patch.
-- The timing models give one clock-to-output arc per output; the layout's
-  earliest clock-to-output lies up to 51.6 ps (SS) and 26.3 ps (FF) before
-  it, at `out_luma[5]`, so the top must time hold at those outputs on the
-  SPEF or allow that margin (Integration Notes, section 2).
+- The timing models hold the planned input transitions and count the port
+  nets' wire delay for the planned 10 fF output load; a top with slower
+  drivers or other loads must allow for the sensitivity figures of the
+  Integration Notes, section 2.4 (up to 13.0 ps at SS at twice the
+  transition). `make check-views` takes 36 minutes on 8 cores and runs
+  outside CI, on the routed layout.
 - The hold-buffer table by class was not made again for release 1.3, whose
   tree stage is release 1.2's; the table of hold ends under +2 ps
   (`runs/hold_ends_1.3.rst`) stands in for the change.
@@ -199,8 +225,9 @@ cone's synthesis, the change on release 1.3 once its checksum is found, the
 whole sign-off of `signoff/avesta_edr_metal.toml` and `metal-scripts`). With
 `RECORD_RUN=N` it records the figures of all five in `runs/signoff.csv`, and
 without it they are compared with that file. `make handoff` writes the views
-of release 1.4 for chip integration and `make check-views` checks them
-(Integration Notes, sections 2 and 12).
+of release 1.4 for chip integration, views 1.4.1, and `make check-views`
+checks them (Integration Notes, sections 2 and 12); `make
+check-views-selftest` must see the check fail on altered views.
 Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
 `clock-report`, `stage-table`, `clone-record`, `hold-table`, `picture`,
 `picture-final`, `eco-source`, `eco-synth`, `eco-gates`, `eco-change`,
