@@ -253,7 +253,14 @@ The checks before the last one failed as follows, each in the folder of run
    session, ``scan_out[8]``'s earliest rise at FF was 0.51 ps late in both
    modes. The early model now takes it from the early session.
 
-6 Not Checked
+6 CI
+====
+
+``.ci/run`` on a clean clone of commit ce7225d with an empty home folder
+gave 23 passed and 0 failed in 13.5 minutes (``make ci``). The model check
+needs the routed layout and runs outside CI.
+
+7 Not Checked
 =============
 
 - No top-level session read the models with a chip around them. The check's

@@ -208,8 +208,8 @@ patches applied, the twelve bench runs of release 1.4 at 909 ps with the
 internal checks, and the spare check's failing case. The steps of releases
 1.1 and 1.2 run in a second lane beside those of release 1.0, and those of
 releases 1.3 and 1.4 with the bench at four orientations in a third. On a
-clean clone of commit 42a783b it gave 23 passed and 0 failed in 15.9
-minutes. With the orientation bench in the first lane, a clean clone of
+clean clone of commit ce7225d, with an empty home folder, it gave 23 passed
+and 0 failed in 13.5 minutes (15.9 minutes on 42a783b). With the orientation bench in the first lane, a clean clone of
 3769afb took 21.2 minutes, over the 20-minute aim.
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, extracts it with
