@@ -468,7 +468,7 @@ def offsets(kind, layout_value, model_value):
     return offset, limit
 
 
-def compare_models(report, mode, corner, layout, model, models, sessions, summary):
+def compare_models(report, mode, corner, layout, model, models, sessions):
     group = f"{corner.upper()} {mode}"
     clock_ports = {name: port for name, port, _ in layout.get("clock", [])}
     layout_arcs = {(port, kind, clock): (value(rise), value(fall)) for port, kind, clock, rise, fall in layout["arc"]}
@@ -477,7 +477,8 @@ def compare_models(report, mode, corner, layout, model, models, sessions, summar
     # Clock-tree arcs of the models against the flat insertion
     for clock, early_rise, early_fall, late_rise, late_fall in layout.get("insertion", []):
         port = clock_ports[clock]
-        for kind, flat in (("earliest_insertion", (early_rise, early_fall)), ("latest_insertion", (late_rise, late_fall))):
+        for kind, flat in (("earliest_insertion", (early_rise, early_fall)),
+                           ("latest_insertion", (late_rise, late_fall))):
             bound = ARC_RULES[kind][0]
             key = (port, "", TIMING_TYPES[kind], "positive_unate")
             if key not in models[bound].groups:
@@ -531,9 +532,8 @@ def compare_models(report, mode, corner, layout, model, models, sessions, summar
                 report.item(True, group, f"{bound} {kind} {label} {clock}: {count} arcs, offsets "
                             f"{least[0]:+.2f} ({least[1]}) to {most[0]:+.2f} ({most[1]}), session {session_text}")
         if low is not None:
-            summary[mode, corner, bound, kind] = (len(keys), low, high)
-            report.note(group, f"{bound} {kind}: {len(keys)} ports, offsets {low[0]:+.2f} ps ({low[1]}) "
-                        f"to {high[0]:+.2f} ps ({high[1]})")
+            report.note(group, f"{bound} {kind}: {len(keys)} port and clock pairs, offsets "
+                        f"{low[0]:+.2f} ps ({low[1]}) to {high[0]:+.2f} ps ({high[1]})")
 
 
 def compare_slews(report, mode, corner, single, double):
@@ -728,7 +728,6 @@ def main():
                     pool.submit(sessions, f"{mode}_{corner}_resolved", netlist=options.views / "avesta_edr.v",
                                 sdc=options.views / f"avesta_edr_{mode}_{corner}.sdc", **common))
 
-        summary = {}
         for (mode, corner), job in model_jobs.items():
             group = f"{corner.upper()} {mode}"
             pair = guarded(report, group, lambda: check_libraries(
@@ -742,7 +741,7 @@ def main():
                 warnings = session_warnings(output)
                 report.item(not warnings, group, f"the {side} session reads its constraints without a warning"
                             + (f", but: {warnings[0]} ({len(warnings)} in all)" if warnings else ""))
-            guarded(report, group, lambda: compare_models(report, mode, corner, layout, model, *pair, summary))
+            guarded(report, group, lambda: compare_models(report, mode, corner, layout, model, *pair))
             guarded(report, group, lambda: compare_slews(report, mode, corner, layout, double))
         for (mode, corner), (original, resolved) in slack_jobs.items():
             path = options.views / f"avesta_edr_{mode}_{corner}.sdc"
