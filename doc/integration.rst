@@ -122,10 +122,10 @@ Clock     Corner  Mean arrival  Reference pin
 
 Each corner and mode has a late and an early model of the cell
 ``avesta_edr``, in libraries named after their files
-(``avesta_edr_func_ss_late`` and so on). The top reads one corner at a time,
-the late model as the maximum library and the early model as the minimum
-library (``read_liberty -max`` and ``read_liberty -min``), with propagated
-clocks. The models carry the block's on-chip variation, so the top gives
+(``avesta_edr_func_ss_late`` and so on). The top reads one corner and mode
+at a time, the late model as the maximum library and the early model as the
+minimum library (``read_liberty -max`` and ``read_liberty -min``), with
+propagated clocks. The models carry the block's on-chip variation, so the top gives
 the block's cell a derate of 1.0 on both sides
 (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0`` on
 ``[get_lib_cells */avesta_edr]``) while its own cells keep theirs. The
@@ -167,7 +167,8 @@ The sessions carry the variation and the planned surroundings as follows:
   of the wire derate of their side (0.95 and 1.05), so that each RC delay
   scales by the derate, and hold the constraints' 10 fF at each output's
   port node. The writer then counts the port net's own wire delay into that
-  load, and the model's output pins carry the port net's capacitance alone.
+  load, and the model's output pins carry the port net's own capacitance,
+  scaled with their side.
 - Every input, ``clk`` and ``pclk`` included, has the transition that the
   planned driver (``BUFx4_ASAP7_75t_R``) gives at its load, taken from the
   constraints' driver on the layout. The early session takes the earliest
