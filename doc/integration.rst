@@ -324,7 +324,8 @@ the early SS shift model without the hold arc at ``scan_in[0]`` (the two
 models then differ in one timing group), and, from the derate of 0.95 on the
 model, every late clock-to-output optimistic by up to 22.6 ps (SS) and
 13.3 ps (FF). On 8 cores ``make handoff`` took 4.4 minutes and
-``make check-views`` 36 minutes in run 021, most of it in the flat sessions.
+``make check-views`` 22.2 minutes on its own in run 021, most of it in the
+flat sessions.
 
 3 Pins and Supplies
 ===================

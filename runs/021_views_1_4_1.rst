@@ -142,8 +142,13 @@ Each fix acts at its cause, and no margin is added to any table.
 4 Results
 =========
 
-The last ``make check-views`` ended with ``Views check: passed`` (347 items,
-36 minutes on 8 cores after 4.4 minutes of ``make -j 8 handoff``). The
+The last two runs of ``make check-views`` ended with ``Views check: passed``
+and 347 items each, with the same offsets: the first on the scripts of
+commit 96f1d5c before their comments were last edited (36 minutes on 8
+cores beside other sessions, after 4.4 minutes of ``make -j 8 handoff``),
+the second on commit 1010ba6 with the views that ``make handoff`` had then
+written from commit 96f1d5c (22.2 minutes alone). The lines below are the
+second run's. The
 offsets before and after are listed below, as the model's arc less the flat
 arc, with the sign turned for the earliest clock-to-output and insertion, so
 that a negative offset is optimistic. Before is the check of run 018's
@@ -181,9 +186,9 @@ Some lines of the last check:
    ok    SS func avesta_edr_func_ss_early.lib: 61 timing groups from session avesta_edr_func_ss_early, 697 timing groups from session avesta_edr_func_ss_released
    ok    SS shift late and early models have the same 431 timing groups
    ok    SS func the model session reads its constraints without a warning
-   note  SS func late setup: 354 ports, offsets +0.22 ps (scan_in[8] fall, 16.67 against 16.45) to +4.25 ps (in_sol rise, 17.40 against 13.15)
-   note  FF shift early hold: 13 ports, offsets -0.17 ps (scan_in[0] rise, 100.07 against 100.24) to +0.69 ps (rst_n fall, 24.66 against 23.96)
-   note  FF func early earliest_output: 57 ports, offsets -0.27 ps (out_luma[9] rise, 183.30 against 183.03) to +1.23 ps (apb_prdata[12] fall, 153.67 against 154.91)
+   note  SS func late setup: 354 port and clock pairs, offsets +0.22 ps (scan_in[8] fall, 16.67 against 16.45) to +4.25 ps (in_sol rise, 17.40 against 13.15)
+   note  FF shift early hold: 13 port and clock pairs, offsets -0.17 ps (scan_in[0] rise, 100.07 against 100.24) to +0.69 ps (rst_n fall, 24.66 against 23.96)
+   note  FF func early earliest_output: 57 port and clock pairs, offsets -0.27 ps (out_luma[9] rise, 183.30 against 183.03) to +1.23 ps (apb_prdata[12] fall, 153.67 against 154.91)
    note  SS func at twice the input transition the flat setup arcs change by up to +13.04 ps (scan_in[7] rise)
    ok    SDC avesta_edr_shift_ff.sdc: 417 ports, slacks within 0.000 ps of shift.sdc
    Views check: passed

@@ -183,7 +183,7 @@ Open:
   nets' wire delay for the planned 10 fF output load; a top with slower
   drivers or other loads must allow for the sensitivity figures of the
   Integration Notes, section 2.4 (up to 13.0 ps at SS at twice the
-  transition). `make check-views` takes 36 minutes on 8 cores and runs
+  transition). `make check-views` takes 22 minutes on 8 cores and runs
   outside CI, on the routed layout.
 - The hold-buffer table by class was not made again for release 1.3, whose
   tree stage is release 1.2's; the table of hold ends under +2 ps
