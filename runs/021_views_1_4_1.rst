@@ -212,9 +212,10 @@ Model                                     sha256
 ``avesta_edr_shift_ff_early.lib``         ``47075d5118eee273``
 ========================================  ====================
 
-``make check-views-selftest`` ran after it on a copy of the views with the
-six alterations and ended with ``check-views failed on each altered view,
-as it must`` (772 ``FAIL`` lines). Its lines for each alteration:
+``make check-views-selftest`` ran after each of the two checks on a copy of
+the views with the six alterations, the second time on commit 58a7453 in
+19.7 minutes, and each run ended with ``check-views failed on each altered
+view, as it must`` (772 ``FAIL`` lines). Its lines for each alteration:
 
 .. code-block:: text
 
