@@ -39,12 +39,18 @@ OPENROAD  = $(FLOW_MAKE) OPENROAD_EXE=$(shell command -v openroad) NUM_CORES=$(P
 # constraints of the stage before, its own scripts and the settings. The key is
 # rewritten only when they change, and stages depend on keys rather than on
 # dates, so a file that is rewritten unchanged reruns nothing.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) flow/floorplan.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl
+#
+# The hooks of the first stages are those of releases 1.0 to 1.4 unless a
+# derivative names its own.
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl
+PDN_SCRIPTS       ?= flow/pdn.tcl
+GLOBAL_SCRIPTS    ?= flow/write_views.tcl flow/scan_stitch.tcl
+
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS)
 PDN_INPUTS       = $(LAYOUT)/floorplan.odb $(RESULTS)/2_1_floorplan.sdc \
-                   $(FLOW_CONFIG) flow/pdn.tcl
+                   $(FLOW_CONFIG) $(PDN_SCRIPTS)
 GLOBAL_INPUTS    = $(LAYOUT)/pdn.odb $(RESULTS)/2_floorplan.sdc \
-                   $(FLOW_CONFIG) flow/write_views.tcl flow/scan_stitch.tcl
+                   $(FLOW_CONFIG) $(GLOBAL_SCRIPTS)
 PLACE_INPUTS     = $(LAYOUT)/global.odb $(RESULTS)/2_floorplan.sdc \
                    $(FLOW_CONFIG) flow/write_views.tcl
 CTS_INPUTS       = $(LAYOUT)/placed.odb $(RESULTS)/3_place.sdc $(FLOW_SDC) \
@@ -287,7 +293,8 @@ $(LAYOUT)/checks/placed.passed: $(LAYOUT)/placed.odb flow/flow_checks.tcl $(FLOW
 	  CHECK_ODB=$(abspath $<) CHECK_LEGAL=1
 	touch $@
 
-CHECK_FLOORPLAN = $(OPENROAD) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+CHECK_FLOORPLAN_TCL ?= scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = $(OPENROAD) run RUN_SCRIPT=$(abspath $(CHECK_FLOORPLAN_TCL)) \
                     CHECK_NETLIST=$(abspath $(SYNTH_NETLIST))
 
 .PHONY: check-floorplan
@@ -448,6 +455,7 @@ include scripts/grade.mk
 include scripts/spare.mk
 include scripts/metal.mk
 include scripts/handoff.mk
+include scripts/compact.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet
 .PHONY: vt-share-selftest

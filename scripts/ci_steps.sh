@@ -65,7 +65,6 @@ later_releases() {
 # smallest orientation count builds under build/orient4 from the RTL alone,
 # so it runs in this lane too, which keeps the first lane the shortest.
 spare_releases() {
-  step metal-source make BUILD="$BUILD" metal-source
   step metal-internal-checks make BUILD="$BUILD" metal-internal-checks
   step spare-check-case make BUILD="$BUILD" spare-check-case
 
@@ -73,10 +72,32 @@ spare_releases() {
   step orient4 tests/orient4/run.sh
 }
 
+# Release 2.0: the release 1.4 sources in the compact outline, through
+# global placement with the flow checks, the spare table, equivalence of the
+# placed netlist, the early sign-off, the bench with the lock, and the
+# floorplan and scan check with its failure on a bad input of this level
+compact_release() {
+  step compact-spare-table make BUILD="$BUILD" compact-spare-table
+  step compact-flow make BUILD="$BUILD" compact-ci-flow
+  step compact-equivalence make BUILD="$BUILD" compact-equivalence
+  step compact-early signoff run signoff/avesta_edr_compact.toml --out "$BUILD/signoff/ci_compact_early" \
+    --early "$BUILD/compact/layout/global.def"
+  step compact-bench signoff run signoff/avesta_edr_compact.toml --out "$BUILD/signoff/ci_compact_bench" \
+    --only lock,design,bench
+  step compact-floorplan make BUILD="$BUILD" compact-check-floorplan
+  step compact-floorplan-selftest make BUILD="$BUILD" compact-check-floorplan-selftest
+}
+
+# The sources of releases 1.3, 1.4 and 2.0 are made once, before the lanes
+# that read them start
+step metal-source make BUILD="$BUILD" metal-source
+
 later_releases > "$BUILD/ci/later_releases.out" 2>&1 &
 later=$!
 spare_releases > "$BUILD/ci/spare_releases.out" 2>&1 &
 spare=$!
+compact_release > "$BUILD/ci/compact_release.out" 2>&1 &
+compact=$!
 
 # Bench and sources
 step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,coverage,mutants
@@ -107,6 +128,8 @@ wait "$later"
 cat "$BUILD/ci/later_releases.out"
 wait "$spare"
 cat "$BUILD/ci/spare_releases.out"
+wait "$compact"
+cat "$BUILD/ci/compact_release.out"
 
 passed=$(grep -c '^pass ' "$RESULTS")
 failed=$(grep -c '^FAIL ' "$RESULTS")
