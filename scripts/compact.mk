@@ -52,8 +52,11 @@ compact-timing-placed: $(COMPACT_NETLIST)
 compact-picture: $(COMPACT_NETLIST)
 	$(COMPACT_MAKE) picture
 
-# The whole layout, then the ECO stage on sign-off's parasitics of it
-.PHONY: compact-final compact-layout
+# The whole layout, then two rounds of the ECO stage, each on sign-off's
+# parasitics of the final DEF before it. The first round's rerouted nets left
+# one hold end at +0.87 ps at FF by sign-off (run 022), so a second round
+# repairs what the first one's wires took back.
+.PHONY: compact-final compact-layout compact-eco-round
 compact-final: $(COMPACT_NETLIST)
 	$(COMPACT_MAKE) final
 
@@ -61,8 +64,12 @@ compact-layout: $(COMPACT_NETLIST)
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "sign-off reads build/, so run compact-layout with BUILD=build"; exit 1; fi
 	$(COMPACT_MAKE) final
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-eco-round ROUND=1
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-eco-round ROUND=2
+
+compact-eco-round:
 	signoff run $(COMPACT_CONFIG) --only parasitics --out $(COMPACT_BUILD)/signoff/eco -j $(PNR_CORES) \
-	  > $(COMPACT_BUILD)/extract.log 2>&1 || { tail -n 20 $(COMPACT_BUILD)/extract.log; exit 1; }
+	  > $(COMPACT_BUILD)/extract_$(ROUND).log 2>&1 || { tail -n 20 $(COMPACT_BUILD)/extract_$(ROUND).log; exit 1; }
 	$(COMPACT_MAKE) eco
 
 # Stage reports of the tree and the routed layout
@@ -131,7 +138,7 @@ signoff-compact:
 compact-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	status=0; \
 	for step in "internal-checks BENCH_DESIGN=eco/design_metal.json" \
-	            "scan-shift SCAN_NETLIST=$(COMPACT_LAYOUT)/final.v SCAN_SPARES=$(abspath $(COMPACT_SPARES))" reset-x \
+	            "scan-shift SCAN_NETLIST=$(COMPACT_SIGNOFF)/layout/final.v SCAN_SPARES=$(abspath $(COMPACT_SPARES))" reset-x \
 	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
 	            "check-floorplan-def CHECK_DEF=$(abspath $(COMPACT_LAYOUT))/final.def CHECK_SPARES=$(abspath $(COMPACT_SPARES))" \
 	            "stage-table REPORT_SIGNOFF=$(COMPACT_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_2.0.rst" \
@@ -178,3 +185,26 @@ compact-ci-flow: $(COMPACT_NETLIST)
 
 compact-equivalence: $(COMPACT_NETLIST)
 	$(COMPACT_MAKE) equivalence NETLIST=$(COMPACT_LAYOUT)/global.v
+
+# -----------------------------------------------------------------------------
+# Release
+# -----------------------------------------------------------------------------
+
+# Final DEF and GDS checksums of release 2.0, recorded at its release. The GDS
+# is compared with the dates that the stream writer stamps into it zeroed.
+RELEASE_2_0_DEF ?=
+RELEASE_2_0_GDS ?=
+
+.PHONY: compact-release-layout
+compact-release-layout:
+	@status=0; \
+	for entry in "$(COMPACT_LAYOUT)/final.def $(RELEASE_2_0_DEF)" "$(COMPACT_LAYOUT)/final.gds $(RELEASE_2_0_GDS)"; do \
+	  set -- $$entry; \
+	  case $$1 in \
+	    *.gds) built=$$(python3 scripts/gds_digest.py $$1 2>/dev/null);; \
+	    *)     built=$$(sha256sum $$1 2>/dev/null | cut -c1-64);; \
+	  esac; \
+	  if [ -z "$$2" ]; then echo "FAIL  release 2.0: no checksum recorded for $$1 (built $${built:-missing})"; status=1; \
+	  elif [ "$$built" = "$$2" ]; then echo "release 2.0: $$1 sha256 $$(echo $$2 | cut -c1-16), as released"; \
+	  else echo "FAIL  release 2.0: $$1 sha256 $${built:-missing}, released $$2"; status=1; fi; \
+	done; exit $$status

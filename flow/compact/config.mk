@@ -92,8 +92,10 @@ export SCAN_STITCH_TCL       = $(SHARED_DIR)scan_stitch.tcl
 
 export PRE_CTS_TCL        = $(FLOW_DIR)cts_pre.tcl
 export SHARED_CTS_PRE_TCL = $(SHARED_DIR)cts_pre.tcl
-export CLOCK_GATE_CELL    = ICGx2_ASAP7_75t_R
-export POST_CTS_TCL = $(SHARED_DIR)cts_post.tcl
+export CLOCK_GATE_CELL    = ICGx2_ASAP7_75t_L
+export POST_CTS_TCL        = $(FLOW_DIR)cts_post.tcl
+export SHARED_CTS_POST_TCL = $(SHARED_DIR)cts_post.tcl
+export CLOCK_ROOT_DELAY    =
 
 export TREE_SDC_FILE = $(REPO_DIR)/constraints/flow.sdc
 

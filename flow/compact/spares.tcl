@@ -4,7 +4,7 @@
 
 # The flow sources this inside a procedure, so what the procedures below
 # share is global
-global block free row_height site_width
+global block free row_height site_width centres
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -80,53 +80,116 @@ foreach inst [$block getInsts] {
 # Group centres
 # -----------------------------------------------------------------------------
 
-# Centres stand on a checkerboard lattice, every second point of a square
-# grid of 9.72 um, so that no point is more than 9.72 um (Manhattan) from a
-# centre. The pitch gives about 2 % of the placed cells as spares; with the
-# cells of a group within about 3 um of its centre, every cell then has a
-# spare of every kind within about 13 um, under the 16 um of the register
-# file and the stripe and fill control. A centre is kept where at least 8 um
-# of free row lies within 1.5 rows of it.
-set pitch [expr {round(9.72 * $dbu)}]
-set core  [$block getCoreArea]
-set centres {}
-for {set j 0} {[$core yMin] + $pitch / 2 + $j * $pitch < [$core yMax]} {incr j} {
-  for {set i 0} {[$core xMin] + $pitch / 2 + $i * $pitch < [$core xMax]} {incr i} {
-    if {($i + $j) % 2} {
+# Free sites are sampled every fourth row (1.08 um) and every 3 um along it,
+# so that the four rows between the two pairs of a frame block count too.
+# Centres are then chosen greedily from the samples, each time the one that
+# reaches the most samples still without a centre within 13 um (Manhattan),
+# until every sample has one. A candidate needs 8 um of free row within
+# 1.5 rows of it for the 14 cells. The narrow strips of the compact outline
+# (between the pairs of a block, in the channels and beside the line
+# buffers) each need groups of their own, so this takes 62 groups, 2.7 % of
+# the placed cells; every logic cell then had a spare of every kind within
+# 16.5 um at placement, and within 15 um in the register file and the
+# stripe and fill control. At 14 um, 61 groups left cells of the fill
+# control 16.6 um away.
+set core   [$block getCoreArea]
+set step   [expr {3 * $dbu}]
+set radius [expr {13 * $dbu}]
+
+proc room_at {x y} {
+  set room 0
+  foreach row_y [list [expr {$y - $::row_height}] $y [expr {$y + $::row_height}]] {
+    if {![dict exists $::free $row_y]} {
       continue
     }
-    set x [expr {[$core xMin] + $pitch / 2 + $i * $pitch}]
-    set y [expr {[$core yMin] + $pitch / 2 + $j * $pitch}]
-    set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
-    set room 0
-    foreach row_y [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
-      if {![dict exists $free $row_y]} {
-        continue
-      }
-      foreach piece [dict get $free $row_y] {
-        lassign $piece left right
-        set left  [expr {max($left, $x - 4 * $dbu)}]
-        set right [expr {min($right, $x + 4 * $dbu)}]
-        incr room [expr {max(0, $right - $left)}]
-      }
+    foreach piece [dict get $::free $row_y] {
+      lassign $piece left right
+      set left  [expr {max($left, $x - 4000)}]
+      set right [expr {min($right, $x + 4000)}]
+      incr room [expr {max(0, $right - $left)}]
     }
-    if {$room >= 8 * $dbu} {
-      lappend centres [list $x $y]
+  }
+  return $room
+}
+
+set samples {}
+foreach row_y [lsort -integer [dict keys $free]] {
+  if {(($row_y - [$core yMin]) / $row_height) % 4 != 2} {
+    continue
+  }
+  foreach piece [dict get $free $row_y] {
+    lassign $piece left right
+    for {set x [expr {$left + $step / 2}]} {$x < $right} {incr x $step} {
+      lappend samples [list $x $row_y]
     }
   }
 }
+
+# Samples within reach of each candidate, and candidates of each sample
+set count [llength $samples]
+set reaches [lrepeat $count {}]
+set reached_by [lrepeat $count {}]
+for {set i 0} {$i < $count} {incr i} {
+  lassign [lindex $samples $i] x y
+  if {[room_at $x $y] < 8 * $dbu} {
+    continue
+  }
+  set near {}
+  for {set j 0} {$j < $count} {incr j} {
+    lassign [lindex $samples $j] sx sy
+    if {abs($sx - $x) + abs($sy - $y) <= $radius} {
+      lappend near $j
+      lset reached_by $j [concat [lindex $reached_by $j] $i]
+    }
+  }
+  lset reaches $i $near
+}
+
+set open [lrepeat $count 1]
+set gain {}
+foreach near $reaches {
+  lappend gain [llength $near]
+}
+set left_open $count
+set centres {}
+while {$left_open > 0} {
+  set best -1
+  set best_gain 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $gain $i] > $best_gain} {
+      set best $i
+      set best_gain [lindex $gain $i]
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 931 "$left_open free sites are out of reach of any spare group."
+  }
+  lappend centres [lindex $samples $best]
+  foreach j [lindex $reaches $best] {
+    if {![lindex $open $j]} {
+      continue
+    }
+    lset open $j 0
+    incr left_open -1
+    foreach i [lindex $reached_by $j] {
+      lset gain $i [expr {[lindex $gain $i] - 1}]
+    }
+  }
+}
+puts [format "Spare centres: %d for %d sampled sites" [llength $centres] $count]
 
 # -----------------------------------------------------------------------------
 # Cells
 # -----------------------------------------------------------------------------
 
 # Each cell takes the free site nearest its centre in the centre's row or
-# the two rows beside it, in the orientation of that row
+# the two rows on either side, in the orientation of that row
 proc place_near {master x y} {
   set width [$master getWidth]
   set best {}
   set best_cost Inf
-  foreach row_y [list $y [expr {$y + $::row_height}] [expr {$y - $::row_height}]] {
+  foreach offset {0 1 -1 2 -2} {
+    set row_y [expr {$y + $offset * $::row_height}]
     if {![dict exists $::free $row_y]} {
       continue
     }
@@ -196,7 +259,7 @@ foreach centre $centres {
       $inst setDoNotTouch 1
     }
     set orient_name [dict get {R0 N MX FS R180 S MY FN} $orient]
-    lappend table [list $name $group_name [regsub {\d$} $kind ""] $master_name $site_x $row_y \
+    lappend table [list $name $group_name [regsub {^flop\d$} $kind flop] $master_name $site_x $row_y \
       $orient_name spare_${group_name}_$tie]
   }
   incr group
