@@ -190,15 +190,19 @@ compact-equivalence: $(COMPACT_NETLIST)
 # Release
 # -----------------------------------------------------------------------------
 
-# Final DEF and GDS checksums of release 2.0, recorded at its release. The GDS
-# is compared with the dates that the stream writer stamps into it zeroed.
-RELEASE_2_0_DEF ?=
-RELEASE_2_0_GDS ?=
+# Final DEF and GDS checksums of release 2.0, recorded at its release from
+# the layout of run 022. The GDS is compared with the dates that the stream
+# writer stamps into it zeroed.
+RELEASE_2_0_DEF ?= 509e84a7a7e33f8e4ff62fd1d4ea2333c383dc4f758ebe21abd63cd9acaa55f7
+RELEASE_2_0_GDS ?= 4371abd455cf72d30e3e339a1a94f5a744f731acbbd1f875c348499056141a7e
 
-.PHONY: compact-release-layout
+# RELEASE_2_0_FILE names another copy of the final DEF, for the self-test
+RELEASE_2_0_FILE ?= $(COMPACT_LAYOUT)/final.def
+
+.PHONY: compact-release-layout compact-release-layout-selftest
 compact-release-layout:
 	@status=0; \
-	for entry in "$(COMPACT_LAYOUT)/final.def $(RELEASE_2_0_DEF)" "$(COMPACT_LAYOUT)/final.gds $(RELEASE_2_0_GDS)"; do \
+	for entry in "$(RELEASE_2_0_FILE) $(RELEASE_2_0_DEF)" "$(COMPACT_LAYOUT)/final.gds $(RELEASE_2_0_GDS)"; do \
 	  set -- $$entry; \
 	  case $$1 in \
 	    *.gds) built=$$(python3 scripts/gds_digest.py $$1 2>/dev/null);; \
@@ -208,3 +212,28 @@ compact-release-layout:
 	  elif [ "$$built" = "$$2" ]; then echo "release 2.0: $$1 sha256 $$(echo $$2 | cut -c1-16), as released"; \
 	  else echo "FAIL  release 2.0: $$1 sha256 $${built:-missing}, released $$2"; status=1; fi; \
 	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The final layout drawn from its DEF as release 1.4's is, and its spare
+# groups in blue
+.PHONY: compact-pictures
+compact-pictures:
+	$(COMPACT_MAKE) picture-final PICTURE_WIDTH=900
+	klayout -zz -r flow/spare_picture.py -rd def_in=$(COMPACT_LAYOUT)/final.def -rd cells=$(COMPACT_SPARES) \
+	  -rd png_out=$(abspath $(COMPACT_LAYOUT))/spares.png
+
+# The comparison must fail on a copy of the final DEF in which one spare cell
+# stands one site (54 nm) further east
+compact-release-layout-selftest:
+	mkdir -p $(COMPACT_LAYOUT)/selftest
+	awk '/^ *- spare_g20_inv / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	  $(COMPACT_LAYOUT)/final.def > $(COMPACT_LAYOUT)/selftest/spare_moved.def
+	diff $(COMPACT_LAYOUT)/final.def $(COMPACT_LAYOUT)/selftest/spare_moved.def || true
+	if $(MAKE) --no-print-directory BUILD=$(BUILD) compact-release-layout \
+	  RELEASE_2_0_FILE=$(COMPACT_LAYOUT)/selftest/spare_moved.def > $(COMPACT_LAYOUT)/selftest/spare_moved.log 2>&1; then \
+	  echo "compact-release-layout passed a DEF with a spare moved by one site"; exit 1; fi
+	grep "FAIL" $(COMPACT_LAYOUT)/selftest/spare_moved.log
+	@echo "compact-release-layout failed on the moved spare, as it must"
