@@ -9,8 +9,9 @@ The block's design description went through two design reviews, the first
 before any design work and the second later, from the requirements and the
 description alone. The change of release 1.1 and the 1.1 GHz grade of
 release 1.2 each had a review of their own, the spare cells of release
-1.3 and the metal-only change of release 1.4 were reviewed together, and the
-timing models of views 1.4.1 had a review of their own. Each
+1.3 and the metal-only change of release 1.4 were reviewed together, the
+timing models of views 1.4.1 had a review of their own, and so had the
+compact derivative of release 2.0. Each
 finding below comes with a concrete failing case.
 The Specification was changed for each finding, and each fix is checked by a
 run of the testbench or a flow run. Testbench runs are named by
@@ -232,3 +233,47 @@ most 4.25 ps pessimistic, the session of every timing group printed, the
 planned transitions read on both sides and no warning while either side
 read its constraints. ``make check-views-selftest`` failed on each altered
 view (run 021 record, section 4).
+
+8 Review of the Compact Derivative
+==================================
+
+The description of release 2.0, the release 1.4 function at 909 ps in 80 %
+of the die, was reviewed against the requirements, the released floorplan
+and its documents. Its six findings are listed below with the fix now in
+the description.
+
+====  ===================================================  ========  ================================================  ================================
+No.   Failing case                                         Severity  Fix                                               Checked by
+====  ===================================================  ========  ================================================  ================================
+D1    A frame block is 89.5 um high on the macro grid,     medium    Block height derived on the grid (45.36 um        Run 022: placed layout with the
+      not 86 um, so only about 2,800 um2 of rows stay                between the pairs). Edge detector and selector    region densities and the picture
+      south of it, while the interpolators, blender                  planned for the west and the gather gap, the      (Floorplan, section 16.4); an
+      and register file alone take about 2,200 um2 and               south strip for stages 15 to 23, the output       inclusive region for the edge
+      the plan also put the edge detector there.                     registers and the register file; density read     detector was tried and dropped
+                                                                     per region at placement.
+D2    Spares placed before global placement but tied       medium    Spares inserted with their tie cells and ties,    CI step ``compact-flow``: flow
+      only after routing leave about 260 floating D, SI              clock pins included, before global placement,     checks through global placement
+      and SE pins, unconstrained endpoints that the CI               the ties routed as ordinary nets; the             with 0 unconstrained endpoints;
+      flow must fail on.                                             unconstrained-endpoint check stays strict.        ``make compact-spare-check`` on
+                                                                                                                       the final layout
+D3    53 % on 12,537 um2 gives a die 24 % over the         medium    53 % stays for releases 1.0 to 1.4. Release 2.0   ``make compact-check-floorplan``
+      ceiling, and a ceiling of 20,173 um2 passes a die              has its own starting utilization (67 %, its       at 67.09 % and its failing case
+      over 80 %.                                                     derivation) with the ceiling as its reason;       (a bank off the grid); sign-off
+                                                                     locked ceiling 20,172.8 um2.                      goal ``die_area_um2``
+D4    At the released grid the static drop is about        medium    Strap pitch 8.64 um on M5 to M9, 19 M9 pin        Sign-off ``ir`` on the routed
+      2.0 % by area and up to 2.8 % by row density,                  straps a supply; drop run early, on the routed    layout before the ECO and on the
+      against 2 %, with only 15 M9 straps a supply.                  layout before the ECO, because sign-off's         final layout of run 022 (1.29 %
+                                                                     analysis needs extracted routes.                  both)
+D5    ``make handoff`` pointed at release 2.0 would        high      ``make handoff``, ``make check-views`` and the    Views of release 1.4 rebuilt
+      replace the present chip's views, and names by                 self-test stay on release 1.4; release 2.0 has    byte for byte; ``make
+      corner, mode and bound collide between releases.               its own targets and folder, with the release in   compact-check-views`` and its
+                                                                     every file and library name.                      self-test
+D6    Nothing bounds the mean clock arrival, which the     medium    Mean ``clk`` arrival at the registers and at      ``make compact-clock-report``
+      neighbours are matched to; a tree 30 ps early                  the port registers within 10 ps of release 1.1    against release 1.1 at SS and FF
+      costs 1.3 ps of hold at ``in_*`` in the chip.                  at SS and FF, with delay at the root if short.    (Floorplan, section 16.8)
+====  ===================================================  ========  ================================================  ================================
+
+D6 came out the other way on this outline: with the clock gates as
+synthesized, the tree was 11 to 23 ps late rather than early, so the gates
+are sized up before the tree is built, and the root delay is available for
+a tree that comes out early (run 022, section 4).

@@ -646,3 +646,247 @@ Ends under +2 ps at SS and FF            10 (FF)             0
 Worst reach, general regions (um)        --                  19.6
 Worst reach, close regions (um)          --                  15.6
 =======================================  ==================  ==================
+
+16 Release 2.0 Compact Derivative
+=================================
+
+Release 2.0 lays out the release 1.4 function at 909 ps anew in a die of at
+most 20,172.8 um2, 80 % of the released die, for a cost-down chip of the same
+family. Its sources are those of release 1.4 (the released RTL with the
+limited-range and CTRL bit 3 patches), synthesized at 909 ps, and its flow
+settings and first-stage scripts lie in ``flow/compact`` (``make
+compact-layout``, ``scripts/compact.mk``). The scripts and settings of
+releases 1.0 to 1.4 are unchanged, and the Makefile gives them as the
+default hooks, so their stage keys and final layouts stay as released.
+Figures in this section come from the layout of run 022.
+
+16.1 Outline
+------------
+
+The band of eight reference macros above the line buffers needs a core at
+least 131 um high, so the released floorplan cannot shrink. The outline is
+therefore derived from the ceiling rather than from a utilization: the die
+is the largest at 1.4:1 under 20,172.8 um2, with the row count rounded down
+to 4 modulo 8 and the width to whole sites, as in section 2. The derivation
+from the synthesized netlist of the release 1.4 sources is listed below.
+
+================================  ==========================================  ===============
+Quantity                          Derivation                                  Value
+================================  ==========================================  ===============
+Standard-cell area                LEF sizes of 27,350 cells                   4,283.8 um2
+Macro area                        as section 2                                8,426.9 um2
+Die at 66 % utilization           (4,283.8 + 8,426.9) / 0.66 plus margins     20,493.3 um2
+Die height at 1.4:1               sqrt(20,172.8 / 1.4) = 120.04 um            428 rows
+Core height                       428 rows (4 modulo 8)                       115.560 um
+Core width                        20,172.8 / 119.880 - 4.32 = 163.95 um       3,036 sites, 163.944 um
+Core                              163.944 x 115.560 um                        18,945.4 um2
+Die                               core plus 2.16 um on each side              168.264 x 119.880 um
+Die area                          at most 20,172.8 um2                        20,171.5 um2
+Starting utilization              12,710.7 / 18,945.4                         67.09 %
+Width to height (die)             168.264 / 119.880                           1.404
+================================  ==========================================  ===============
+
+The 53 % of sections 2 and 14 stays the target of releases 1.0 to 1.4.
+Release 2.0 has its own target of 67 %, the derivation's figure, with the
+die ceiling as its reason, and the floorplan check holds it to that within
+one point (``scripts/check_floorplan_compact.tcl``).
+
+16.2 Macros
+-----------
+
+The reference windows become two blocks of four macros, one per frame. In a
+block two pairs stand one above the other, each pair facing one vertical
+channel with its western macro mirrored, so all four banks of a frame face
+the channel that holds the frame's read-data registers and tap
+multiplexers. The upper pair ends 0.12 um under the north core edge. The
+lower pair stands 21 macro grid steps (45.36 um) lower, the first step that
+leaves both halos between the pairs, so a block is 89.52 um high with its
+halos and 26.5 um of rows remain south of it. The next frame ends flush
+with the east core edge, and the gather stands in the gap between the
+blocks, so that its eight address buses run about 30 um to either channel.
+The line-buffer pair keeps its place and channel of section 3.1. The
+placement is listed below (lower-left corner in die coordinates).
+
+==========================================  ==========  ==========  ======
+Instance                                    x (um)      y (um)      Orient
+==========================================  ==========  ==========  ======
+``u_line_buffer.u_rows0.u_macro``           2.160       2.160       MY
+``u_line_buffer.u_rows1.u_macro``           29.680      2.160       MY
+``u_gather.u_prev.bank[0].u_sram.u_macro``  55.350      75.600      MY
+``u_gather.u_prev.bank[1].u_sram.u_macro``  79.954      75.600      R0
+``u_gather.u_prev.bank[2].u_sram.u_macro``  55.350      30.240      MY
+``u_gather.u_prev.bank[3].u_sram.u_macro``  79.954      30.240      R0
+``u_gather.u_next.bank[0].u_sram.u_macro``  124.780     75.600      MY
+``u_gather.u_next.bank[1].u_sram.u_macro``  149.384     75.600      R0
+``u_gather.u_next.bank[2].u_sram.u_macro``  124.780     30.240      MY
+``u_gather.u_next.bank[3].u_sram.u_macro``  149.384     30.240      R0
+==========================================  ==========  ==========  ======
+
+The gaps are listed below.
+
+=============================  ==========  ============================================
+Gap                            Width (um)  Derivation
+=============================  ==========  ============================================
+Line-buffer channel            10.800      section 3.1
+Frame channel                  7.884       the released pair channel: four macros along
+                                           87.36 um give the same pins per um of channel
+Gather gap                     28.106      28.08 um, rounded to sites at the block edge
+Strip beside the line buffers  8.950       what the core width leaves
+=============================  ==========  ============================================
+
+16.3 Keep-outs, Channels and Hold Buffers
+-----------------------------------------
+
+The rows keep the halo of 1.08 um from every macro edge, as in section 4.
+A frame channel serves 296 inputs of four macros. At five hold buffers an
+input (BUFx2, 0.0729 um2) they take 107.9 um2 of the 5.72 x 88.56 um of
+rows in the channel (506.6 um2), 21 %, against 22 % for a pair of the
+released band, so the width holds. The four rows between the two pairs of
+a block are kept as rows and take spare groups (section 16.7).
+
+16.4 Regions
+------------
+
+The placement is timing-driven and free, at a target density of 0.70: the
+placed cells need at least 0.55 of the free rows (the placer's minimum
+feasible density), and 0.70 leaves about a fifth of the rows near each unit
+to the tree, hold buffers and repair. The cell density of each region of
+the floorplan after detailed placement is listed below.
+
+=========================  ==========  ===========  ========  =============================================
+Region                     Rows (um2)  Cells (um2)  Density   Largest units (um2)
+=========================  ==========  ===========  ========  =============================================
+South strip                3,202       1,783        55.7 %    edge detector 727, line buffer 298,
+                                                              next interpolator 234
+North-west corner          1,592       943          59.2 %    edge detector 511, line buffer 306, selector 94
+Strip beside the buffers   388         253          65.2 %    edge detector 100, line buffer 86, selector 52
+Line-buffer channel        723         410          56.7 %    edge detector 213, line buffer 162
+Previous-frame channel     505         261          51.8 %    gather 206, edge detector 30
+Gather gap                 2,293       1,137        49.6 %    previous interpolator 337, next interpolator
+                                                              250, gather 201
+Next-frame channel         505         254          50.2 %    gather 234
+=========================  ==========  ===========  ========  =============================================
+
+The edge detector fills the west, from the north-west corner over the
+line-buffer channel to the west end of the south strip, next to the window
+registers that feed it. The interpolators stand at the mouths of their
+channels, partly in the gather gap, and the blender and the output
+registers at the east end of the south strip. No region is over 66 %. An
+inclusive region that held the edge detector and the selector to the
+north-west, the strip beside the buffers and the west side of the gather
+gap pushed the line buffer's window registers into the south strip and
+the previous-frame channel, and left setup 41 ps short after routing (run
+022, section 2), so the placement stays free. ``scripts/region_density.py``
+gives the table from a placed DEF.
+
+16.5 Pins
+---------
+
+The pins keep the sides and the order of release 1.4, each group spread
+over its stretch of the new edges, by ``flow/compact/pins.tcl``, and
+sign-off's frozen check compares their edges and order with the final DEF
+of release 1.4. The stretches are listed below.
+
+=====================================  =====  =====  ==========================================
+Ports                                  Count  Edge   Stretch (um)
+=====================================  =====  =====  ==========================================
+``in_*``                               36     west   87.24 to 119.88
+``out_*``                              14     east   0 to 29.16
+``fill_prev_*``                        131    north  55.35 to 96.67, over the previous frame
+``fill_next_*``                        131    north  124.78 to 166.10, over the next frame
+``clk``                                1      south  84.13, the die centre
+``apb_*``, ``pclk``, ``presetn``       83     south  47.48 to 83.13
+``rst_n``, ``test_mode``, ``scan_*``   21     south  85.13 to 120.78
+=====================================  =====  =====  ==========================================
+
+16.6 Power Grid
+---------------
+
+About the released current flows in 80 % of the area, and the cells stand
+at about 55 % row density instead of 33 %, so the released pitches would
+have given about 2.0 % of drop by area alone and up to about 2.8 % by row
+density. The drop is set by the way down from the M9 pins, which falls with
+the square of the strap pitch, so every strap layer from M5 to M9 stands at
+8.64 um (four macro grid steps) instead of 10.80 um, with the widths and
+spacings of section 6. The first strap is 2.16 um from the core edge on M5
+and M6 and 4.32 um on M7 to M9. The narrower die holds 19 M9 pin straps a
+supply, against 15 at the released pitch. The grid takes about 4 % of the
+M5 tracks, 8 % of the M6 tracks and 15 % of the M7 tracks in the core, and
+the macro straps of section 6 are unchanged. Sign-off's drop analysis reads
+the power of the workload on extracted wires, and its extraction refuses a
+placed database, so the drop was judged on the routed layout before the
+ECO, two minutes of flow after placement. The static drop at the typical
+corner is listed below with the power of the workload.
+
+================================  ======================  ==================
+Figure                            Routed, before the ECO  Final
+================================  ======================  ==================
+Static IR drop, worst rail        1.29 % (9.05 mV)        1.29 % (9.05 mV)
+Power of the workload at 909 ps   72.5 mW                 72.5 mW
+M9 pin straps a supply            19                      19
+================================  ======================  ==================
+
+Both come from run 022. The drop is 1.29 % against 1.60 % for release 1.4
+and the limit of 2 %.
+
+16.7 Spare Cells
+----------------
+
+The spares are designed in: ``flow/compact/spares.tcl`` places groups of
+the release 1.3 mix (section 15.1) as fixed cells after the power grid and
+before global placement, ties every input, the flops' clock, scan-in and
+scan-enable pins included, to its group's tie cell, and leaves the outputs
+open. The tie nets are routed as ordinary nets, so no spare pin floats and
+the flow's unconstrained-endpoint check stays strict. The chain stitcher
+puts every scan flop on a chain, so ``flow/compact/scan_chains.tcl`` takes
+the spare flops out while it runs and puts them back at the same sites.
+
+The group centres come from a greedy cover of the free rows. Free sites are
+sampled every fourth row and every 3 um, and each centre is the sample that
+reaches the most samples still without a centre within 13 um (Manhattan).
+That gives 62 groups of 14 cells, 868 cells (2.7 % of the placed cells):
+the narrow strips of the outline (between the pairs of a block, in the
+channels and beside the line buffers) each need groups of their own. A
+lattice of centres alone left the strip beside the line buffers 29.2 um from
+any spare, and a cover at 14 um left the fill control 16.6 um from one
+kind (run 022, section 3). The table is written by the grid stage to
+``flow/compact/spare_cells.csv``, which make compares with the committed
+copy. The reach on the final layout is listed below.
+
+=======================================  ===========  ===========
+Region                                   Limit (um)   Worst (um)
+=======================================  ===========  ===========
+Register file and bridge                 16           14.3
+Stripe control                           16           10.6
+Fill control (previous, next)            16           14.1, 14.7
+Every other unit                         20           16.6
+=======================================  ===========  ===========
+
+16.8 Clock Tree
+---------------
+
+The tree is built by the settings of section 9 from the new sink
+distribution. With the clock gates as synthesized, the weakest RVT gate,
+the gated branches of the edge detector and the line buffer, each over
+the west half of the die, came out 11 to 23 ps later than release 1.1's
+mean arrival at SS. The gates are therefore sized up to the LVT gate of
+twice the drive before the tree is built (``flow/compact/cts_pre.tcl``),
+which brings the means within 6.5 ps. Where a tree comes out early, delay
+cells between the ``clk`` port and the root buffer (``CLOCK_ROOT_DELAY``,
+``flow/compact/cts_post.tcl``) move every sink by the same time; the
+release needs none. The clock report on the final layout is listed below,
+against release 1.1's report at the same corner.
+
+========================================  ==========  ==========  ==========
+Figure                                    SS          FF          Limit
+========================================  ==========  ==========  ==========
+Insertion delay, flops and macros (ps)    247.6       141.4       350
+Skew, flops and macros (ps)               32.7        20.0        80
+Mean arrival at the registers (ps)        231.8       133.9       --
+Release 1.1's mean (ps)                   238.3       135.0       --
+Shift of the register mean (ps)           -6.5        -1.1        10
+Mean arrival at 325 port registers (ps)   232.5       133.2       --
+Release 1.1's port-register mean (ps)     237.9       139.0       --
+Shift of the port-register mean (ps)      -5.4        -5.8        10
+Port registers from their mean (ps)       15.2        7.4         25
+========================================  ==========  ==========  ==========

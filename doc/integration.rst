@@ -871,3 +871,57 @@ clock-to-output at ``out_luma[5]``, which lay 51.6 ps (SS) and 26.3 ps (FF)
 before the single arc of the models of release 1.2, now has an arc of its
 own in the early models, 0.42 ps (SS) and 0.01 ps (FF) before the flat
 arrival.
+
+13 Release 2.0 Compact Derivative
+=================================
+
+Release 2.0 is the function of release 1.4 at 909 ps in a new layout of
+168.264 x 119.880 um (20,171.5 um2, 80 % of the released die less 1.3 um2),
+for a cost-down chip of the same family. Release 1.4 with views 1.4.1 stays
+the hand-off of the present chip. The ports, their function, the latency of
+24 clocks, the fill windows, the port budgets and the constraints are those
+of release 1.4, so the Interface document, the Specification and sections
+2.1, 5 to 7 and 9 serve release 2.0 unchanged. What the chip sees
+differently is given below. The figures come from the layout of run 022.
+
+13.1 Outline and Pins
+---------------------
+
+The pins keep the edges and the order of release 1.4, and each group is
+spread over its stretch of the new edges: ``in_*`` on M4 on the west edge
+from 87.24 to 119.88 um, ``out_*`` on M4 on the east edge from 0 to
+29.16 um, ``fill_prev_*`` and ``fill_next_*`` on M5 on the north edge over
+55.35 to 96.67 um and 124.78 to 166.10 um, ``clk`` at 84.13 um on the south
+edge, ``apb_*``, ``pclk`` and ``presetn`` from 47.48 to 83.13 um and
+``rst_n``, ``test_mode`` and ``scan_*`` from 85.13 to 120.78 um (Floorplan,
+section 16.5). The LEF of the release 2.0 views gives every pin shape.
+
+13.2 Supplies
+-------------
+
+``VDD`` and ``VSS`` are the M9 and M8 straps of the block at a pitch of
+8.64 um: 19 M9 straps a supply, running north to south, and 13 M8 straps a
+supply, running east to west, each 1.6 um wide. The static drop inside the
+block is given in Floorplan, section 16.6, and the top's own drop comes on
+top of it (section 8).
+
+13.3 Clocks
+-----------
+
+The mean ``clk`` arrival stays matched to the gather and chroma blocks:
+231.8 ps at the registers and 232.5 ps at the 325 port registers at SS
+(release 1.1: 238.3 and 237.9 ps), and 133.9 and 133.2 ps at FF (135.0 and
+139.0 ps). Insertion is at most 247.6 ps (SS) and skew 32.7 ps. ``pclk``
+arrives at 106.8 ps (SS) and 57.4 ps (FF). Port budgets count from the
+mean arrival at the port registers as in section 5, so the top times the
+boundary as for release 1.4.
+
+13.4 Spares
+-----------
+
+Release 2.0 carries 62 spare groups of the release 1.3 mix from the start,
+868 cells, with every logic cell within 16.6 um of an unused spare of each
+kind and within 14.7 um in the register file, the bridge and the stripe and
+fill control. ``flow/compact/spare_cells.csv`` lists every spare cell with
+its group, kind, master, place and tie net. A metal-only change takes them
+by the procedure of section 12.2, with the spare table of release 2.0.
