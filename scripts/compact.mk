@@ -85,11 +85,13 @@ compact-reports: $(COMPACT_NETLIST)
 # targets, with the fixed spares passed by name
 .PHONY: compact-check-floorplan compact-check-floorplan-selftest compact-spare-table
 compact-check-floorplan: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) place
 	$(COMPACT_MAKE) check-floorplan-def CHECK_DEF=$(COMPACT_LAYOUT)/placed.def CHECK_SPARES=$(COMPACT_SPARES)
 
 # The check must fail on a copy of the placed layout in which the lower pair
 # of the next frame stands one row (0.27 um) higher, off the macro grid
 compact-check-floorplan-selftest: $(COMPACT_NETLIST)
+	$(COMPACT_MAKE) place
 	mkdir -p $(COMPACT_LAYOUT)/selftest
 	awk '/^ *- u_gather.u_next.bank\\\[[23]\\\].u_sram.u_macro / { moved = 1 } \
 	     moved && /FIRM|PLACED|FIXED/ { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) += 270; break }; moved = 0 } \
