@@ -458,6 +458,7 @@ include scripts/spare.mk
 include scripts/metal.mk
 include scripts/handoff.mk
 include scripts/compact.mk
+include scripts/compact_views.mk
 
 # The SLVT check must fail against a limit that the layout cannot meet
 .PHONY: vt-share-selftest

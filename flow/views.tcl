@@ -3,6 +3,7 @@
 # =============================================================================
 
 set views $::env(VIEW_DIR)
+set name  $::env(VIEW_NAME)
 set step  $::env(VIEW_STEP)
 
 read_lef $::env(TECH_LEF)
@@ -17,7 +18,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 
 if {$step eq "layout"} {
   read_def $::env(VIEW_DEF)
-  write_abstract_lef -bloat_occupied_layers $views/avesta_edr.lef
+  write_abstract_lef -bloat_occupied_layers $views/$name.lef
 
   # Fill, tap and decap cells have no signal pin and stay out of the netlist
   set physical {}
@@ -32,7 +33,7 @@ if {$step eq "layout"} {
       }
     }
   }
-  write_verilog -remove_cells $physical $views/avesta_edr.v
+  write_verilog -remove_cells $physical $views/$name.v
 
   # The technology LEF gives the cuts no resistance, so they take the
   # platform's values (kohm) before extraction
@@ -48,8 +49,8 @@ if {$step eq "layout"} {
   # same parasitics
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $views/avesta_edr_ss.spef
-  write_spef $views/avesta_edr_ff.spef
+  write_spef $views/${name}_ss.spef
+  write_spef $views/${name}_ff.spef
   exit
 }
 

@@ -50,6 +50,9 @@ SLACK_TOLERANCE_PS = 1.0
 CORNERS = ("ss", "ff")
 MODES = ("func", "shift")
 
+# Cell of every view, whatever the stem of the files
+CELL = "avesta_edr"
+
 
 class Unparsed(Exception):
     pass
@@ -148,9 +151,10 @@ def read_def_pins(path):
 
 
 def read_lef_macro(path):
-    """Database units, size in um and pins ({name: (direction, [(layer, box)])})."""
+    """Database units, size in um, pins ({name: (direction, [(layer, box)])}) and macro names."""
     units = size = None
     pins = {}
+    macros = []
     state = ["top"]
     name = layer = None
     with open(path) as handle:
@@ -166,6 +170,7 @@ def read_lef_macro(path):
                 if text == "UNITS":
                     state.append("units")
                 elif words[0] == "MACRO" and len(words) == 2:
+                    macros.append(words[1])
                     state.append("macro")
                 elif text == "END LIBRARY":
                     state.append("end")
@@ -223,7 +228,7 @@ def read_lef_macro(path):
         boxes = [(layer, tuple(round(value * units) for value in (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
                  for layer, (x1, y1, x2, y2) in shapes]
         scaled[pin] = (direction, boxes)
-    return units, size, scaled
+    return units, size, scaled, macros
 
 
 def side_of(box, width, height):
@@ -237,9 +242,11 @@ def edge_name(side):
     return "no edge" if side == "inside" else f"the {side} edge"
 
 
-def check_lef(report, views, def_path):
+def check_lef(report, views, stem, def_path):
     units, die, def_pins = read_def_pins(def_path)
-    lef_units, size, lef_pins = read_lef_macro(views / "avesta_edr.lef")
+    lef_units, size, lef_pins, macros = read_lef_macro(views / f"{stem}.lef")
+    report.item(macros == [CELL], "LEF", f"{stem}.lef holds macro {' '.join(macros) or 'none'}"
+                + ("" if macros == [CELL] else f", not the cell {CELL}"))
     report.item(lef_units == units, "LEF", f"database units {lef_units} a micron, as in the DEF ({units})")
 
     width, height = die[2] - die[0], die[3] - die[1]
@@ -294,7 +301,7 @@ def check_lef(report, views, def_path):
 # Netlist, GDS and parasitics against sign-off
 # -----------------------------------------------------------------------------
 
-def check_signoff_files(report, views, def_path, gds_path, signoff, def_given):
+def check_signoff_files(report, views, stem, def_path, gds_path, signoff, def_given):
     record = json.loads((signoff / "report.json").read_text())
     inputs = record["inputs"]
     layout_sum = sha256(def_path)
@@ -319,24 +326,24 @@ def check_signoff_files(report, views, def_path, gds_path, signoff, def_given):
     report.item(all(status == "pass" for status in proofs.values()), "netlist",
                 "sign-off proved it against the synthesized netlist and the RTL "
                 f"({', '.join(f'{name} {status}' for name, status in proofs.items())})")
-    handed, proved = sha256(views / "avesta_edr.v"), sha256(signoff / "layout" / "final.v")
+    handed, proved = sha256(views / f"{stem}.v"), sha256(signoff / "layout" / "final.v")
     report.item(handed == proved, "netlist",
-                f"avesta_edr.v sha256 {handed[:16]}, sign-off's layout/final.v {proved[:16]}")
+                f"{stem}.v sha256 {handed[:16]}, sign-off's layout/final.v {proved[:16]}")
 
-    gds = sha256(views / "avesta_edr.gds")
+    gds = sha256(views / f"{stem}.gds")
     recorded = next((value for key, value in inputs.items() if key.endswith("layout/final.gds")), None)
     report.item(gds == sha256(gds_path) == recorded, "GDS",
-                f"avesta_edr.gds sha256 {gds[:16]}, the layout's and sign-off's {str(recorded)[:16]}")
+                f"{stem}.gds sha256 {gds[:16]}, the layout's and sign-off's {str(recorded)[:16]}")
 
     for corner in CORNERS:
-        handed, extracted = views / f"avesta_edr_{corner}.spef", signoff / "parasitics" / f"{corner.upper()}.spef"
+        handed, extracted = views / f"{stem}_{corner}.spef", signoff / "parasitics" / f"{corner.upper()}.spef"
         differences = 0
         with open(handed) as first, open(extracted) as second:
             for line_a, line_b in zip_longest(first, second, fillvalue=""):
                 if line_a != line_b and not (line_a.startswith("*DATE") and line_b.startswith("*DATE")):
                     differences += 1
         report.item(differences == 0, "SPEF",
-                    f"avesta_edr_{corner}.spef against sign-off's {corner.upper()}.spef: "
+                    f"{stem}_{corner}.spef against sign-off's {corner.upper()}.spef: "
                     f"{differences} lines differ beyond the date")
 
 
@@ -382,7 +389,7 @@ def read_results(path):
 def write_wrapper(netlist, path):
     """A module with the block's ports around one instance of it."""
     text = Path(netlist).read_text()
-    header = re.search(r"module avesta_edr \(([^)]*)\);(.*?)\n\s*(?:wire|[A-Za-z]\w*\s+\\?\S+\s*\()", text, re.S)
+    header = re.search(rf"module {CELL} \(([^)]*)\);(.*?)\n\s*(?:wire|[A-Za-z]\w*\s+\\?\S+\s*\()", text, re.S)
     if not header:
         raise Unparsed(f"{netlist}: no module header found")
     ports = [port.strip() for port in header.group(1).split(",")]
@@ -394,8 +401,8 @@ def write_wrapper(netlist, path):
     if len(declarations) != len(ports):
         raise Unparsed(f"{netlist}: {len(ports)} ports and {len(declarations)} declarations")
     connections = ", ".join(f".{port}({port})" for port in ports)
-    path.write_text(f"module avesta_edr_wrapper ({', '.join(ports)});\n" + "\n".join(declarations)
-                    + f"\navesta_edr u_block ({connections});\nendmodule\n")
+    path.write_text(f"module {CELL}_wrapper ({', '.join(ports)});\n" + "\n".join(declarations)
+                    + f"\n{CELL} u_block ({connections});\nendmodule\n")
 
 
 def value(text):
@@ -406,8 +413,8 @@ def value(text):
 # Timing models against the layout
 # -----------------------------------------------------------------------------
 
-def model_file(views, mode, corner, bound):
-    return views / f"avesta_edr_{mode}_{corner}_{bound}.lib"
+def model_file(views, stem, mode, corner, bound):
+    return views / f"{stem}_{mode}_{corner}_{bound}.lib"
 
 
 def group_values(lines):
@@ -430,7 +437,11 @@ def check_libraries(report, group, late_path, early_path):
     models = {"late": Model(late_path), "early": Model(early_path)}
     for bound, model in models.items():
         report.item(model.library == model.path.stem, group,
-                    f"{model.path.name} holds library {model.library}")
+                    f"{model.path.name} holds library {model.library}, "
+                    + ("its file's stem" if model.library == model.path.stem else f"not {model.path.stem}"))
+        cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', "\n".join(model.lines), re.M)
+        report.item(cells == [CELL], group, f"{model.path.name} holds cell {' '.join(cells) or 'none'}"
+                    + ("" if cells == [CELL] else f", not the cell {CELL}"))
     same = set(models["late"].groups) == set(models["early"].groups)
     different = sorted(set(models["late"].groups) ^ set(models["early"].groups))
     report.item(same, group, f"late and early models have the same {len(models['late'].groups)} timing groups"
@@ -570,7 +581,7 @@ def derates_of(path):
 def check_timing_models(report, options, sessions):
     signoff = options.signoff
     wrapper = options.work / "wrapper.v"
-    write_wrapper(options.views / "avesta_edr.v", wrapper)
+    write_wrapper(options.views / f"{options.stem}.v", wrapper)
     script = Path(__file__).with_name("view_constraints.py")
 
     def flat_constraints(mode, corner, scale):
@@ -591,8 +602,8 @@ def check_timing_models(report, options, sessions):
             double = pair.submit(sessions, f"layout_{mode}_{corner}_slew2x",
                                  sdc=flat_constraints(mode, corner, 2), budgets=0, **common)
             model = pair.submit(sessions, f"model_{mode}_{corner}", side="model", corner=corner,
-                                late=model_file(options.views, mode, corner, "late"),
-                                early=model_file(options.views, mode, corner, "early"),
+                                late=model_file(options.views, options.stem, mode, corner, "late"),
+                                early=model_file(options.views, options.stem, mode, corner, "early"),
                                 wrapper=wrapper, layout_results=options.work / f"layout_{mode}_{corner}.tsv",
                                 transitions=options.resolved / f"transitions_{mode}_{corner}.sdc",
                                 model_derate=options.model_derate)
@@ -629,8 +640,7 @@ def constraint_header(report, path, mode, layout_sum):
                 + (f", but has: {helper[0]}" if helper else ""))
 
 
-def compare_slacks(report, mode, corner, original, resolved):
-    name = f"avesta_edr_{mode}_{corner}.sdc"
+def compare_slacks(report, name, mode, corner, original, resolved):
     original_data, _ = original
     resolved_data, output = resolved
     warnings = session_warnings(output)
@@ -664,10 +674,11 @@ def compare_slacks(report, mode, corner, original, resolved):
 # Main
 # -----------------------------------------------------------------------------
 
-EXPECTED = ["avesta_edr.gds", "avesta_edr.lef", "avesta_edr.v", "avesta_edr_ss.spef", "avesta_edr_ff.spef"] + \
-           [f"avesta_edr_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS] + \
-           [f"avesta_edr_{mode}_{corner}_{bound}.lib" for mode in MODES for corner in CORNERS
-            for bound in ("late", "early")]
+def expected_views(stem):
+    return ([f"{stem}.gds", f"{stem}.lef", f"{stem}.v"] + [f"{stem}_{corner}.spef" for corner in CORNERS]
+            + [f"{stem}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+            + [f"{stem}_{mode}_{corner}_{bound}.lib" for mode in MODES for corner in CORNERS
+               for bound in ("late", "early")])
 
 
 def guarded(report, group, work):
@@ -681,6 +692,7 @@ def guarded(report, group, work):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
+    parser.add_argument("--stem", default=CELL, help="name of the view files before their corner and mode")
     parser.add_argument("--def", dest="def_path", type=Path, required=True)
     parser.add_argument("--gds", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
@@ -701,15 +713,16 @@ def main():
     options.work.mkdir(parents=True, exist_ok=True)
     report = Report()
 
-    missing = [name for name in EXPECTED if not (options.views / name).is_file()
+    expected = expected_views(options.stem)
+    missing = [name for name in expected if not (options.views / name).is_file()
                or (options.views / name).stat().st_size == 0]
-    report.item(not missing, "files", f"{len(EXPECTED) - len(missing)} of {len(EXPECTED)} views in {options.views}"
+    report.item(not missing, "files", f"{len(expected) - len(missing)} of {len(expected)} views in {options.views}"
                 + (f", missing {' '.join(missing)}" if missing else ""))
     if missing:
         sys.exit(1)
 
-    guarded(report, "LEF", lambda: check_lef(report, options.views, options.def_path))
-    guarded(report, "netlist", lambda: check_signoff_files(report, options.views, options.def_path,
+    guarded(report, "LEF", lambda: check_lef(report, options.views, options.stem, options.def_path))
+    guarded(report, "netlist", lambda: check_signoff_files(report, options.views, options.stem, options.def_path,
                                                            options.gds, options.signoff, def_given))
 
     # Timer sessions, a few at a time
@@ -721,18 +734,18 @@ def main():
         slack_jobs = {}
         for mode in MODES:
             for corner in CORNERS:
-                common = dict(side="slacks", corner=corner, spef=options.views / f"avesta_edr_{corner}.spef")
+                common = dict(side="slacks", corner=corner, spef=options.views / f"{options.stem}_{corner}.spef")
                 slack_jobs[mode, corner] = (
                     pool.submit(sessions, f"{mode}_{corner}_original", tool="openroad",
                                 sdc=options.constraints / f"{mode}.sdc", **{"def": options.def_path}, **common),
-                    pool.submit(sessions, f"{mode}_{corner}_resolved", netlist=options.views / "avesta_edr.v",
-                                sdc=options.views / f"avesta_edr_{mode}_{corner}.sdc", **common))
+                    pool.submit(sessions, f"{mode}_{corner}_resolved", netlist=options.views / f"{options.stem}.v",
+                                sdc=options.views / f"{options.stem}_{mode}_{corner}.sdc", **common))
 
         for (mode, corner), job in model_jobs.items():
             group = f"{corner.upper()} {mode}"
             pair = guarded(report, group, lambda: check_libraries(
-                report, group, model_file(options.views, mode, corner, "late"),
-                model_file(options.views, mode, corner, "early")))
+                report, group, model_file(options.views, options.stem, mode, corner, "late"),
+                model_file(options.views, options.stem, mode, corner, "early")))
             result = guarded(report, group, job.result)
             if not result or not pair:
                 continue
@@ -744,9 +757,10 @@ def main():
             guarded(report, group, lambda: compare_models(report, mode, corner, layout, model, *pair))
             guarded(report, group, lambda: compare_slews(report, mode, corner, layout, double))
         for (mode, corner), (original, resolved) in slack_jobs.items():
-            path = options.views / f"avesta_edr_{mode}_{corner}.sdc"
+            path = options.views / f"{options.stem}_{mode}_{corner}.sdc"
             guarded(report, "SDC", lambda: constraint_header(report, path, mode, layout_sum))
-            guarded(report, "SDC", lambda: compare_slacks(report, mode, corner, original.result(), resolved.result()))
+            guarded(report, "SDC", lambda: compare_slacks(report, path.name, mode, corner, original.result(),
+                                                          resolved.result()))
 
     if report.failures:
         print(f"Views check: {report.failures} failed")
