@@ -265,9 +265,10 @@ D4    At the released grid the static drop is about        medium    Strap pitch
       against 2 %, with only 15 M9 straps a supply.                  layout before the ECO, because sign-off's         final layout of run 022 (1.29 %
                                                                      analysis needs extracted routes.                  both)
 D5    ``make handoff`` pointed at release 2.0 would        high      ``make handoff``, ``make check-views`` and the    Views of release 1.4 rebuilt
-      replace the present chip's views, and names by                 self-test stay on release 1.4; release 2.0 has    byte for byte; ``make
-      corner, mode and bound collide between releases.               its own targets and folder, with the release in   compact-check-views`` and its
-                                                                     every file and library name.                      self-test
+      replace the present chip's views, and names by                 self-test stay on release 1.4; release 2.0 has    byte for byte but for the SPEF
+      corner, mode and bound collide between releases.               its own targets and folder, with the release in   date; ``make
+                                                                     every file and library name.                      compact-check-views`` and its
+                                                                                                                       self-test (run 022, section 8)
 D6    Nothing bounds the mean clock arrival, which the     medium    Mean ``clk`` arrival at the registers and at      ``make compact-clock-report``
       neighbours are matched to; a tree 30 ps early                  the port registers within 10 ps of release 1.1    against release 1.1 at SS and FF
       costs 1.3 ps of hold at ``in_*`` in the chip.                  at SS and FF, with delay at the root if short.    (Floorplan, section 16.8)

@@ -925,3 +925,36 @@ kind and within 14.7 um in the register file, the bridge and the stripe and
 fill control. ``flow/compact/spare_cells.csv`` lists every spare cell with
 its group, kind, master, place and tie net. A metal-only change takes them
 by the procedure of section 12.2, with the spare table of release 2.0.
+
+13.5 Views
+----------
+
+``make compact-handoff`` builds the views of release 2.0 into
+``build/compact/handoff`` by the method of section 2, with the release in
+every file name and Liberty library name: ``avesta_edr_2_0.gds``, ``.lef``,
+``.v``, ``avesta_edr_2_0_ss.spef`` and ``_ff.spef``, the constraint copies
+``avesta_edr_2_0_MODE_CORNER.sdc`` and the eight models
+``avesta_edr_2_0_MODE_CORNER_BOUND.lib`` (library
+``avesta_edr_2_0_MODE_CORNER_BOUND``). The cell in every view stays
+``avesta_edr``, so a chip reads release 2.0's views in place of release
+1.4's under their own names. ``make handoff`` still builds views 1.4.1 of
+release 1.4 under the names of section 2. ``make compact-check-views``
+checks the views of release 2.0 by section 2.3, and also holds each
+library's name to its file's stem. The results on the layout of run 022
+are listed below.
+
+=================================================  ==============================
+Figure                                             Release 2.0 (run 022)
+=================================================  ==============================
+Final DEF, sha256 (first 16 digits)                ``509e84a7a7e33f8e``
+Views check                                        passed, 356 items, 24.4 minutes
+Timing models                                      8, late and early, SS and FF,
+                                                   ``func`` and ``shift``
+Model arcs, offsets                                -0.35 ps (FF earliest output,
+                                                   ``out_luma[7]``) to +5.72 ps
+                                                   (SS setup at ``apb_penable``,
+                                                   on 547.97 ps)
+Constraint copies, largest port slack offset       0.000 ps on 417 ports
+Self-test on altered views                         failed, 714 ``FAIL`` lines,
+                                                   each alteration caught
+=================================================  ==============================

@@ -197,3 +197,27 @@ It ran instead on the routed DEF before the ECO (``signoff run
 signoff/avesta_edr_compact.toml -D layout=routed --only power,ir``): 1.29 %
 (9.05 mV) at 72.5 mW, the same as the final layout, with 19 M9 pin straps a
 supply. The placed database itself was not analysed.
+
+8 Views
+=======
+
+``make compact-handoff`` built the views of release 2.0 from the final DEF
+in 226 s, and ``make compact-check-views`` passed in 24.4 minutes with 356
+items: the netlist equal to sign-off's, both SPEF files equal to sign-off's
+but for the date line, each library name equal to its file's stem, the
+constraint copies within 0.000 ps on 417 ports, and every model arc on the
+safe side to 0.5 ps, from -0.35 ps (FF earliest output at ``out_luma[7]``)
+to +5.72 ps (SS setup at ``apb_penable``, within 3 % of its 547.97 ps).
+``make compact-check-views-selftest`` failed, as it must, with 714
+``FAIL`` lines covering each alteration: the moved LEF pin, the netlist
+byte, the earliest output at ``out_luma[5]``, the setup arc at
+``in_luma[3]``, the missing hold arc at ``scan_in[0]`` and the wrapper
+derate of 0.95.
+
+With the stem parameter in the view scripts, a scratch build of the release
+1.4 views gave the 15 files other than the SPEF files byte for byte, and
+the SPEF files differed only in their date line. A first scratch build had
+the same 431 timing groups in both SS shift models in another order inside
+some pins; rerunning that session with the view script of before the change
+gave the released bytes again, so the model writer's group order can vary
+between runs.

@@ -6,6 +6,9 @@ hand-off: the layout of release 1.3, which adds spare cells to the 1.1 GHz
 layout of release 1.2 and is the base-layer tape-out, with one register field
 added in the metal and via layers alone. Releases 1.2 to 1.4 are closed at
 1.1 GHz (909 ps), and releases 1.0 and 1.1 at 1.0 GHz.
+Release 2.0 is a compact derivative for a cost-down chip of the same family:
+the release 1.4 function at 909 ps in a new layout in 80% of the die, while
+release 1.4 with views 1.4.1 stays the hand-off of the present chip.
 It takes interpolated frames as 256-pixel vertical stripes of 10-bit luma with
 quarter-pel motion vectors, finds the local edge orientation in a 5x5 window,
 takes the median of five neighbour vectors along it, refetches both reference
@@ -23,7 +26,82 @@ metal-pictures`. The 48 spare groups of release 1.3 are marked in
 [spares_1_3.png](doc/pictures/spares_1_3.png), and the 19 spares and 54 nets
 that release 1.4 changed in [change_1_4.png](doc/pictures/change_1_4.png).
 
-## Releases 1.3 and 1.4
+## Release 2.0
+
+![Routed layout of release 2.0](doc/pictures/release_2_0.png)
+
+Release 2.0 (layout commit b46bee6, run 022) lays the release 1.4 sources,
+synthesized at 909 ps, out anew in a die of 168.264 x 119.880 um (20,171.5
+um2, under the locked ceiling of 20,172.8 um2), with the pins on the same
+edges in the same order (Floorplan, section 16; Integration Notes, section
+13). The released north band of eight reference macros cannot shrink, so
+each frame's four banks form a block of two facing pairs stacked on one
+channel, the blocks stand side by side under their fill ports with the
+gather between them, and the line buffers keep the south-west corner. The
+outline is derived from the ceiling, which gives a starting utilization of
+67.09%, and the floorplan check holds the level to that figure. The supply
+straps stand at 8.64 um from M5 to M9, 19 M9 pin straps a supply. 62 spare
+groups of the release 1.3 mix (868 cells) are fixed and tied before global
+placement from a greedy cover of the free rows, and the clock gates are
+sized up before the tree so that the mean `clk` arrival stays within 6.5 ps
+of release 1.1. Two ECO rounds on sign-off's parasitics take hold to +3.2 ps
+at FF. The flow lives in `flow/compact` and `scripts/compact.mk` (`make
+compact-layout`, `make signoff-compact`), and the level signs off with
+`signoff/avesta_edr_compact.toml`. The spares are drawn in
+[spares_2_0.png](doc/pictures/spares_2_0.png).
+
+Release 2.0's targets and results are listed below, from run 022.
+
+| Target | Limit | Release 2.0 | Source |
+|---|---|---|---|
+| Die | at most 20,172.8 um2, width to height 1.3 to 1.5 | 20,171.5 um2, 168.264 x 119.880 um, 1.404 | sign-off `die_area_um2`, floorplan check |
+| Starting utilization | its own derivation within one point | 67.09% (target 67%) | `make compact-check-floorplan` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps | setup +65.3 ps (func), +170.0 ps (shift) | sign-off |
+| Hold at SS and FF | >= +2 ps (goal) | +12.8 ps at SS, +3.2 ps at FF, both modes | sign-off |
+| Placed timing at SS, scan flops, gates, OCV, uncertainty | within about 5% of 909 ps | +87.0 ps, ideal clocks on estimated wires | `make compact-timing-placed` |
+| Port budgets | 400 / 450 / 500 ps, APB 4 ns | met | sign-off |
+| Clock insertion and skew | <= 350 ps, <= 80 ps | 247.6 / 141.4 ps, skew 32.7 / 20.0 ps at SS / FF | clock report |
+| Port registers from their mean | <= 25 ps | 15.2 ps at SS, 7.4 ps at FF | clock report |
+| Mean `clk` arrival, registers, against release 1.1 | within 10 ps at SS and FF | 231.8 ps (-6.5), 133.9 ps (-1.1) | clock report |
+| Mean `clk` arrival, port registers, against release 1.1 | within 10 ps at SS and FF | 232.5 ps (-5.4), 133.2 ps (-5.8) | clock report |
+| Pins | sides and order of release 1.4 | same edges and order | sign-off `frozen` (`pin_order`) |
+| Static IR drop | <= 2% per rail | 1.29% (9.05 mV) | sign-off |
+| Routing | signals M2 to M7, supply M8 and M9 | 0 router violations, DRC and LVS pass | sign-off |
+| SLVT share | <= 32% of cells | 14.3% | `scripts/vt_share.py` |
+| Spares | about 2% of placed cells, every kind within about 20 um (16 um close) | 868 in 62 groups (2.7%), worst reach 16.6 um, 14.7 um close | `make compact-spare-check` |
+| Function, latency, throughput | release 1.4 bit for bit, 24 clocks, 288 clocks per line | bench 12 runs at 909 ps, equivalence to the release 1.4 sources | sign-off |
+| Interpolator and blender stages | within 272.7 ps (30% of 909 ps) | 77.8 ps spread | `runs/stage_table_2.0.rst` |
+| Hold buffers by class | -- | 1,721: 586 SRAM data, 460 register to register, 275 scan shift, 272 input port | `runs/hold_buffers_2.0.rst` |
+| Power on the workload at 909 ps | -- | 72.5 mW (SRAMs 55.2 mW, estimate) | sign-off |
+| Scan | nine chains, unused spare flops out | shift through all 9 chains, 104 spare flops out | `make compact-scripts` |
+| Cells | at most 100,000 | 31,795 placed | sign-off |
+| Views of release 2.0 | 8 models, every arc on the safe side to 0.5 ps, pessimism within 5 ps or 3% (inputs), 8 ps or 5% (outputs) | `avesta_edr_2_0_*`, offsets -0.35 to +5.72 ps, 356 items | `make compact-check-views` |
+
+Release 2.0, closed:
+
+- The layout meets every target of its table with the locked limits of
+  `signoff/avesta_edr_compact.limits.toml`, and sign-off of run 022 passed
+  every check but the record, which the recording run fills.
+- The mean `clk` arrival stays within 6.5 ps of release 1.1 at SS and FF,
+  after the clock gates were sized (run 022, section 4).
+- The spares are designed in and tied before placement, and the CI flow
+  through global placement finds no unconstrained endpoint.
+- The views of release 2.0 pass their check and fail it on altered copies;
+  `make handoff` still gives views 1.4.1 of release 1.4.
+
+Release 2.0, open:
+
+- Sign-off's drop analysis needs routed wires, so the drop was judged on the
+  routed layout before the ECO (1.29%), not on the placed database.
+- The spares take 2.7% of the placed cells, over the 2% aimed at: the
+  narrow strips of the compact outline need 62 groups for a reach of 16 um.
+- The edge detector is not held to the north-west as the review planned; an
+  inclusive region for it lost 41 ps of setup, so the placement stays free
+  and its region densities are reported (Floorplan, section 16.4).
+- The model writer can order the timing groups of a pin differently from
+  run to run (run 022, section 8), so a rebuild of the models may differ in
+  order, not in content.
+
 
 Release 1.3 (first made at commit f036bb3, run 016) places 672 spare cells in 48 groups of
 14 in the free sites of the routed layout of release 1.2, by a scripted ECO
@@ -205,9 +283,14 @@ and mutants and the release 1.0 bench on the patched RTL, for release 1.2 the
 internal checks and the bench of its sources and its layout through placement
 with the flow checks and the early sign-off, and for releases 1.3 and 1.4 both
 patches applied, the twelve bench runs of release 1.4 at 909 ps with the
-internal checks, and the spare check's failing case. The steps of releases
-1.1 and 1.2 run in a second lane beside those of release 1.0, and those of
-releases 1.3 and 1.4 with the bench at four orientations in a third. On a
+internal checks, and the spare check's failing case, and for release 2.0
+the spare table, its flow through global placement with the flow checks
+(no unconstrained endpoint, spares included), the equivalence of that
+netlist to the release 1.4 sources, the early sign-off, the bench with the
+lock, and the floorplan and scan check of its placed layout with its
+failing case. The steps of releases 1.1 and 1.2 run in a second lane beside
+those of release 1.0, those of releases 1.3 and 1.4 with the bench at four
+orientations in a third, and those of release 2.0 in a fourth. On a
 clean clone of commit ce7225d, with an empty home folder, it gave 23 passed
 and 0 failed in 13.5 minutes (15.9 minutes on 42a783b). With the orientation bench in the first lane, a clean clone of
 3769afb took 21.2 minutes, over the 20-minute aim.
@@ -222,9 +305,13 @@ project's checks, `spare-scripts`), compares the final layouts of releases
 1.0 to 1.3 with their released checksums (`release-layouts`), and makes
 release 1.4 (`signoff-metal`: the patched sources, their synthesis, the
 cone's synthesis, the change on release 1.3 once its checksum is found, the
-whole sign-off of `signoff/avesta_edr_metal.toml` and `metal-scripts`). With
-`RECORD_RUN=N` it records the figures of all five in `runs/signoff.csv`, and
-without it they are compared with that file. `make handoff` writes the views
+whole sign-off of `signoff/avesta_edr_metal.toml` and `metal-scripts`), and
+last release 2.0 (`signoff-compact`: its synthesis, layout and two ECO
+rounds, the whole sign-off of `signoff/avesta_edr_compact.toml` and
+`compact-scripts`) and compares its final DEF and GDS with their recorded
+checksums (`compact-release-layout`). With `RECORD_RUN=N` it records the
+figures of all six in `runs/signoff.csv`, and without it they are compared
+with that file. `make handoff` writes the views
 of release 1.4 for chip integration, views 1.4.1, and `make check-views`
 checks them (Integration Notes, sections 2 and 12); `make
 check-views-selftest` must see the check fail on altered views.
@@ -237,7 +324,13 @@ Other targets: `synth`, `place`, `cts`, `route`, `layout`, `eco`,
 `spare-check`, `spare-check-selftest`, `spare-check-case`,
 `spare-names-selftest`, `hold-ends`, `hold-ends-selftest`,
 `release-layouts-selftest`, `metal-source`, `metal-synth`, `metal-gates`,
-`metal-start`, `metal-layout`, `metal-internal-checks`, `metal-pictures`.
+`metal-start`, `metal-layout`, `metal-internal-checks`, `metal-pictures`,
+`compact-synth`, `compact-place`, `compact-layout`, `compact-reports`,
+`compact-timing-placed`, `compact-clock-report`, `compact-check-floorplan`,
+`compact-check-floorplan-selftest`, `compact-spare-table`,
+`compact-spare-check`, `compact-spare-check-selftest`,
+`compact-release-layout-selftest`, `compact-pictures`, `compact-handoff`,
+`compact-check-views`, `compact-check-views-selftest`.
 Results go to `build/`.
 
 The project needs the installed `signoff` command, which is its sign-off,
@@ -257,9 +350,9 @@ The folders are listed below.
 | `tb/` | reference model, testbench and internal checks |
 | `tests/` | further tests (four orientations, scan shift, reset, clone merge, release 1.0 bench log, spare check case) |
 | `constraints/` | SDC by mode, and the constraints of the changed logic of releases 1.1 and 1.4 |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO, view scripts, the release 1.1 change, the spare plan and stage of release 1.3 and the metal change of release 1.4 |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, ECO, view scripts, the release 1.1 change, the spare plan and stage of release 1.3 and the metal change of release 1.4; `flow/compact/` the settings, hooks and spare table of release 2.0 |
 | `tools/` | synthesis scripts, tool make includes and tool notes |
-| `scripts/` | the project's checks and reports (the spare check among them), and the make includes of releases 1.1 to 1.4 and the hand-off |
+| `scripts/` | the project's checks and reports (the spare check among them), and the make includes of releases 1.1 to 1.4 and 2.0 and the hand-off |
 | `signoff/` | sign-off configurations, locked limits and pending list |
 | `doc/` | specification, interface, floorplan, clock tree, constraints, verification, test, integration, review, spare table |
 | `runs/` | run table, run records, per-stage tables, clone records, hold-buffer and hold-end tables, recorded sign-off figures |
