@@ -33,6 +33,23 @@ avesta_edr_1g1,setup_slack_ns,0.029958
 avesta_edr_1g1,synth_cells,27261
 avesta_edr_1g1,timed_endpoints,41448
 avesta_edr_1g1,wire_length_um,226001
+avesta_edr_compact,bench_latency_clocks,24
+avesta_edr_compact,bench_line_clocks,288
+avesta_edr_compact,bench_steady_end_ns,20203
+avesta_edr_compact,bench_steady_start_ns,1354
+avesta_edr_compact,cell_area_um2,5286.4
+avesta_edr_compact,core_area_um2,18945.4
+avesta_edr_compact,die_area_um2,20171.5
+avesta_edr_compact,excepted_endpoints,3844
+avesta_edr_compact,exceptions,29
+avesta_edr_compact,hold_slack_ns,0.003187
+avesta_edr_compact,max_delays_ns,16.909
+avesta_edr_compact,period_ns,0.909
+avesta_edr_compact,power_mw,72.4906
+avesta_edr_compact,setup_slack_ns,0.065342
+avesta_edr_compact,synth_cells,27350
+avesta_edr_compact,timed_endpoints,41448
+avesta_edr_compact,wire_length_um,206653
 avesta_edr_eco,bench_latency_clocks,24
 avesta_edr_eco,bench_line_clocks,288
 avesta_edr_eco,bench_steady_end_ns,22139
