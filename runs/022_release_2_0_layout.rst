@@ -154,7 +154,7 @@ ECO, two rounds            +25.0         +3.6          0             31,795
 ==========
 
 Sign-off passed every check of the last layout but ``record``, which needs
-a run with ``--record`` (run 023):
+a run with ``--record``:
 
 .. code-block:: text
 
@@ -164,6 +164,23 @@ a run with ``--record`` (run 023):
    PASS  goals        5 of 5 items passed, 0 s
    ERROR record       0 of 1 items passed, 0 s
    SIGNOFF FAIL avesta_edr_compact (not signed off): 29 passed; failed: record
+
+The same run with ``--record`` then wrote the figures to
+``runs/signoff.csv`` and passed:
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS avesta_edr_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+With that row committed (commit 7565d9f), the release sign-off, ``signoff
+run signoff/avesta_edr_compact.toml --release``, passed on the same layout
+with nothing open, in 21.1 minutes:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS avesta_edr_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The figures are listed below.
 

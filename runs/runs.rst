@@ -35,7 +35,7 @@ Run  Commit   Stage reached               WNS (ps)    TNS (ps)  Hold      Overfl
 019  965d412  1.3 release, PASS           +29.9       0         +2.5 FF   0         0    31626  23,845 core
 020  965d412  1.4 release, PASS           +29.9       0         +2.5 FF   0         0    31626  23,845 core
 021  96f1d5c  1.4 views 1.4.1, checked    +29.9       0         +2.5 FF   0         0    31626  23,845 core
-022  b46bee6  2.0 compact, sign-off       +65.3       0         +3.2 FF   0         0    31795  18,945 core
+022  b46bee6  2.0 compact, release PASS   +65.3       0         +3.2 FF   0         0    31795  18,945 core
 ===  =======  ==========================  ==========  ========  ========  ========  ===  =====  ===================
 
 The cell counts exclude tap cells, fill and macros. Run 001's slack is the

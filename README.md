@@ -80,8 +80,9 @@ Release 2.0's targets and results are listed below, from run 022.
 Release 2.0, closed:
 
 - The layout meets every target of its table with the locked limits of
-  `signoff/avesta_edr_compact.limits.toml`, and sign-off of run 022 passed
-  every check but the record, which the recording run fills.
+  `signoff/avesta_edr_compact.limits.toml`: SIGNOFF PASS with its figures
+  recorded (29 checks), and the release sign-off (`--release`) passed with
+  nothing open (30 checks), both on the layout of run 022.
 - The mean `clk` arrival stays within 6.5 ps of release 1.1 at SS and FF,
   after the clock gates were sized (run 022, section 4).
 - The spares are designed in and tied before placement, and the CI flow
