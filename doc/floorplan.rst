@@ -740,7 +740,7 @@ Strip beside the line buffers  8.950       what the core width leaves
 The rows keep the halo of 1.08 um from every macro edge, as in section 4.
 A frame channel serves 296 inputs of four macros. At five hold buffers an
 input (BUFx2, 0.0729 um2) they take 107.9 um2 of the 5.72 x 88.56 um of
-rows in the channel (506.6 um2), 21 %, against 22 % for a pair of the
+rows in the channel (506.9 um2), 21 %, against 22 % for a pair of the
 released band, so the width holds. The four rows between the two pairs of
 a block are kept as rows and take spare groups (section 16.7).
 
@@ -859,7 +859,7 @@ Region                                   Limit (um)   Worst (um)
 Register file and bridge                 16           14.3
 Stripe control                           16           10.6
 Fill control (previous, next)            16           14.1, 14.7
-Every other unit                         20           16.6
+Every other unit                         20           16.5
 =======================================  ===========  ===========
 
 16.8 Clock Tree

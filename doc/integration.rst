@@ -920,7 +920,7 @@ boundary as for release 1.4.
 -----------
 
 Release 2.0 carries 62 spare groups of the release 1.3 mix from the start,
-868 cells, with every logic cell within 16.6 um of an unused spare of each
+868 cells, with every logic cell within 16.5 um of an unused spare of each
 kind and within 14.7 um in the register file, the bridge and the stripe and
 fill control. ``flow/compact/spare_cells.csv`` lists every spare cell with
 its group, kind, master, place and tie net. A metal-only change takes them

@@ -71,15 +71,17 @@ Plan                                  Groups  Close (um)   All (um)
 ====================================  ======  ===========  ===============
 Lattice, 9.72 um                      52      29.2         29.2
 Cover at 14 um, every eighth row      55      18.4         21.0
-Cover at 14 um, every fourth row      61      16.7         17.7
+Cover at 14 um, every fourth row      61      16.6         17.2
 Cover at 13 um, every fourth row      62      14.7         16.5
 Cover at 12.5 um, every fourth row    71      14.9         16.2
 ====================================  ======  ===========  ===============
 
-Sampling every eighth row missed the four rows between the pairs of a block,
+From the third plan on, a group's cells take free sites within two rows of
+the centre instead of one, which keeps them closer together. Sampling every
+eighth row missed the four rows between the pairs of a block,
 where cells stood 21 um from a spare. The cover at 13 um is the plan: 62
 groups, 868 cells. On the final layout the worst reach is 14.7 um in the
-close regions and 16.6 um elsewhere, and ``make compact-spare-check``
+close regions and 16.5 um elsewhere, and ``make compact-spare-check``
 passes. No spare pin floats at any stage, and the CI flow checks found no
 unconstrained endpoint.
 

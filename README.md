@@ -68,7 +68,7 @@ Release 2.0's targets and results are listed below, from run 022.
 | Static IR drop | <= 2% per rail | 1.29% (9.05 mV) | sign-off |
 | Routing | signals M2 to M7, supply M8 and M9 | 0 router violations, DRC and LVS pass | sign-off |
 | SLVT share | <= 32% of cells | 14.3% | `scripts/vt_share.py` |
-| Spares | about 2% of placed cells, every kind within about 20 um (16 um close) | 868 in 62 groups (2.7%), worst reach 16.6 um, 14.7 um close | `make compact-spare-check` |
+| Spares | about 2% of placed cells, every kind within about 20 um (16 um close) | 868 in 62 groups (2.7%), worst reach 16.5 um, 14.7 um close | `make compact-spare-check` |
 | Function, latency, throughput | release 1.4 bit for bit, 24 clocks, 288 clocks per line | bench 12 runs at 909 ps, equivalence to the release 1.4 sources | sign-off |
 | Interpolator and blender stages | within 272.7 ps (30% of 909 ps) | 77.8 ps spread | `runs/stage_table_2.0.rst` |
 | Hold buffers by class | -- | 1,721: 586 SRAM data, 460 register to register, 275 scan shift, 272 input port | `runs/hold_buffers_2.0.rst` |
