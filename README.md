@@ -292,8 +292,10 @@ lock, and the floorplan and scan check of its placed layout with its
 failing case. The steps of releases 1.1 and 1.2 run in a second lane beside
 those of release 1.0, those of releases 1.3 and 1.4 with the bench at four
 orientations in a third, and those of release 2.0 in a fourth. On a
-clean clone of commit ce7225d, with an empty home folder, it gave 23 passed
-and 0 failed in 13.5 minutes (15.9 minutes on 42a783b). With the orientation bench in the first lane, a clean clone of
+clean clone of commit cec78f2, with an empty home folder, it gave 30 passed
+and 0 failed in 13.2 minutes, 11.5 of them in the lane of release 2.0, while
+a clean `make signoff` ran beside it (23 steps in 13.5 minutes on ce7225d
+before release 2.0). With the orientation bench in the first lane, a clean clone of
 3769afb took 21.2 minutes, over the 20-minute aim.
 
 `make signoff` rebuilds release 1.0 from the RTL to the GDS, extracts it with
