@@ -627,3 +627,28 @@ unchanged.
 The correction is part of the sources of release 1.4 alone. Releases 1.2
 and 1.3 keep the locked bench, so the miss of ``+test=core_reset`` at a
 909 ps bench clock stays listed for both (section 10.3).
+
+12 Release 2.0
+==============
+
+Release 2.0 has the function of release 1.4: its sign-off reads the
+design description of release 1.4, so the bench runs all twelve runs at
+909 ps on the patched sources, and equivalence, the netlist simulation and
+the mutants take the synthesis of those sources. The project's own checks
+run on its layout by ``make compact-scripts``, as listed below with the
+results of run 022.
+
+==================================  ==============================================  ========
+Check                               Object                                          Result
+==================================  ==============================================  ========
+Internal checks, twelve runs        release 1.4 sources, 909 ps                     pass
+Scan shift through every chain      sign-off's netlist of the final layout, the     pass
+                                    124 unused spare flops left out by name
+Four-state reset run                RTL and synthesized netlist, idle data 0 and X  pass
+Floorplan and scan check            final layout, 7,889 scan flops on chains        pass
+Spare check with reach by region    final layout                                    pass
+==================================  ==============================================  ========
+
+The CI lane of release 2.0 proves the netlist of its global placement equal
+to the release 1.4 sources and runs the bench with the lock check
+(README, Building and testing).
