@@ -30,7 +30,7 @@ that release 1.4 changed in [change_1_4.png](doc/pictures/change_1_4.png).
 
 ![Routed layout of release 2.0](doc/pictures/release_2_0.png)
 
-Release 2.0 (layout commit b46bee6, run 022) lays the release 1.4 sources,
+Release 2.0 (layout commit b46bee6, run 022, rebuilt in run 023) lays the release 1.4 sources,
 synthesized at 909 ps, out anew in a die of 168.264 x 119.880 um (20,171.5
 um2, under the locked ceiling of 20,172.8 um2), with the pins on the same
 edges in the same order (Floorplan, section 16; Integration Notes, section
@@ -50,7 +50,10 @@ compact-layout`, `make signoff-compact`), and the level signs off with
 `signoff/avesta_edr_compact.toml`. The spares are drawn in
 [spares_2_0.png](doc/pictures/spares_2_0.png).
 
-Release 2.0's targets and results are listed below, from run 022.
+Release 2.0's targets and results are listed below, from run 022, whose
+layout and sign-off figures run 023 rebuilt unchanged. The commits after
+b46bee6 change only documents, records, tool notes, the view scripts and
+the CI steps of the floorplan check.
 
 | Target | Limit | Release 2.0 | Source |
 |---|---|---|---|
@@ -83,6 +86,11 @@ Release 2.0, closed:
   `signoff/avesta_edr_compact.limits.toml`: SIGNOFF PASS with its figures
   recorded (29 checks), and the release sign-off (`--release`) passed with
   nothing open (30 checks), both on the layout of run 022.
+- Run 023 (`make signoff RECORD_RUN=023` on a clean clone of b46bee6,
+  202.4 minutes with other work beside it) gave SIGNOFF PASS on all six
+  configurations, rebuilt releases 1.0 to 1.4 with their run 018 checksums
+  and release 2.0 byte for byte (final DEF `509e84a7a7e33f8e`, GDS
+  `4371abd455cf72d3` without dates), and every project script passed.
 - The mean `clk` arrival stays within 6.5 ps of release 1.1 at SS and FF,
   after the clock gates were sized (run 022, section 4).
 - The spares are designed in and tied before placement, and the CI flow
