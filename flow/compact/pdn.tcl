@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # About the released current flows in 80 % of the area, so the straps stand
 # at 8.64 um instead of 10.80 um (four macro grid steps). The drop along the
 # way down from M9 falls with the square of the pitch, and the narrower die
-# still holds 18 M9 pin straps a supply.
+# holds 19 M9 and 13 M8 pin straps a supply.
 set pitch 8.64
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.600 -pitch $pitch -offset 2.16
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.480 -pitch $pitch -offset 2.16
