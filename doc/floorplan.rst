@@ -809,8 +809,11 @@ density. The drop is set by the way down from the M9 pins, which falls with
 the square of the strap pitch, so every strap layer from M5 to M9 stands at
 8.64 um (four macro grid steps) instead of 10.80 um, with the widths and
 spacings of section 6. The first strap is 2.16 um from the core edge on M5
-and M6 and 4.32 um on M7 to M9. The narrower die holds 19 M9 pin straps a
-supply, against 15 at the released pitch. The grid takes about 4 % of the
+and M6 and 4.32 um on M7 to M9. The narrower die holds 19 M9 and 13 M8
+pin straps of each supply, where the released pitch would have left 15 M9
+straps. Each ``VSS`` strap stands 3.2 um (one width and one spacing) west of
+or below its ``VDD`` strap, and the last ``VDD`` strap still fits inside the
+core, so both supplies have the same count. The grid takes about 4 % of the
 M5 tracks, 8 % of the M6 tracks and 15 % of the M7 tracks in the core, and
 the macro straps of section 6 are unchanged. Sign-off's drop analysis reads
 the power of the workload on extracted wires, and its extraction refuses a
@@ -823,11 +826,15 @@ Figure                            Routed, before the ECO  Final
 ================================  ======================  ==================
 Static IR drop, worst rail        1.29 % (9.05 mV)        1.29 % (9.05 mV)
 Power of the workload at 909 ps   72.5 mW                 72.5 mW
-M9 pin straps a supply            19                      19
+M9 pin straps, ``VDD`` / ``VSS``  19 / 19                 19 / 19
+M8 pin straps, ``VDD`` / ``VSS``  13 / 13                 13 / 13
 ================================  ======================  ==================
 
-Both come from run 022. The drop is 1.29 % against 1.60 % for release 1.4
-and the limit of 2 %.
+The drop and the power come from run 022, and the strap counts from run
+024, which counted the pins of both DEFs of run 022 and of the LEF of its
+views. The drop is 1.29 % against 1.60 % for release 1.4 and the limit of
+2 %. Release 1.4 has 17 M9 and 12 M8 pin straps of each supply (run 024,
+on the final DEF of run 018).
 
 16.7 Spare Cells
 ----------------
