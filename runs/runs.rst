@@ -37,6 +37,7 @@ Run  Commit   Stage reached               WNS (ps)    TNS (ps)  Hold      Overfl
 021  96f1d5c  1.4 views 1.4.1, checked    +29.9       0         +2.5 FF   0         0    31626  23,845 core
 022  b46bee6  2.0 compact, release PASS   +65.3       0         +3.2 FF   0         0    31795  18,945 core
 023  b46bee6  clean rebuild, PASS         +65.3       0         +3.2 FF   0         0    31795  18,945 core
+024  ba2e037  2.0 rebuilt, PASS           +65.3       0         +3.2 FF   0         0    31795  18,945 core
 ===  =======  ==========================  ==========  ========  ========  ========  ===  =====  ===================
 
 The cell counts exclude tap cells, fill and macros. Run 001's slack is the
@@ -66,7 +67,9 @@ layout's figures. Run 022 made release 2.0, the compact derivative, in a
 new outline of 18,945 um2 of core, and its row gives its own sign-off
 figures. Run 023 rebuilt all six releases from a clean clone (releases 1.0
 to 1.4 and 2.0 byte for byte), and its row gives release 2.0's figures,
-which equal run 022's. The per-stage tables (``stage_table_1.4.rst``,
+which equal run 022's. Run 024 counted the supply straps by supply and rebuilt
+release 2.0 after a comment change in its grid script, in the working build
+and from its synthesis in a clean clone, to the same DEF, GDS and figures. The per-stage tables (``stage_table_1.4.rst``,
 ``_1.3`` and ``_1.2`` for releases 1.4, 1.3 and 1.2, ``stage_table.rst`` for
 release 1.1, ``stage_table_1.0.rst`` for release 1.0, ``_2.0`` for release
 2.0), the clone records and hold-buffer tables (``_1.2`` for release 1.2,
