@@ -651,4 +651,4 @@ Spare check with reach by region    final layout                                
 
 The CI lane of release 2.0 proves the netlist of its global placement equal
 to the release 1.4 sources and runs the bench with the lock check
-(README, Building and testing).
+(Releases, section 8.1).

@@ -27,7 +27,7 @@ Run 008: Release Sign-Off
 
 The report marks the run as a release run with nothing left out. The record
 check found every recorded figure within 2 % of run 006, whose figures the
-README gives. The checks that do not apply have no object in this block: no
+Releases document gives in section 1.2. The checks that do not apply have no object in this block: no
 ECO freeze is configured, the kit has no antenna rules, no view is committed
 for rebuilding, the block holds no hardened partition, and the project lists
 no faults of its own.

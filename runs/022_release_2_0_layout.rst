@@ -194,7 +194,7 @@ Placed cells (no taps or fillers)          31,795, of them 868 spares
 Setup slack at SS, func / shift            +65.3 / +170.0 ps
 Hold slack at FF, func and shift           +3.2 ps
 Hold slack at SS                           +12.8 ps
-Clock insertion, skew (sign-off)           231.8 ps, 29.2 ps
+Clock latency (mean), skew (sign-off)      231.8 ps, 29.2 ps
 Static IR drop, worst rail                 1.29 % (9.05 mV)
 Power of the workload at 909 ps            72.5 mW (macros 55.2 mW)
 SLVT share of placed cells                 14.3 %
