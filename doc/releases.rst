@@ -403,9 +403,14 @@ The frozen table of ``signoff/avesta_edr_metal.toml`` starts from release
 order, the outline and the M8, V8 and M9 layers. Its goals are at most 54
 rerouted nets and at least +2 ps of hold. Run 018 (``make signoff
 RECORD_RUN=018`` from a clean clone of commit 965d412, 155.3 minutes) gave
-SIGNOFF PASS on releases 1.0 to 1.4 with every project script passing, and
-its final DEF of release 1.4 has sha256 ``dad1382b9d022bfc``. Run 020 passed
-the release sign-off of release 1.4 with 30 checks and nothing open.
+SIGNOFF PASS on releases 1.0 to 1.4, with the locked limits, the released
+RTL, the bench and the release 1.1 patch under the lock, and every project
+script passed. Its final DEF of release 1.4 has sha256 ``dad1382b9d022bfc``
+(runs 020 and 023). Run 020 passed the release sign-off of release 1.4 with
+30 checks and nothing open. The later commits leave the sources, scripts and
+settings of releases 1.0 to 1.4 as they were or change them with defaults
+that keep their stage keys, and run 023 rebuilt all five to the same
+checksums.
 
 5.2 Targets and Results
 -----------------------
@@ -565,7 +570,9 @@ off with its figures recorded (29 checks) and passed the release sign-off
 signoff RECORD_RUN=023`` on a clean clone of b46bee6, 202.4 minutes) gave
 SIGNOFF PASS on all six configurations and rebuilt release 2.0 byte for
 byte. Run 024 rebuilt release 2.0 after the comment of its grid script was
-corrected, with the same checksums.
+corrected, with the same checksums. The other commits after b46bee6 change
+documents, records, tool notes, the view scripts and the CI steps of the
+floorplan check.
 
 7.2 Targets and Results
 -----------------------
@@ -692,11 +699,16 @@ Lane  Steps
 ====  =================================================================================
 
 The sources of releases 1.3, 1.4 and 2.0 are made once before the lanes. On
-a clean clone of commit cec78f2 with an empty home folder, ``make ci`` gave
-30 passed and 0 failed in 13.2 minutes, while a clean ``make signoff`` ran
-beside it. With the orientation bench in the first lane, a clean clone of
+a clean clone of commit 01d7bae with an empty home folder and nothing else
+running, ``make ci`` gave 30 passed and 0 failed in 11.7 minutes (702 s).
+The longest steps were the early sign-off of release 2.0 (348 s), the
+orientation bench (355 s), the early sign-off of release 1.2 (319 s) and
+that of release 1.0 (311 s), and the lane of release 2.0 took 9.8 minutes.
+On a clean clone of cec78f2, ``make ci`` gave 30 passed in 13.2 minutes
+while a clean ``make signoff`` ran beside it. With the orientation bench in the first lane, a clean clone of
 3769afb took 21.2 minutes, over the 20-minute aim, which is why it runs in
-the third lane. The README gives the time of the last clean run.
+the third lane. Before release 2.0, on a clean clone of ce7225d, 23 steps
+took 13.5 minutes. The README gives the time of the last clean run.
 
 8.2 Sign-off of Every Release
 -----------------------------
@@ -739,8 +751,9 @@ Release       Targets
 ============  ==================================================================================
 1.0           ``synth``, ``floorplan``, ``place``, ``cts``, ``grt``, ``route``, ``final``,
               ``layout``, ``eco``, ``timing-placed``, ``clock-report``, ``stage-table``,
-              ``clone-record``, ``hold-table``, ``picture``, ``picture-final``, ``ci-flow``,
-              ``equivalence``, ``check-floorplan``, ``scan-shift``, ``reset-x``,
+              ``clone-netlist``, ``clone-layout``, ``clone-record``, ``hold-table``,
+              ``picture``, ``picture-final``, ``ci-flow``, ``equivalence``,
+              ``check-floorplan``, ``check-floorplan-def``, ``scan-shift``, ``reset-x``,
               ``internal-checks``, ``bench-runs``, ``signoff-scripts``, ``signoff``, ``ci``
 1.1           ``eco-source``, ``eco-synth``, ``eco-gates``, ``eco-change``, ``eco-layout``,
               ``eco-release-bench``, ``eco-picture``, ``eco-scripts``, ``signoff-eco``
@@ -772,3 +785,35 @@ copy: ``check-floorplan-selftest``, ``scan-shift-selftest``,
 ``release-layouts-selftest``, ``check-views-selftest``,
 ``compact-check-floorplan-selftest``, ``compact-spare-check-selftest``,
 ``compact-release-layout-selftest`` and ``compact-check-views-selftest``.
+
+8.4 Repository
+--------------
+
+The folders of the repository are listed below.
+
+=================  ==============================================================================
+Folder             Contents
+=================  ==============================================================================
+``rtl/``           SystemVerilog RTL of release 1.0, one module per file
+``eco/``           the release 1.1 patch, the release 1.4 patches (``clamping.patch``,
+                   ``bench_timing.patch``) and the design descriptions of releases 1.1, 1.2
+                   and 1.4
+``models/``        behavioural models of the two SRAM macros
+``tb/``            reference model, testbench and internal checks
+``tests/``         further tests (four orientations, scan shift, reset, clone merge, release
+                   1.0 bench log, spare check case)
+``constraints/``   SDC by mode, and the constraints of the changed logic of releases 1.1 and
+                   1.4
+``flow/``          floorplan, pins, macros, power grid, scan, clock tree, ECO, view scripts, the
+                   release 1.1 change, the spare plan and stage of release 1.3, the metal
+                   change of release 1.4 and the pictures. ``flow/compact/`` holds the
+                   settings, hooks and spare table of release 2.0
+``tools/``         synthesis scripts, tool make includes and tool notes
+``scripts/``       the project's checks and reports (the spare check among them), and the make
+                   includes of releases 1.1 to 1.4 and 2.0 and the hand-off
+``signoff/``       sign-off configurations, locked limits and pending list
+``doc/``           specification, interface, floorplan, clock tree, constraints, verification,
+                   test, integration, review, spare table, releases
+``runs/``          run table, run records, per-stage tables, clone records, hold-buffer and
+                   hold-end tables, recorded sign-off figures
+=================  ==============================================================================

@@ -97,9 +97,9 @@ The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 sign-off's bench, coverage and mutants, the flow through global placement
 with its checks and the early sign-off for releases 1.0, 1.2 and 2.0, the
 equivalence of the placed netlists of releases 1.0 and 2.0, and the
-project's own checks with their failing cases, in four lanes. On a
-clean clone of cec78f2 with an empty home folder it gave 30 passed, 0
-failed in 13.2 minutes.
+project's own checks with their failing cases, in four lanes. On a clean
+clone of 01d7bae with an empty home folder it gave 30 passed, 0 failed in
+11.7 minutes.
 
 `make signoff` rebuilds releases 1.0 to 2.0 from the RTL to the GDS, ECOs
 included, runs the whole sign-off and the project's scripts on each, and
