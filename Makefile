@@ -456,6 +456,7 @@ include scripts/limited.mk
 include scripts/grade.mk
 include scripts/spare.mk
 include scripts/metal.mk
+include scripts/drop.mk
 include scripts/handoff.mk
 include scripts/compact.mk
 include scripts/compact_views.mk
