@@ -348,7 +348,7 @@ $(LAYOUT)/final.png: $(LAYOUT)/final.def
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of releases 1.0 to 1.4 and 2.0, one after the other. Each
+# The whole sign-off of releases 1.0 to 1.5, 2.0 and 2.1, one after the other. Each
 # reads the files under build/ that its configuration names, and takes up to
 # 30 GB, so it is refused in continuous integration.
 # With RECORD_RUN set, the run writes its figures to runs/signoff.csv and the
@@ -371,6 +371,8 @@ signoff: layout
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-metal || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-compact || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-release-layout || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-drop || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-compact-drop || status=1; \
 	exit $$status
 
 # Final DEF checksums of the released layouts, from runs 006, 009 and 014,

@@ -15,12 +15,13 @@ COMPACT_SIGNOFF = $(BUILD)/signoff/avesta_edr_compact
 COMPACT_FLOW    = flow/compact/config.mk
 COMPACT_SPARES  = flow/compact/spare_cells.csv
 
+COMPACT_HOOKS = FLOORPLAN_SCRIPTS="flow/compact/floorplan.tcl flow/scan_swap.tcl flow/compact/macros.tcl flow/compact/pins.tcl" \
+                PDN_SCRIPTS="flow/compact/pdn.tcl flow/compact/spares.tcl" \
+                GLOBAL_SCRIPTS="flow/write_views.tcl flow/compact/scan_chains.tcl flow/scan_stitch.tcl" \
+                CHECK_FLOORPLAN_TCL=scripts/check_floorplan_compact.tcl
+
 COMPACT_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(METAL_RTL)" \
-                 $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_FLOW) \
-                 FLOORPLAN_SCRIPTS="flow/compact/floorplan.tcl flow/scan_swap.tcl flow/compact/macros.tcl flow/compact/pins.tcl" \
-                 PDN_SCRIPTS="flow/compact/pdn.tcl flow/compact/spares.tcl" \
-                 GLOBAL_SCRIPTS="flow/write_views.tcl flow/compact/scan_chains.tcl flow/scan_stitch.tcl" \
-                 CHECK_FLOORPLAN_TCL=scripts/check_floorplan_compact.tcl
+                 $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_FLOW) $(COMPACT_HOOKS)
 
 # -----------------------------------------------------------------------------
 # Synthesis

@@ -1,23 +1,25 @@
 # =============================================================================
-# drop.mk : release 1.5, errors acted on from the next edge, metal only
+# drop.mk : releases 1.5 and 2.1, errors acted on from the next edge
 # =============================================================================
 
-# Release 1.5 is release 1.4 with the stream and fill errors passed between
-# the stripe sequencer and the fill controllers in the clock of the error,
-# and the fill windows judged at their closing read. The change is mapped
-# onto spare cells of release 1.3 that release 1.4 left unused, and only the
-# changed nets are routed, so its base layers are those of release 1.3. Its
-# sources, netlist, layout and sign-off live under DROP_BUILD.
+# Releases 1.5 and 2.1 are releases 1.4 and 2.0 with the stream and fill
+# errors passed between the stripe sequencer and the fill controllers in the
+# clock of the error, and the fill windows judged at their closing read
+# (eco/drop_timing.patch). Both are new layouts of the patched sources at
+# 909 ps: release 1.5 by the flow of release 1.2 in the die of release 1.4,
+# with spare groups placed after routing as in release 1.3, and release 2.1
+# by the flow of release 2.0. The metal-only change that was tried first
+# (flow/drop_timing_eco.tcl) missed setup by 87.7 ps and is not built here.
 DROP_BUILD   = $(BUILD)/drop
 DROP_SOURCE  = $(DROP_BUILD)/src
 DROP_RTL     = $(addprefix $(DROP_SOURCE)/,$(RTL_FILES))
 DROP_NETLIST = $(DROP_BUILD)/synth/avesta_edr.v
 DROP_LAYOUT  = $(DROP_BUILD)/layout
-DROP_WORK    = $(abspath $(DROP_LAYOUT))/flow
 DROP_CONFIG  = signoff/avesta_edr_drop.toml
 DROP_SIGNOFF = $(BUILD)/signoff/avesta_edr_drop
 DROP_PATCH   = eco/drop_timing.patch
 DROP_DESIGN  = eco/design_drop.json
+DROP_SPARES  = flow/drop_spare_cells.csv
 
 DROP_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(DROP_RTL)" \
               $(MAKE) --no-print-directory BUILD=$(DROP_BUILD) FLOW_CONFIG=$(GRADE_FLOW)
@@ -34,7 +36,6 @@ $(DROP_SOURCE)/patched: $(METAL_SOURCE)/patched $(DROP_PATCH)
 	patch -p1 --quiet --no-backup-if-mismatch -d $(DROP_SOURCE) < $(DROP_PATCH)
 	touch $@
 
-# The patched RTL's own synthesis, which equivalence compares the layout with
 $(DROP_NETLIST): $(DROP_SOURCE)/patched tools/synth.tcl $(SYNTH_SDC)
 	$(DROP_MAKE) synth
 
@@ -42,51 +43,204 @@ $(DROP_NETLIST): $(DROP_SOURCE)/patched tools/synth.tcl $(SYNTH_SDC)
 drop-source: $(DROP_SOURCE)/patched
 drop-synth: $(DROP_NETLIST)
 
-# The bench of release 1.5 at 909 ps with the internal checks bound
+# The bench of releases 1.5 and 2.1 at 909 ps with the internal checks bound
 drop-internal-checks: $(DROP_SOURCE)/patched
 	$(DROP_MAKE) internal-checks BENCH_DESIGN=$(DROP_DESIGN)
 
 # -----------------------------------------------------------------------------
-# Layout change
+# Release 1.5 layout
 # -----------------------------------------------------------------------------
 
-# The change starts from the final layout of release 1.4 only when the
-# rebuilt file has the checksum of run 018, with the spares that release 1.4
-# took marked as used
-RELEASE_1_4_DEF ?= dad1382b9d022bfcdeb5840a930cb37683257be874089d56d06705dd2df8808e
+# The flow of release 1.2 with its ECO stage on sign-off's parasitics. The
+# sign-off configuration judges the layout with spares, so the stage variable
+# points it at the layout before them.
+.PHONY: drop-base
+drop-base: $(DROP_NETLIST)
+	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
+	  echo "sign-off reads build/, so run drop-base with BUILD=build"; exit 1; fi
+	$(DROP_MAKE) final
+	signoff run $(DROP_CONFIG) -D stage=layout --only parasitics --out $(DROP_BUILD)/signoff/eco \
+	  -j $(PNR_CORES) > $(DROP_BUILD)/extract.log 2>&1 || { tail -n 20 $(DROP_BUILD)/extract.log; exit 1; }
+	$(DROP_MAKE) eco ECO_PARASITICS=$(DROP_BUILD)/signoff/eco/parasitics
 
-.PHONY: drop-start
-drop-start:
-	@built=$$(sha256sum $(METAL_LAYOUT)/final.def 2>/dev/null | cut -c1-64); \
-	if [ "$$built" = "$(RELEASE_1_4_DEF)" ]; then \
-	  echo "release 1.4: $(METAL_LAYOUT)/final.def sha256 $$(echo $$built | cut -c1-16), as released"; \
-	else \
-	  echo "FAIL  release 1.4: $(METAL_LAYOUT)/final.def sha256 $${built:-missing}, released $(RELEASE_1_4_DEF)"; \
-	  exit 1; \
-	fi
+# Spare groups planned from the final DEF of the new layout, as for release
+# 1.3. The plan must equal the committed table, which the spare stage reads.
+DROP_SPARE_OVERRIDES = GRADE_LAYOUT=$(DROP_LAYOUT) SPARE_BUILD=$(DROP_BUILD)/spare \
+                       SPARE_CELLS=$(DROP_SPARES) SPARE_CONFIG=$(DROP_CONFIG)
 
-DROP_INPUTS = $(METAL_LAYOUT)/final.def $(METAL_LAYOUT)/spares_used.txt $(SPARE_CELLS) \
-              flow/drop_timing_eco.tcl flow/route_held.tcl flow/splice_nets.py flow/def_to_db.tcl \
-              flow/config.mk tools/pnr.mk
+.PHONY: drop-spare-plan drop-layout
+drop-spare-plan:
+	mkdir -p $(DROP_BUILD)/plan
+	python3 flow/spare_plan.py $(DROP_LAYOUT)/final.def --lef $(SPARE_LEFS) --release 1.5 \
+	  --cells $(DROP_BUILD)/plan/spare_cells.csv --table $(DROP_BUILD)/plan/spare_table.rst
+	cmp $(DROP_BUILD)/plan/spare_cells.csv $(DROP_SPARES)
 
-$(DROP_LAYOUT)/change.key: $(DROP_INPUTS) FORCE
-	@mkdir -p $(DROP_LAYOUT)
-	$(call write_key,$(DROP_INPUTS))
+# The spare stage on the layout that drop-base left
+drop-layout:
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-spare-plan
+	$(MAKE) --no-print-directory BUILD=$(BUILD) spare-layout $(DROP_SPARE_OVERRIDES)
 
-$(DROP_LAYOUT)/final.odb: HELD_WORK = $(DROP_WORK)
-$(DROP_LAYOUT)/final.odb: $(DROP_LAYOUT)/change.key
-	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-start
-	rm -rf $(DROP_WORK)
-	mkdir -p $(DROP_WORK)/results/asap7/avesta_edr/drop
-	$(SPARE_FLOW) FLOW_VARIANT=drop run RUN_SCRIPT=$(abspath flow/drop_timing_eco.tcl) RUN_LOG_NAME_STEM=drop \
-	  DROP_START=$(abspath $(METAL_LAYOUT))/final.odb SPARE_CELLS=$(abspath $(SPARE_CELLS)) \
-	  DROP_USED_BEFORE=$(abspath $(METAL_LAYOUT))/spares_used.txt \
-	  DROP_OUTPUT=$(abspath $(DROP_LAYOUT))/changed
-	$(call held_route,drop,$(DROP_LAYOUT)/changed.def,$(DROP_LAYOUT)/changed.nets,$(DROP_LAYOUT)/routed)
-	$(call final_views,drop,$(DROP_LAYOUT)/final)
-	cp $(DROP_LAYOUT)/changed.used $(DROP_LAYOUT)/spares_used.txt
+# -----------------------------------------------------------------------------
+# Release 2.1 layout
+# -----------------------------------------------------------------------------
 
-$(DROP_LAYOUT)/final.def $(DROP_LAYOUT)/final.gds: $(DROP_LAYOUT)/final.odb ;
+# The outline, hooks and settings of release 2.0 with the patched sources,
+# then the two ECO rounds of release 2.0 on sign-off's parasitics
+COMPACT_DROP_BUILD   = $(BUILD)/compact_drop
+COMPACT_DROP_NETLIST = $(COMPACT_DROP_BUILD)/synth/avesta_edr.v
+COMPACT_DROP_LAYOUT  = $(COMPACT_DROP_BUILD)/layout
+COMPACT_DROP_RESULTS = $(abspath $(COMPACT_DROP_LAYOUT))/flow/results/asap7/avesta_edr/base
+COMPACT_DROP_CONFIG  = signoff/avesta_edr_compact_drop.toml
+COMPACT_DROP_SIGNOFF = $(BUILD)/signoff/avesta_edr_compact_drop
 
-.PHONY: drop-layout
-drop-layout: $(DROP_LAYOUT)/final.odb
+COMPACT_DROP_MAKE = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(DROP_RTL)" \
+                      $(MAKE) --no-print-directory BUILD=$(COMPACT_DROP_BUILD) FLOW_CONFIG=$(COMPACT_FLOW) \
+                      $(COMPACT_HOOKS)
+
+$(COMPACT_DROP_NETLIST): $(DROP_SOURCE)/patched tools/synth.tcl $(SYNTH_SDC)
+	$(COMPACT_DROP_MAKE) synth
+
+.PHONY: compact-drop-synth compact-drop-layout compact-drop-eco-round compact-drop-spare-table
+compact-drop-synth: $(COMPACT_DROP_NETLIST)
+
+compact-drop-layout: $(COMPACT_DROP_NETLIST)
+	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
+	  echo "sign-off reads build/, so run compact-drop-layout with BUILD=build"; exit 1; fi
+	$(COMPACT_DROP_MAKE) final
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=1
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=2
+
+compact-drop-eco-round:
+	signoff run $(COMPACT_DROP_CONFIG) --only parasitics --out $(COMPACT_DROP_BUILD)/signoff/eco -j $(PNR_CORES) \
+	  > $(COMPACT_DROP_BUILD)/extract_$(ROUND).log 2>&1 || { tail -n 20 $(COMPACT_DROP_BUILD)/extract_$(ROUND).log; exit 1; }
+	$(COMPACT_DROP_MAKE) eco
+
+# The spare groups are placed on the floorplan before any logic cell, so they
+# are those of release 2.0
+compact-drop-spare-table: $(COMPACT_DROP_NETLIST)
+	$(COMPACT_DROP_MAKE) floorplan
+	cmp $(COMPACT_DROP_RESULTS)/spare_cells.csv $(COMPACT_SPARES)
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 1.5
+# -----------------------------------------------------------------------------
+
+DROP_SPARE_LAYOUT = $(DROP_BUILD)/spare/layout
+DROP_SPARE_MAKE   = CLK_PERIOD_PS=$(GRADE_PERIOD_PS) RTL_FILES="$(DROP_RTL)" \
+                      $(MAKE) --no-print-directory BUILD=$(DROP_BUILD)/spare FLOW_CONFIG=$(GRADE_FLOW) \
+                      SYNTH_DIR=$(DROP_BUILD)/synth $(call KEEP_FINAL,$(DROP_SPARE_LAYOUT))
+
+.PHONY: signoff-drop drop-scripts
+signoff-drop:
+	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-base
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-layout
+	status=0; \
+	signoff run $(DROP_CONFIG) $(if $(RECORD_RUN),--record) || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-scripts || status=1; \
+	exit $$status
+
+# The project's scripts on the layout with spares. Its clock arrivals are
+# compared with release 1.1's report at the same corner.
+drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
+	status=0; \
+	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN)" \
+	            "scan-shift SCAN_NETLIST=$(DROP_SPARE_LAYOUT)/final.v SCAN_SPARES=$(abspath $(DROP_SPARES))" \
+	            reset-x \
+	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
+	            "check-floorplan-def CHECK_DEF=$(abspath $(DROP_SPARE_LAYOUT))/final.def CHECK_SPARES=$(abspath $(DROP_SPARES))" \
+	            "stage-table REPORT_SIGNOFF=$(DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_1.5.rst" \
+	            "clone-record REPORT_SIGNOFF=$(DROP_SIGNOFF) CLONE_OUTPUT=$(abspath runs/clone_record_1.5.rst)" \
+	            "hold-table HOLD_PARASITICS=$(DROP_SIGNOFF)/parasitics HOLD_RST=runs/hold_buffers_1.5.rst"; do \
+	  echo "== $$step"; \
+	  $(DROP_SPARE_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
+	done; \
+	echo "== spare groups"; \
+	python3 scripts/check_spares.py $(DROP_SPARE_LAYOUT)/final.def --table $(DROP_SPARES) --lef $(SPARE_LEFS) || status=1; \
+	echo "== threshold-voltage share"; \
+	python3 scripts/vt_share.py $(DROP_SPARE_LAYOUT)/final.def || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Sign-off of release 2.1
+# -----------------------------------------------------------------------------
+
+COMPACT_DROP_SCRIPT_MAKE = $(COMPACT_DROP_MAKE) $(call KEEP_FINAL,$(COMPACT_DROP_LAYOUT))
+
+.PHONY: signoff-compact-drop compact-drop-scripts
+signoff-compact-drop:
+	@if [ -n "$$CI" ]; then echo "signoff is not run in continuous integration"; exit 1; fi
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-layout
+	status=0; \
+	signoff run $(COMPACT_DROP_CONFIG) $(if $(RECORD_RUN),--record) || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-scripts || status=1; \
+	exit $$status
+
+compact-drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
+	status=0; \
+	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN)" \
+	            "scan-shift SCAN_NETLIST=$(COMPACT_DROP_SIGNOFF)/layout/final.v SCAN_SPARES=$(abspath $(COMPACT_SPARES))" \
+	            reset-x \
+	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
+	            "check-floorplan-def CHECK_DEF=$(abspath $(COMPACT_DROP_LAYOUT))/final.def CHECK_SPARES=$(abspath $(COMPACT_SPARES))" \
+	            "stage-table REPORT_SIGNOFF=$(COMPACT_DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_2.1.rst" \
+	            "clone-record REPORT_SIGNOFF=$(COMPACT_DROP_SIGNOFF) CLONE_OUTPUT=$(abspath runs/clone_record_2.1.rst)" \
+	            "hold-table HOLD_PARASITICS=$(COMPACT_DROP_SIGNOFF)/parasitics HOLD_RST=runs/hold_buffers_2.1.rst"; do \
+	  echo "== $$step"; \
+	  $(COMPACT_DROP_SCRIPT_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
+	done; \
+	echo "== spare groups"; \
+	python3 scripts/check_spares.py $(COMPACT_DROP_LAYOUT)/final.def --table $(COMPACT_SPARES) --lef $(SPARE_LEFS) || status=1; \
+	echo "== threshold-voltage share"; \
+	python3 scripts/vt_share.py $(COMPACT_DROP_LAYOUT)/final.def || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+# Both layouts through global placement with the flow checks, and the
+# equivalence of the placed netlists with the patched sources
+.PHONY: drop-ci-flow drop-equivalence compact-drop-ci-flow compact-drop-equivalence
+drop-ci-flow: $(DROP_NETLIST)
+	$(DROP_MAKE) ci-flow
+
+drop-equivalence: $(DROP_NETLIST)
+	$(DROP_MAKE) equivalence NETLIST=$(DROP_LAYOUT)/global.v
+
+compact-drop-ci-flow: $(COMPACT_DROP_NETLIST)
+	$(COMPACT_DROP_MAKE) ci-flow
+
+compact-drop-equivalence: $(COMPACT_DROP_NETLIST)
+	$(COMPACT_DROP_MAKE) equivalence NETLIST=$(COMPACT_DROP_LAYOUT)/global.v
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The views of releases 1.5 and 2.1 are built and checked by the targets of
+# views 1.4.1, each on its layout and its sign-off run, with the release in
+# the name of every file and Liberty library
+DROP_VIEWS = BUILD=$(BUILD) HANDOFF=$(DROP_BUILD)/handoff HANDOFF_WORK=$(DROP_BUILD)/handoff_work \
+             HANDOFF_DEF=$(DROP_SPARE_LAYOUT)/final.def HANDOFF_SIGNOFF=$(DROP_SIGNOFF) \
+             HANDOFF_PERIOD_PS=$(GRADE_PERIOD_PS) HANDOFF_STEM=avesta_edr_1_5 \
+             WORK=$(abspath $(DROP_BUILD))/handoff_work/flow
+
+COMPACT_DROP_VIEWS = BUILD=$(BUILD) HANDOFF=$(COMPACT_DROP_BUILD)/handoff \
+                     HANDOFF_WORK=$(COMPACT_DROP_BUILD)/handoff_work \
+                     HANDOFF_DEF=$(COMPACT_DROP_LAYOUT)/final.def HANDOFF_SIGNOFF=$(COMPACT_DROP_SIGNOFF) \
+                     HANDOFF_PERIOD_PS=$(GRADE_PERIOD_PS) HANDOFF_STEM=avesta_edr_2_1 \
+                     WORK=$(abspath $(COMPACT_DROP_BUILD))/handoff_work/flow
+
+.PHONY: drop-handoff drop-check-views compact-drop-handoff compact-drop-check-views
+drop-handoff:
+	$(MAKE) --no-print-directory $(DROP_VIEWS) handoff
+
+drop-check-views:
+	$(MAKE) --no-print-directory $(DROP_VIEWS) check-views
+
+compact-drop-handoff:
+	$(MAKE) --no-print-directory $(COMPACT_DROP_VIEWS) handoff
+
+compact-drop-check-views:
+	$(MAKE) --no-print-directory $(COMPACT_DROP_VIEWS) check-views

@@ -1,44 +1,40 @@
 # =============================================================================
-# avesta_edr_drop.toml : sign-off of release 1.5, a metal-only change
+# avesta_edr_drop.toml : sign-off of release 1.5, errors acted on at once
 # =============================================================================
 
-# Release 1.5 passes the stream and fill errors on in the clock of the error
-# and judges the fill windows at their closing read, in the metal and via
-# layers of release 1.4 alone (scripts/drop.mk). The bench, equivalence and
-# mutants take the sources of release 1.4 with that change, every bench run
-# clocks clk at 909 ps, and files.synth is the synthesis of those sources.
+# Release 1.5 is a new layout of release 1.4's function with the stream and
+# fill errors passed on in the clock of the error and the fill windows judged
+# at their closing read (scripts/drop.mk). The bench, equivalence and mutants
+# take the sources of release 1.4 with that change, every bench run clocks
+# clk at 909 ps, and files.synth is the synthesis of those sources. The stage
+# variable names the layout judged: the one with spares, or the layout before
+# them (-D stage=layout) for the ECO stage's parasitics.
 include = "signoff/avesta_edr_1g1.limits.toml"
 design  = "eco/design_drop.json"
 
 [vars]
 build = "build"
+stage = "spare/layout"
 
 [files]
 synth = "$build/drop/synth/avesta_edr.v"
-def   = "$build/drop/layout/final.def"
-gds   = "$build/drop/layout/final.gds"
+def   = "$build/drop/$stage/final.def"
+gds   = "$build/drop/$stage/final.gds"
 
 # -----------------------------------------------------------------------------
 # Frozen layout
 # -----------------------------------------------------------------------------
 
-# Every cell of release 1.4, fill included, keeps its master and place, so
-# the base layers of release 1.3 serve unchanged. The clock tree, die, pins,
-# pin order and the M8 and M9 supply straps stay as they are. make starts the
-# change only from a release 1.4 DEF with the recorded checksum.
+# The chip connects to release 1.4's die, pins and M8 and M9 supply straps,
+# which the new layout keeps
 [frozen]
 start  = "$build/metal/layout/final.def"
-keep   = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+keep   = ["pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
+reason = "release 1.5 replaces release 1.4 in the same chip"
 
-# The change routes the 6 new nets of its spare gates, the inputs and outputs
-# that it moves, and the tie nets of the spare groups whose cells it takes,
-# with every other wire held
-[[goal]]
-figure = "nets_rerouted"
-max    = 21
-
-# Hold margin left for a later metal-only change to reroute
+# Every end keeps 2 ps of hold at SS and FF, so that the reroutes of a later
+# metal change cannot break hold
 [[goal]]
 figure = "hold_slack_ns"
 min    = 0.002
