@@ -88,9 +88,29 @@ compact_release() {
   step compact-floorplan-selftest make BUILD="$BUILD" compact-check-floorplan-selftest
 }
 
-# The sources of releases 1.3, 1.4 and 2.0 are made once, before the lanes
-# that read them start
+# Releases 1.5 and 2.1: the bench of the patched sources with the lock and
+# with the internal checks, both layouts through global placement with the
+# flow checks, equivalence of their placed netlists and their early sign-off,
+# and release 2.1's spare table
+drop_releases() {
+  step drop-bench signoff run signoff/avesta_edr_drop.toml --out "$BUILD/signoff/ci_drop_bench" \
+    --only lock,design,bench
+  step drop-internal-checks make BUILD="$BUILD" drop-internal-checks
+  step drop-flow make BUILD="$BUILD" drop-ci-flow
+  step drop-equivalence make BUILD="$BUILD" drop-equivalence
+  step drop-early signoff run signoff/avesta_edr_drop.toml --out "$BUILD/signoff/ci_drop_early" \
+    --early "$BUILD/drop/layout/global.def"
+  step compact-drop-spare-table make BUILD="$BUILD" compact-drop-spare-table
+  step compact-drop-flow make BUILD="$BUILD" compact-drop-ci-flow
+  step compact-drop-equivalence make BUILD="$BUILD" compact-drop-equivalence
+  step compact-drop-early signoff run signoff/avesta_edr_compact_drop.toml \
+    --out "$BUILD/signoff/ci_compact_drop_early" --early "$BUILD/compact_drop/layout/global.def"
+}
+
+# The sources of releases 1.3 to 1.5, 2.0 and 2.1 are made once, before the
+# lanes that read them start
 step metal-source make BUILD="$BUILD" metal-source
+step drop-source make BUILD="$BUILD" drop-source
 
 later_releases > "$BUILD/ci/later_releases.out" 2>&1 &
 later=$!
@@ -98,6 +118,8 @@ spare_releases > "$BUILD/ci/spare_releases.out" 2>&1 &
 spare=$!
 compact_release > "$BUILD/ci/compact_release.out" 2>&1 &
 compact=$!
+drop_releases > "$BUILD/ci/drop_releases.out" 2>&1 &
+drop=$!
 
 # Bench and sources
 step bench signoff_step "$BUILD/signoff/ci_bench" --only lock,design,bench,coverage,mutants
@@ -130,6 +152,8 @@ wait "$spare"
 cat "$BUILD/ci/spare_releases.out"
 wait "$compact"
 cat "$BUILD/ci/compact_release.out"
+wait "$drop"
+cat "$BUILD/ci/drop_releases.out"
 
 passed=$(grep -c '^pass ' "$RESULTS")
 failed=$(grep -c '^FAIL ' "$RESULTS")

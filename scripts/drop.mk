@@ -43,9 +43,13 @@ $(DROP_NETLIST): $(DROP_SOURCE)/patched tools/synth.tcl $(SYNTH_SDC)
 drop-source: $(DROP_SOURCE)/patched
 drop-synth: $(DROP_NETLIST)
 
-# The bench of releases 1.5 and 2.1 at 909 ps with the internal checks bound
+# The bench of releases 1.5 and 2.1 at 909 ps with the internal checks bound.
+# The patch moves the first-read flags to the edge of the read, and the read
+# flag check with them.
+DROP_CHECKS = $(DROP_SOURCE)/tb/edr_internal_checks.sv
+
 drop-internal-checks: $(DROP_SOURCE)/patched
-	$(DROP_MAKE) internal-checks BENCH_DESIGN=$(DROP_DESIGN)
+	$(DROP_MAKE) internal-checks BENCH_DESIGN=$(DROP_DESIGN) CHECKS_FILE=$(DROP_CHECKS)
 
 # -----------------------------------------------------------------------------
 # Release 1.5 layout
@@ -64,7 +68,8 @@ drop-base: $(DROP_NETLIST)
 	$(DROP_MAKE) eco ECO_PARASITICS=$(DROP_BUILD)/signoff/eco/parasitics
 
 # Spare groups planned from the final DEF of the new layout, as for release
-# 1.3. The plan must equal the committed table, which the spare stage reads.
+# 1.3. The plan must equal the committed tables, of which the spare stage
+# reads the cells.
 DROP_SPARE_OVERRIDES = GRADE_LAYOUT=$(DROP_LAYOUT) SPARE_BUILD=$(DROP_BUILD)/spare \
                        SPARE_CELLS=$(DROP_SPARES) SPARE_CONFIG=$(DROP_CONFIG)
 
@@ -74,6 +79,7 @@ drop-spare-plan:
 	python3 flow/spare_plan.py $(DROP_LAYOUT)/final.def --lef $(SPARE_LEFS) --release 1.5 \
 	  --cells $(DROP_BUILD)/plan/spare_cells.csv --table $(DROP_BUILD)/plan/spare_table.rst
 	cmp $(DROP_BUILD)/plan/spare_cells.csv $(DROP_SPARES)
+	cmp $(DROP_BUILD)/plan/spare_table.rst doc/spare_table_1_5.rst
 
 # The spare stage on the layout that drop-base left
 drop-layout:
@@ -144,7 +150,7 @@ signoff-drop:
 # compared with release 1.1's report at the same corner.
 drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	status=0; \
-	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN)" \
+	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN) CHECKS_FILE=$(DROP_CHECKS)" \
 	            "scan-shift SCAN_NETLIST=$(DROP_SPARE_LAYOUT)/final.v SCAN_SPARES=$(abspath $(DROP_SPARES))" \
 	            reset-x \
 	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
@@ -178,7 +184,7 @@ signoff-compact-drop:
 
 compact-drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	status=0; \
-	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN)" \
+	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN) CHECKS_FILE=$(DROP_CHECKS)" \
 	            "scan-shift SCAN_NETLIST=$(COMPACT_DROP_SIGNOFF)/layout/final.v SCAN_SPARES=$(abspath $(COMPACT_SPARES))" \
 	            reset-x \
 	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
@@ -244,3 +250,47 @@ compact-drop-handoff:
 
 compact-drop-check-views:
 	$(MAKE) --no-print-directory $(COMPACT_DROP_VIEWS) check-views
+
+# -----------------------------------------------------------------------------
+# Release
+# -----------------------------------------------------------------------------
+
+# Final DEF and GDS checksums of releases 1.5 and 2.1, recorded at their
+# release. The GDS is compared with the stream writer's dates zeroed.
+RELEASE_1_5_DEF ?= 9b5d504d964d07ad0b7f8e297ff1703c9f5fa9cd69921f89abd76b1b159aa60c
+RELEASE_1_5_GDS ?= 7c87ae0429e21a3a80d0493f61d816b4b3433ac624c9484105f13fd39e6ee163
+RELEASE_2_1_DEF ?= 13833f74c390a938c0f85cf6e385a62d5dcb3aafc5e396d5be5ce726a44a9c15
+RELEASE_2_1_GDS ?= 572662cf791e30331b449c5bbf46b325aeef7017c4b11910dee584b99b8b1253
+
+.PHONY: drop-release-layouts
+drop-release-layouts:
+	@status=0; \
+	for entry in "1.5 $(DROP_SPARE_LAYOUT)/final.def $(RELEASE_1_5_DEF)" "1.5 $(DROP_SPARE_LAYOUT)/final.gds $(RELEASE_1_5_GDS)" \
+	             "2.1 $(COMPACT_DROP_LAYOUT)/final.def $(RELEASE_2_1_DEF)" "2.1 $(COMPACT_DROP_LAYOUT)/final.gds $(RELEASE_2_1_GDS)"; do \
+	  set -- $$entry; \
+	  case $$2 in \
+	    *.gds) built=$$(python3 scripts/gds_digest.py $$2 2>/dev/null);; \
+	    *)     built=$$(sha256sum $$2 2>/dev/null | cut -c1-64);; \
+	  esac; \
+	  if [ "$$built" = "$$3" ]; then echo "release $$1: $$2 sha256 $$(echo $$3 | cut -c1-16), as released"; \
+	  else echo "FAIL  release $$1: $$2 sha256 $${built:-missing}, released $$3"; status=1; fi; \
+	done; exit $$status
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# Both final layouts drawn from their DEFs as release 1.4's is, with their
+# spare groups in blue, copied to doc/pictures
+.PHONY: drop-pictures
+drop-pictures:
+	$(DROP_SPARE_MAKE) picture-final PICTURE_WIDTH=900
+	klayout -zz -r flow/spare_picture.py -rd def_in=$(DROP_SPARE_LAYOUT)/final.def -rd cells=$(DROP_SPARES) \
+	  -rd png_out=$(abspath $(DROP_SPARE_LAYOUT))/spares.png
+	$(COMPACT_DROP_SCRIPT_MAKE) picture-final PICTURE_WIDTH=900
+	klayout -zz -r flow/spare_picture.py -rd def_in=$(COMPACT_DROP_LAYOUT)/final.def -rd cells=$(COMPACT_SPARES) \
+	  -rd png_out=$(abspath $(COMPACT_DROP_LAYOUT))/spares.png
+	cp $(DROP_SPARE_LAYOUT)/final.png doc/pictures/release_1_5.png
+	cp $(DROP_SPARE_LAYOUT)/spares.png doc/pictures/spares_1_5.png
+	cp $(COMPACT_DROP_LAYOUT)/final.png doc/pictures/release_2_1.png
+	cp $(COMPACT_DROP_LAYOUT)/spares.png doc/pictures/spares_2_1.png
