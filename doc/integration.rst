@@ -539,7 +539,9 @@ Reset        Clears                              First access after release     
                                                  started during the reset ends with
                                                  ``apb_pslverr = 1`` and no effect, and the
                                                  ``clk`` side gives no normal answer until
-                                                 31 clocks after its reset ends.
+                                                 31 clocks after its reset ends. A transfer
+                                                 whose request rises after the ``clk`` side
+                                                 has left its reset completes normally.
 ``presetn``  the APB side of the bridge only,    Must be held low for at least two ``pclk``   Specification, section
              while the pipeline runs on and the  periods. ``apb_pready`` stays low while the  8.3. Interface, section 4.
              pending registers keep their        APB side is in reset, so a transfer that
@@ -561,7 +563,8 @@ The APB3 register map, with addresses, access types, reset values and the
 ``STATUS`` bits, is given in the Interface document, section 3, and the
 outcome of transfers that meet on one register in section 4 of the same
 document. The registers live in the ``clk`` domain and are reached through
-the bridge, so a transfer takes about six ``pclk`` cycles. Settings are held
+the bridge, so a transfer takes six ``pclk`` cycles from its setup phase, and
+at most nine in the first cycles after either reset. Settings are held
 in a pending copy and take effect at the next frame start after ``COMMIT``
 is written (Specification, section 9). An address that is not listed
 completes with ``apb_pslverr = 1``.

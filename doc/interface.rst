@@ -156,7 +156,9 @@ one clock
 ``rst_n`` asserted during an APB transfer           The transfer ends with ``apb_pslverr = 1`` and no effect, or,
                                                     if it was acknowledged before the reset, completes normally
                                                     with its own read data. A write acknowledged before the reset
-                                                    has landed and is then cleared by the reset.
+                                                    has landed and is then cleared by the reset. A transfer whose
+                                                    request rises after the ``clk`` side has left its reset
+                                                    completes normally.
 ``rst_n`` pulse shorter than the APB synchronizer   The first request seen high after the reset is acknowledged
                                                     with the abort bit, and ends with ``apb_pslverr = 1`` and no
                                                     effect.

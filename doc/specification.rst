@@ -50,6 +50,13 @@ stays as it is. The change to the RTL and the testbench is the patch in
 ``eco/``, and its layout change is described in the Floorplan document,
 section 13.
 
+Releases 1.5 and 2.1 pass every error between the stripe sequencer and the
+fill controllers in the clock of the error and judge each fill window at its
+closing read (sections 3 and 7.4). Releases 1.0 to 1.4 and 2.0 act on such
+an error one clock later, and judge a window one clock before its close. The
+change is the patch ``eco/drop_timing.patch``, and the Releases document
+describes both new layouts.
+
 2 Stream Timing
 ===============
 
@@ -111,12 +118,18 @@ the last line, which is 608 clocks after its last beat.
 
 The checks below run at every edge while the block is not in reset. Each sets
 its bit in ``STATUS`` (Interface, section 3). Several bits may be set at one
-edge. Any error, also one while the block is idle, puts both fill
-controllers in ``QUIET`` (section 7.3) and drops the current stripe. The
-line in progress (input or flush line, or the last one started when the
+edge. The checks of one edge are judged from the state before it, and an
+error puts both fill controllers in ``QUIET`` (section 7.3) from the next
+edge, so a prefill begun at the edge of an error is lost. Any error, also
+one while the block is idle, drops the current stripe from the next edge.
+The line in progress (input or flush line, or the last one started when the
 error falls between lines) runs to position 257, no later line of that
 stripe starts, and the block becomes idle 288 clocks after the start of
-that line. Pixels of that line leave with
+that line, or at the next edge when the error falls later. A fill error at
+the edge that samples a line's ``in_sol`` beat leaves that line started,
+since the edge is its position 0, and closes the prefill window. A fill
+error at the edge that accepts an ``in_sof`` beat while idle drops nothing,
+so the stripe starts with both controllers in ``QUIET``. Pixels of that line leave with
 their flags and timing, but their luma is unspecified. Until the next accepted
 ``in_sof`` the block is resynchronizing. It then sets none of the bits below,
 and ignores every beat except an ``in_sof`` beat sampled while it is idle.
@@ -133,6 +146,8 @@ Bit             Condition
 ``STRAY_BEAT``  a beat without ``in_sof`` while idle and not resynchronizing, or a beat
                 after line ``H-1`` (during the flush lines) that is not ``in_sof``
 ==============  =====================================================================
+
+During the flush lines only ``SOF_EARLY`` and ``STRAY_BEAT`` are checked.
 
 A beat with ``in_sof`` counts as a beat with ``in_sol`` in every check. Only
 the first failing beat of a line matters, since the stripe is dropped from then
@@ -285,9 +300,9 @@ With ``Sp`` and ``Sn`` the samples of the previous and the next frame:
 The output luma is ``b`` while the active ``LIMITED`` is 0. While it is 1
 (release 1.1), the output is ``b`` clamped to the 10-bit video range,
 ``out = min(max(b, 64), 940)``, so a value below 64 leaves as 64 and a value
-above 940 as 940. The clamp acts on the rounded 10-bit value: a sum of 940.5
-before rounding gives 940 (round to even) and stays, and 940.75 gives 941 and
-leaves as 940. It applies to every output pixel whatever ``ENABLE`` is, so
+above 940 as 940. The clamp acts on ``b``: with ``C = 900``, ``d * w / 64 =
+40.5`` gives ``b = 940`` (round to even), which stays, and 40.75 gives 941,
+which leaves as 940. It applies to every output pixel whatever ``ENABLE`` is, so
 with ``ENABLE`` at 0 (``w = 0``, ``b = C``) the gathered pixel is clamped too.
 ``LIMITED`` changes only at the take of section 9, and a stripe in flight
 when it is written keeps the value of its frame. The pipeline is empty when
@@ -378,7 +393,8 @@ State           Behaviour
                 discarded without error. A ``fill_*_sof`` beat starts the prefill when the
                 prefill may begin, and is discarded without error otherwise.
 ``PREFILL``     Accepts prefill beats. A ``fill_*_sof`` beat restarts the prefill at row
-                -8. At the stripe's first read the state becomes ``LINES``.
+                -8 until the window closes, also after line 2 has started. At the
+                stripe's first read the state becomes ``LINES``.
 ``LINES``       Accepts one line of 32 beats in each line window.
 ``WAIT``        After the read of pixel (255, H-1). A ``fill_*_sof`` beat starts the
                 prefill when the prefill may begin. Every other beat sets
@@ -392,10 +408,14 @@ State           Behaviour
 beats its window needs, whose ``fill_*_sol`` does not match its beat number, or
 (in ``LINES`` and ``WAIT``) a ``fill_*_sof`` beat outside the prefill window.
 The beat is not written. ``FILL_*_SHORT`` is set when the prefill window closes
-with fewer than 512 beats or a line window with fewer than 32. A stripe whose
-first read comes while a controller is in ``QUIET`` or ``WAIT`` has had no
-prefill on that port, so it sets ``FILL_*_SHORT`` too. Either error
-drops the stripe as in section 3, and both controllers go to ``QUIET``.
+with fewer than 512 beats or a line window with fewer than 32. It is judged at
+the read that closes the window, after every beat sampled before that edge
+has acted, so a beat at ``e2 + 1 + R`` that meets the read drops the stripe
+first. A stripe whose first read comes while a controller is in ``QUIET`` or
+``WAIT``, a stripe dropped before that read included, has had no prefill on
+that port, so it sets ``FILL_*_SHORT`` too. A line window that closes while
+its controller is in ``QUIET`` sets nothing. Either error drops the stripe as
+in section 3, and both controllers go to ``QUIET`` from the next edge.
 
 8 Resets and Clocks
 ===================
@@ -474,15 +494,17 @@ field that reads the active copy. It returns the active ``LIMITED`` and
 ignores writes, and a read answered in the clock of a take still returns the
 old value with ``COMMIT`` at 1.
 
-The APB side holds address, data and direction stable and raises a request,
-which crosses to ``clk`` through a two-flop synchronizer. The ``clk`` side does the
+The APB side holds address, data and direction stable and raises a request
+at the first edge of the access phase, which crosses to ``clk`` through a
+two-flop synchronizer. The ``clk`` side does the
 access, holds the read data and the error and abort bits, and raises the
 acknowledge, which crosses back through a two-flop synchronizer. The held read
 data and abort bit have no reset and change only when a request is answered,
 so a transfer acknowledged just before a ``clk`` reset still completes with its
 own data. ``apb_pready`` rises when the acknowledge is seen, after which the
 request falls and the next request waits for the acknowledge to fall. A
-transfer takes about six ``pclk`` cycles.
+transfer takes six ``pclk`` cycles from its setup phase, and at most nine in
+the first cycles after either reset.
 
 10 Floorplan and Clocking
 =========================

@@ -201,8 +201,9 @@ No.   Fault                                                       ``STATUS``
 9     33 beats in a 74-clock line window                          ``FILL_NEXT_BEAT``
 10    ``fill_prev_sol`` on beat 5 of a line window                ``FILL_PREV_BEAT``
 11    prefill beat 32 without ``fill_next_sol``                   ``FILL_NEXT_BEAT``
-12    prefill of 500 beats, and a previous-frame beat at the       ``FILL_NEXT_SHORT``
-      first read
+12    prefill of 500 beats, and a previous-frame beat at the       ``FILL_NEXT_SHORT``,
+      first read                                                  and ``FILL_PREV_BEAT``
+                                                                  from release 1.5
 13    line window with 31 beats                                   ``FILL_PREV_SHORT``
 14    line window with no beat                                    ``FILL_NEXT_SHORT``
 15    ``in_valid`` low at position 50 of line 1, then 8 prefill     ``LINE_SHORT``
@@ -276,17 +277,23 @@ No.   Reading
 4     Errors while the block is idle drop nothing, but every error, a stray beat
       included, sets both controllers to ``QUIET`` (Specification, section 3),
       and a stray beat makes the block resynchronize.
-5     Where an input error and a fill beat fall on one edge, the input checks act
-      first. The runs keep such events apart.
-6     The bridge raises its request no later than the access phase. The 22-clock
-      pulse test relies on this.
+5     Where an input error and a fill beat fall on one edge, both are judged from
+      the state before the edge, as the Specification now states (section 3).
+      The bench of releases 1.0 to 1.4 judged the fill beat after the input
+      error, and its runs keep such events apart.
+6     The bridge raises its request at the first edge of the access phase, as
+      the Specification now states (section 9). The 22-clock pulse test relies
+      on this.
 7     With ``test_mode`` high the ``clk`` domain is reset from the first edge that
       samples ``rst_n`` low, so ``out_valid`` is low from the next edge, and the
       beat sampled at the first edge with ``rst_n`` high is accepted. Whether a
       beat sampled at the last edge with ``rst_n`` low is accepted is not
       specified, and the bench drives none there.
 8     A prefill window that closes short at edge t sets both controllers to
-      ``QUIET`` at t, so a beat of the other port sampled at t is discarded.
+      ``QUIET`` from t + 1, so a beat of the other port sampled at t is judged
+      in the old state and sets ``FILL_*_BEAT`` (fault 12 of ``+test=errors``).
+      In releases 1.0 to 1.4 and 2.0 the window is judged at t - 1, so that
+      beat was discarded.
 ====  ============================================================================
 
 ``+test=no_prefill`` first found that the RTL did not follow reading 2: a
@@ -381,7 +388,8 @@ Tool Setup document, section 5.
 The bench holds ``scan_en`` at 0, so the scan chains are left to the scan
 shift simulation, and it raises ``test_mode`` only around one ``rst_n``
 pulse. Clock-domain crossings are exercised only at the phases of the runs.
-Errors that meet on one edge are not exercised, except the case of reading 8.
+Errors that meet on one edge are exercised only by fault 12 of
+``+test=errors`` and by the runs of section 13 for releases 1.5 and 2.1.
 
 9 Release 1.1
 =============
@@ -652,3 +660,81 @@ Spare check with reach by region    final layout                                
 The CI lane of release 2.0 proves the netlist of its global placement equal
 to the release 1.4 sources and runs the bench with the lock check
 (Releases, section 8.1).
+
+13 Releases 1.5 and 2.1
+=======================
+
+13.1 Bench of the Change
+------------------------
+
+Releases 1.5 and 2.1 share their sources, release 1.4's with
+``eco/drop_timing.patch``, and their design description
+``eco/design_drop.json``, whose twelve runs clock ``clk`` at 909 ps. The
+patch changes the RTL of the gather and the stripe control, and in the bench
+the reference model, the ``errors`` and ``fill`` runs and the read-flag
+check.
+
+The model now collects the errors of one edge and lets them act together at
+the end of that edge. Fill beats and window closes are therefore judged in
+the state from before the edge, ``QUIET`` follows from the next edge, a
+prefill begun at the edge of an error is lost, a stripe started from idle at
+that edge is kept, and a line started at that edge is the one dropped. The
+prefill close at ``e2 + 14`` is also judged for a stripe that was dropped
+before it, whose quiet controllers then set both ``FILL_*_SHORT`` bits. Two
+expectations of release 1.4's bench change with it:
+
+- Fault 12 of ``+test=errors`` gives ``0x120`` instead of ``0x100``, because
+  the previous-frame beat at ``e2 + 14`` is judged before the short close
+  sets both controllers quiet (reading 8).
+- The single previous-frame beat of ``+test=fill`` at ``e2 + 13`` gives
+  ``0x160``: the beat meets the first read, drops the stripe, and the first
+  read then finds both controllers quiet.
+
+The bench takes at most twelve runs, so ``+test=errors`` goes on after its
+sixteen faults with the ten cases below, each followed by a correct stripe
+that the model checks. Each case also runs alone under its own name, and
+checks the exact ``STATUS``, that the next stripe leaves in full from
+``out_sof`` at ``e2 + 26``, and the last pixel of a dropped stripe. The
+results on the RTL of release 1.4 and on the patched RTL, each run alone in
+the simulator with the default seed, are listed below (run 026).
+
+====================  ====  ====================================================  ===========  ===========
+Run                   Case  Stimulus                                              1.4 RTL      Patched
+====================  ====  ====================================================  ===========  ===========
+``drop_next_sof``     A     ``in_sof`` at ``e_last + 863``, the next stripe and   fail 0x148   pass 0x008
+                            both prefills from ``e_last + 864``
+``drop_stray_sof``    A     stray beat at t, both prefills from t + 1,            fail 0x150   pass 0x010
+                            ``in_sof`` at t + 30
+``drop_fill_quiet``   B     ``in_valid`` low at ``e3 + 100``, a previous-frame    fail 0x021   pass 0x001
+                            beat at ``e3 + 101``
+``drop_fill_last``    C     ``fill_prev_sof`` at ``e_last + 287``, ``in_sof`` at  fail 0x028   pass 0x020
+                            ``e_last + 288``
+``drop_fill_wait``    C     prefill beat 513 at ``e1 + 287``, ``in_sof`` at       fail 0x028   pass 0x020
+                            ``e1 + 288``
+``drop_fill_resync``  C     previous-frame beat at ``e3 + 100``, ``in_valid``     fail 0x021   pass 0x020
+                            low at ``e3 + 101``
+``drop_prefill_close``  D   next-frame prefill of 511 beats and a beat at         fail 0x180   pass 0x1C0
+                            ``e2 + 13``
+``drop_line_close``   D     next-frame line window of 31 beats and a beat at      fail 0x180   pass 0x080
+                            ``e' + 13``
+``drop_before_read``  --    ``in_valid`` low at ``e2 + 5``, before the first      pass 0x141   pass 0x141
+                            read
+``start_fill_error``  --    next-frame beat without ``fill_next_sof`` at the      fail 0x0A0   pass 0x080
+                            edge of an accepted ``in_sof``
+====================  ====  ====================================================  ===========  ===========
+
+``drop_before_read`` passes on both, because the stream error drops the
+stripe nine clocks before the close. It checks the close of a dropped
+stripe, which the model did not judge before. On the RTL of release 1.4 the
+``errors`` run fails first at fault 12, and the ``fill`` run at its beat at
+``e2 + 13``.
+
+13.2 Read-Flag Check
+--------------------
+
+The patch moves ``row_first_read`` and ``stripe_first_read`` of the gather to
+the edge of the read itself, while the last-read flags still mark the edge
+before it. The read-flag check of the patched bench is bound to ``valid_12``
+and delays the last-read flags by one clock, so that every rule of section
+1.3 is checked at the read. ``make drop-internal-checks`` runs the twelve
+runs with both checks bound, from the patched bench.
