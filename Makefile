@@ -373,6 +373,7 @@ signoff: layout
 	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-release-layout || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-drop || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-compact-drop || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-release-layouts || status=1; \
 	exit $$status
 
 # Final DEF checksums of the released layouts, from runs 006, 009 and 014,

@@ -290,10 +290,11 @@ proc net_source {net} {
     }
     set inst   [[lindex $drivers 0] getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|HB|INV)} $master]} {
+    # Repair also drives a long enable net from a clock inverter
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       return [list $master "[$inst getName] [[[lindex $drivers 0] getMTerm] getName]" $inversions]
     }
-    if {[string match INV* $master]} {
+    if {[regexp {^(CK)?INV} $master]} {
       incr inversions
     }
     set input [$inst findITerm A]

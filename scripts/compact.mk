@@ -228,13 +228,13 @@ compact-pictures:
 	klayout -zz -r flow/spare_picture.py -rd def_in=$(COMPACT_LAYOUT)/final.def -rd cells=$(COMPACT_SPARES) \
 	  -rd png_out=$(abspath $(COMPACT_LAYOUT))/spares.png
 
-# Releases 1.4 and 2.0 side by side at one scale, from their final DEFs, for
+# Releases 1.5 and 2.1 side by side at one scale, from their final DEFs, for
 # the README
 .PHONY: readme-picture
 readme-picture:
 	mkdir -p $(BUILD)/pictures
-	klayout -zz -r flow/outline_picture.py -rd left=$(abspath $(METAL_LAYOUT))/final.def -rd "left_name=Release 1.4" \
-	  -rd right=$(abspath $(COMPACT_LAYOUT))/final.def -rd "right_name=Release 2.0" \
+	klayout -zz -r flow/outline_picture.py -rd left=$(abspath $(DROP_SPARE_LAYOUT))/final.def -rd "left_name=Release 1.5" \
+	  -rd right=$(abspath $(COMPACT_DROP_LAYOUT))/final.def -rd "right_name=Release 2.1" \
 	  -rd png_out=$(abspath $(BUILD))/pictures/releases.png
 	cp $(BUILD)/pictures/releases.png doc/pictures/releases.png
 

@@ -57,15 +57,20 @@ drop-internal-checks: $(DROP_SOURCE)/patched
 
 # The flow of release 1.2 with its ECO stage on sign-off's parasitics. The
 # sign-off configuration judges the layout with spares, so the stage variable
-# points it at the layout before them.
+# points it at the layout before them. A second ECO round would reroute what
+# the first left near the margin, so the stage runs once for each final
+# layout: eco.done holds the checksum of the DEF that it wrote.
 .PHONY: drop-base
 drop-base: $(DROP_NETLIST)
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "sign-off reads build/, so run drop-base with BUILD=build"; exit 1; fi
 	$(DROP_MAKE) final
+	@if [ "$$(sha256sum $(DROP_LAYOUT)/final.def | cut -c1-64)" = "$$(cat $(DROP_LAYOUT)/eco.done 2>/dev/null)" ]; then \
+	  echo "ECO stage: $(DROP_LAYOUT)/final.def is the stage's own result"; exit 0; fi; \
 	signoff run $(DROP_CONFIG) -D stage=layout --only parasitics --out $(DROP_BUILD)/signoff/eco \
-	  -j $(PNR_CORES) > $(DROP_BUILD)/extract.log 2>&1 || { tail -n 20 $(DROP_BUILD)/extract.log; exit 1; }
-	$(DROP_MAKE) eco ECO_PARASITICS=$(DROP_BUILD)/signoff/eco/parasitics
+	  -j $(PNR_CORES) > $(DROP_BUILD)/extract.log 2>&1 || { tail -n 20 $(DROP_BUILD)/extract.log; exit 1; }; \
+	$(DROP_MAKE) eco ECO_PARASITICS=$(DROP_BUILD)/signoff/eco/parasitics && \
+	sha256sum $(DROP_LAYOUT)/final.def | cut -c1-64 > $(DROP_LAYOUT)/eco.done
 
 # Spare groups planned from the final DEF of the new layout, as for release
 # 1.3. The plan must equal the committed tables, of which the spare stage
@@ -91,7 +96,8 @@ drop-layout:
 # -----------------------------------------------------------------------------
 
 # The outline, hooks and settings of release 2.0 with the patched sources,
-# then the two ECO rounds of release 2.0 on sign-off's parasitics
+# then the two ECO rounds of release 2.0 on sign-off's parasitics, once for
+# each final layout as for release 1.5
 COMPACT_DROP_BUILD   = $(BUILD)/compact_drop
 COMPACT_DROP_NETLIST = $(COMPACT_DROP_BUILD)/synth/avesta_edr.v
 COMPACT_DROP_LAYOUT  = $(COMPACT_DROP_BUILD)/layout
@@ -113,8 +119,11 @@ compact-drop-layout: $(COMPACT_DROP_NETLIST)
 	@if [ "$$(realpath $(BUILD))" != "$$(realpath build)" ]; then \
 	  echo "sign-off reads build/, so run compact-drop-layout with BUILD=build"; exit 1; fi
 	$(COMPACT_DROP_MAKE) final
-	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=1
-	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=2
+	@if [ "$$(sha256sum $(COMPACT_DROP_LAYOUT)/final.def | cut -c1-64)" = "$$(cat $(COMPACT_DROP_LAYOUT)/eco.done 2>/dev/null)" ]; then \
+	  echo "ECO rounds: $(COMPACT_DROP_LAYOUT)/final.def is their own result"; exit 0; fi; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=1 && \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-eco-round ROUND=2 && \
+	sha256sum $(COMPACT_DROP_LAYOUT)/final.def | cut -c1-64 > $(COMPACT_DROP_LAYOUT)/eco.done
 
 compact-drop-eco-round:
 	signoff run $(COMPACT_DROP_CONFIG) --only parasitics --out $(COMPACT_DROP_BUILD)/signoff/eco -j $(PNR_CORES) \
@@ -147,7 +156,13 @@ signoff-drop:
 	exit $$status
 
 # The project's scripts on the layout with spares. Its clock arrivals are
-# compared with release 1.1's report at the same corner.
+# compared with release 1.1's report at the same corner. The clone record and
+# the hold-buffer table need the stages of a flow layout, so they read the
+# layout before the spares with sign-off's timing of it; the spare stage
+# clones nothing, and its repair adds the hold buffers of its two rounds.
+# That layout still misses hold by about 1 ps until the spare stage repairs
+# it, so the timing run's verdict is shown and not judged; the clone record
+# and the table check that it timed that very DEF.
 drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	status=0; \
 	for step in "internal-checks BENCH_DESIGN=$(DROP_DESIGN) CHECKS_FILE=$(DROP_CHECKS)" \
@@ -155,11 +170,19 @@ drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	            reset-x \
 	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
 	            "check-floorplan-def CHECK_DEF=$(abspath $(DROP_SPARE_LAYOUT))/final.def CHECK_SPARES=$(abspath $(DROP_SPARES))" \
-	            "stage-table REPORT_SIGNOFF=$(DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_1.5.rst" \
-	            "clone-record REPORT_SIGNOFF=$(DROP_SIGNOFF) CLONE_OUTPUT=$(abspath runs/clone_record_1.5.rst)" \
-	            "hold-table HOLD_PARASITICS=$(DROP_SIGNOFF)/parasitics HOLD_RST=runs/hold_buffers_1.5.rst"; do \
+	            "stage-table REPORT_SIGNOFF=$(DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_1.5.rst STAGE_MAP=$(abspath scripts/stage_map_drop.tcl)" \
+	            ; do \
 	  echo "== $$step"; \
 	  $(DROP_SPARE_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
+	done; \
+	echo "== sign-off timing of the layout before the spares"; \
+	signoff run $(DROP_CONFIG) -D stage=layout --only parasitics,slack --out $(DROP_BUILD)/signoff/base \
+	  -j $(PNR_CORES) > $(DROP_BUILD)/signoff_base.log 2>&1; \
+	grep "^SIGNOFF" $(DROP_BUILD)/signoff_base.log || status=1; \
+	for step in "clone-record REPORT_SIGNOFF=$(DROP_BUILD)/signoff/base CLONE_OUTPUT=$(abspath runs/clone_record_1.5.rst)" \
+	            "hold-table HOLD_PARASITICS=$(DROP_BUILD)/signoff/base/parasitics HOLD_RST=runs/hold_buffers_1.5.rst"; do \
+	  echo "== $$step"; \
+	  $(DROP_MAKE) $(call KEEP_FINAL,$(DROP_LAYOUT)) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
 	echo "== spare groups"; \
 	python3 scripts/check_spares.py $(DROP_SPARE_LAYOUT)/final.def --table $(DROP_SPARES) --lef $(SPARE_LEFS) || status=1; \
@@ -189,7 +212,7 @@ compact-drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	            reset-x \
 	            "clock-report CLOCK_REFERENCE=$(abspath $(GRADE_REFERENCE))" \
 	            "check-floorplan-def CHECK_DEF=$(abspath $(COMPACT_DROP_LAYOUT))/final.def CHECK_SPARES=$(abspath $(COMPACT_SPARES))" \
-	            "stage-table REPORT_SIGNOFF=$(COMPACT_DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_2.1.rst" \
+	            "stage-table REPORT_SIGNOFF=$(COMPACT_DROP_SIGNOFF) STAGE_TABLE_RST=runs/stage_table_2.1.rst STAGE_MAP=$(abspath scripts/stage_map_drop.tcl)" \
 	            "clone-record REPORT_SIGNOFF=$(COMPACT_DROP_SIGNOFF) CLONE_OUTPUT=$(abspath runs/clone_record_2.1.rst)" \
 	            "hold-table HOLD_PARASITICS=$(COMPACT_DROP_SIGNOFF)/parasitics HOLD_RST=runs/hold_buffers_2.1.rst"; do \
 	  echo "== $$step"; \
@@ -262,10 +285,13 @@ RELEASE_1_5_GDS ?= 7c87ae0429e21a3a80d0493f61d816b4b3433ac624c9484105f13fd39e6ee
 RELEASE_2_1_DEF ?= 13833f74c390a938c0f85cf6e385a62d5dcb3aafc5e396d5be5ce726a44a9c15
 RELEASE_2_1_GDS ?= 572662cf791e30331b449c5bbf46b325aeef7017c4b11910dee584b99b8b1253
 
-.PHONY: drop-release-layouts
+# RELEASE_1_5_FILE names another copy of release 1.5's DEF, for the self-test
+RELEASE_1_5_FILE ?= $(DROP_SPARE_LAYOUT)/final.def
+
+.PHONY: drop-release-layouts drop-release-layouts-selftest
 drop-release-layouts:
 	@status=0; \
-	for entry in "1.5 $(DROP_SPARE_LAYOUT)/final.def $(RELEASE_1_5_DEF)" "1.5 $(DROP_SPARE_LAYOUT)/final.gds $(RELEASE_1_5_GDS)" \
+	for entry in "1.5 $(RELEASE_1_5_FILE) $(RELEASE_1_5_DEF)" "1.5 $(DROP_SPARE_LAYOUT)/final.gds $(RELEASE_1_5_GDS)" \
 	             "2.1 $(COMPACT_DROP_LAYOUT)/final.def $(RELEASE_2_1_DEF)" "2.1 $(COMPACT_DROP_LAYOUT)/final.gds $(RELEASE_2_1_GDS)"; do \
 	  set -- $$entry; \
 	  case $$2 in \
@@ -275,6 +301,19 @@ drop-release-layouts:
 	  if [ "$$built" = "$$3" ]; then echo "release $$1: $$2 sha256 $$(echo $$3 | cut -c1-16), as released"; \
 	  else echo "FAIL  release $$1: $$2 sha256 $${built:-missing}, released $$3"; status=1; fi; \
 	done; exit $$status
+
+# The comparison must fail on a copy of release 1.5's DEF in which one spare
+# cell stands one site (54 nm) further east
+drop-release-layouts-selftest:
+	mkdir -p $(DROP_BUILD)/selftest
+	awk '/^ *- spare_g20_inv / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 1) += 54; break } } { print }' \
+	  $(DROP_SPARE_LAYOUT)/final.def > $(DROP_BUILD)/selftest/spare_moved.def
+	diff $(DROP_SPARE_LAYOUT)/final.def $(DROP_BUILD)/selftest/spare_moved.def || true
+	if $(MAKE) --no-print-directory BUILD=$(BUILD) drop-release-layouts \
+	  RELEASE_1_5_FILE=$(DROP_BUILD)/selftest/spare_moved.def > $(DROP_BUILD)/selftest/spare_moved.log 2>&1; then \
+	  echo "drop-release-layouts passed a DEF with a spare moved by one site"; exit 1; fi
+	grep "FAIL" $(DROP_BUILD)/selftest/spare_moved.log
+	@echo "drop-release-layouts failed on the moved spare, as it must"
 
 # -----------------------------------------------------------------------------
 # Pictures
