@@ -209,7 +209,7 @@
        end
        13: begin
          drop_fill(PREV, window_open(starts, 1) + LINE_BEATS - 1);
-@@ -1341,6 +1369,286 @@
+@@ -1341,6 +1369,322 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -477,6 +477,41 @@
 +    clear_status(9'(1 << FILL_NEXT_BEAT));
 +  endtask
 +
++  // Beat 513 of the prefill at the edge that starts line 1. Line 1 still
++  // runs, but a later fill_next_sof in it must be discarded, because the
++  // stripe is dropped and the prefill window closed at e1.
++  task automatic run_drop_line_start();
++    stripe_picture picture;
++    int            starts [];
++    int            next_starts [];
++    int            sof_edge;
++
++    configure(random_set(4), 1'b1);
++    picture = textured_picture(4, 300, 5);
++    make_starts(starts, cycle + PREFILL_BEATS + 40, 4, MIN_PERIOD, MIN_PERIOD);
++    plan_line(picture, starts[0], 0, 1'b1, 1'b1);
++    plan_line(picture, starts[1], 1, 1'b0, 1'b0);
++    for (int port = 0; port < 2; port++)
++      plan_prefill(port, picture, cycle + 20, starts[0] - 1, FIRST);
++    put_fill(PREV, starts[1], 1'b0, 1'b1, picture.fill_data(PREV, 8, 0, 8'd0));
++
++    // sof beat, then beat 1 with fill_next_sol set
++    sof_edge = starts[1] + 50;
++    put_fill(NEXT, sof_edge, 1'b1, 1'b1, picture.fill_data(NEXT, -8, 0, 8'd0));
++    put_fill(NEXT, sof_edge + 1, 1'b0, 1'b1, picture.fill_data(NEXT, -8, 1, 8'd0));
++    $display("drop_line_start: prefill beat 513 at edge %0d, fill_next_sof at edge %0d, next in_sof at edge %0d",
++             starts[1], sof_edge, starts[1] + MIN_PERIOD);
++
++    void'(plan_complete(4, starts[1] + MIN_PERIOD, 1'b0, starts[1] + MIN_PERIOD + 1, next_starts));
++    wait_done();
++    expect_case_status("drop_line_start", 9'(1 << FILL_PREV_BEAT));
++    if (pixels_between(starts[0], next_starts[2] + 1 + LATENCY) != 0)
++      report_case_error($sformatf("drop_line_start: %0d pixels of the dropped stripe left",
++                                  pixels_between(starts[0], next_starts[2] + 1 + LATENCY)));
++    expect_stripe_output("drop_line_start: stripe 288 clocks after line 1", next_starts, 4);
++    clear_status(9'(1 << FILL_PREV_BEAT));
++  endtask
++
 +  // The bench takes at most twelve runs, so the errors run goes on with every
 +  // case above, each of which can also run alone under its own name
 +  task automatic run_drop_cases();
@@ -490,13 +525,14 @@
 +    run_drop_line_close();
 +    run_drop_before_read();
 +    run_start_fill_error();
++    run_drop_line_start();
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
    // Run: clk reset
    // ---------------------------------------------------------------------------
  
-@@ -2271,19 +2579,32 @@
+@@ -2271,19 +2615,33 @@
      read_id();
  
      case (test_name)
@@ -536,6 +572,7 @@
 +      "drop_line_close":    run_drop_line_close();
 +      "drop_before_read":   run_drop_before_read();
 +      "start_fill_error":   run_start_fill_error();
++      "drop_line_start":    run_drop_line_start();
 +      "limited":            run_limited();
 +      "limited_reset":      run_limited_reset();
 +      default:              report_error($sformatf("unknown test %s", test_name));
