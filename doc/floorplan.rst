@@ -897,3 +897,31 @@ Release 1.1's port-register mean (ps)     237.9       139.0       --
 Shift of the port-register mean (ps)      -5.4        -5.8        10
 Port registers from their mean (ps)       15.2        7.4         25
 ========================================  ==========  ==========  ==========
+
+17 Releases 1.5 and 2.1
+=======================
+
+Releases 1.5 and 2.1 are new layouts of the sources of release 1.4 with
+``eco/drop_timing.patch``, which passes the errors between the stripe
+sequencer and the fill controllers on in the clock of the error
+(Specification, section 3). The floorplan, pin, macro, grid and clock-tree
+scripts are those of release 1.2 for release 1.5 and those of release 2.0
+for release 2.1, unchanged, so sections 3 to 11 hold for release 1.5 and
+section 16 for release 2.1. The
+change adds one path that the layouts had to close: a fill error sampled at a
+line start reaches the sequencer's line counters in the same clock, through
+the line start, the prefill window and both fill checks. In run 026 it closed
+at +31.3 ps (release 1.5) and +25.9 ps (release 2.1) at SS, against -87.7 ps
+on release 1.4's frozen cells (run 025).
+
+Release 1.5 takes its spares as release 1.3 does (section 15), after the
+layout is routed. ``flow/spare_plan.py`` plans them from the final DEF of
+release 1.5 before the spare stage: 51 groups of the release 1.3 mix, 714
+cells (2.2 % of the placed cells), listed in ``flow/drop_spare_cells.csv``,
+with the group table below. ``make drop-spare-plan`` makes both again and
+fails where they differ from the committed copies. In run 026 every logic
+cell had an unused spare of each kind within 20.0 um, and within 15.9 um in
+the register file, the bridge and the stripe and fill control. Release 2.1
+places release 2.0's 62 groups before placement (section 16.7).
+
+.. include:: spare_table_1_5.rst

@@ -44,8 +44,10 @@ Clock Tree document, section 6.
 
 Release 2.0 is the release 1.4 function in a compact outline of 80 % of the
 die for a cost-down chip of the same family, with its own views (section
-13). The Releases document lists every release with its commit, runs and
-checksums.
+13). Releases 1.5 and 2.1 replace releases 1.4 and 2.0 as the two hand-offs:
+they pass every stream and fill error on in the clock of the error, in new
+layouts of both outlines (section 14). The Releases document lists every
+release with its commit, runs and checksums.
 
 2 Views
 =======
@@ -982,3 +984,51 @@ Constraint copies, largest port slack offset       0.000 ps on 417 ports
 Self-test on altered views                         failed, 714 ``FAIL`` lines,
                                                    each alteration caught
 =================================================  ==============================
+
+14 Releases 1.5 and 2.1
+=======================
+
+Releases 1.5 and 2.1 are releases 1.4 and 2.0 with one change of function:
+the stripe sequencer and the fill controllers act on each other's errors
+from the edge after the error, and each fill window is judged at its
+closing read (Specification, sections 3 and 7.4). Traffic without errors
+leaves as before: the runs of release 1.4's bench give the same pixels on
+both. After an upstream error the next legal
+stripe is no longer lost, a dropped stripe sends no further row, and
+``STATUS`` shows the bits that the Specification now gives for errors that
+meet on one edge or fall next to a window's close.
+
+Release 1.5 is a new layout in release 1.4's die, because the change missed
+setup by 87.7 ps as a metal-only change on release 1.3's spares (run 025).
+Every mask layer is therefore new, and release 1.5 needs a full mask set in
+place of release 1.3's base layers. Release 2.1 is a new layout in release
+2.0's outline. Sign-off holds each to the die, the pins, their order and the
+M8 and M9 straps of the release it replaces, so sections 3 and 13.1 to 13.2
+serve unchanged, as do the ports, the constraints and the port budgets. The
+clock figures of run 026 are listed below.
+
+=================================================  ======================  ======================
+Figure at SS (FF)                                  Release 1.5             Release 2.1
+=================================================  ======================  ======================
+Mean ``clk`` arrival at the registers               245.1 ps (139.5 ps)     243.4 ps (142.2 ps)
+Mean ``clk`` arrival at the port registers          245.9 ps (145.3 ps)     243.7 ps (143.3 ps)
+Insertion delay, skew                               263.5 ps, 31.8 ps       265.6 ps, 33.2 ps
+Port registers from their mean                      13.9 ps (10.1 ps)       7.3 ps (6.1 ps)
+=================================================  ======================  ======================
+
+Release 1.5 carries 51 spare groups of the release 1.3 mix (714 cells),
+planned from its own final DEF and listed in ``flow/drop_spare_cells.csv``
+with the group table in ``doc/spare_table_1_5.rst``, and release 2.1 the 62
+groups of release 2.0 (``flow/compact/spare_cells.csv``). A metal-only
+change takes them by the procedure of section 12.2.
+
+``make drop-handoff`` and ``make compact-drop-handoff`` build the views of
+both releases by the method of section 2 into ``build/drop/handoff`` and
+``build/compact_drop/handoff``, under the stems ``avesta_edr_1_5`` and
+``avesta_edr_2_1`` in every file and Liberty library name, with the cell
+``avesta_edr``. ``make drop-check-views`` and ``make
+compact-drop-check-views`` check them by section 2.3. Both passed with 356
+items each in run 027, with offsets from -0.31 to +4.85 ps (release 1.5) and
+from -0.33 to +4.41 ps (release 2.1) between each model and the flat layout
+(Releases, sections 8 and 9).
+

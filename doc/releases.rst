@@ -28,12 +28,21 @@ Views 1.4.1   96f1d5c  eight timing models of release 1.4   ``make check-views``
 2.0           b46bee6  release 1.4 at 909 ps in 80 % of     ``avesta_edr_compact.toml``   022, 023, 024  ``509e84a7a7e33f8e``  ``4371abd455cf72d3``
                        the die
 Views of 2.0  fcb2ded  eight timing models of release 2.0   ``make compact-check-views``  022            --                    --
+1.5           87eef46  release 1.4 with errors acted on     ``avesta_edr_drop.toml``      025 to 027     ``9b5d504d964d07ad``  ``7c87ae0429e21a3a``
+                       in their own clock, new layout
+2.1           87eef46  release 2.0 with the change of       ``avesta_edr_compact_drop``   026, 027       ``13833f74c390a938``  ``572662cf791e3033``
+                       release 1.5, new layout
+Views of 1.5  87eef46  eight timing models of release 1.5   ``make drop-check-views``     027            --                    --
+and 2.1                and of release 2.1                   ``make compact-drop-check-
+                                                            views``
 ============  =======  ===================================  ============================  =============  ====================  ====================
 
-Release 1.4 with views 1.4.1 is the hand-off of the present chip, and
-release 2.0 with its views is the hand-off of the compact derivative. The
-clean rebuild of run 023 gave every checksum again, and run 024 rebuilt
-release 2.0 after a comment change in its grid script. Timing, power and IR
+Release 1.5 with its views is the hand-off of the present chip, and release
+2.1 with its views the hand-off of the compact derivative. They replace
+releases 1.4 and 2.0, which act on an error one clock late (section 8.1).
+The clean rebuild of run 023 gave every checksum of releases 1.0 to 1.4 and
+2.0 again, and run 024 rebuilt release 2.0 after a comment change in its
+grid script. Timing, power and IR
 drop through the SRAM macros rest on their typical-only views and are
 estimates in every release.
 
@@ -666,14 +675,199 @@ listed below.
   to run (run 022, section 8), so a rebuild of the models may differ in
   order, not in content.
 
-8 Building and Testing
-======================
+8 Release 1.5
+=============
 
-8.1 Continuous Integration
---------------------------
+8.1 Content
+-----------
+
+Release 1.5 is release 1.4 with the stream and fill errors passed between the
+stripe sequencer and the fill controllers in the clock of the error, and each
+fill window judged at its closing read (Specification, sections 3 and 7.4).
+Releases 1.0 to 1.4 act on such an error one clock late: the prefill that
+begins in the clock after a stream error is lost, a fill error late in the
+last line lets one more row leave and refuses the next stripe, and a fill
+window's count is judged before the beat of the clock before the read has
+acted. The change to the RTL and the bench is ``eco/drop_timing.patch`` on
+the sources of release 1.4 (Verification, section 13).
+
+The change was first made in the metal and via layers of release 1.4 on six
+unused spares of release 1.3 (``flow/drop_timing_eco.tcl``, commit c4c0aa5,
+run 025). Its netlist matched the patched RTL, but setup at SS missed by
+87.7 ps: the fill error now reaches the sequencer's line counters in the
+clock of a line start, through the prefill window and both fill checks, a
+path of 24 gates that spares cannot shorten. Release 1.5 is therefore a new
+layout of the patched sources at 909 ps, by the flow of release 1.2 in the
+die of release 1.4 (``scripts/drop.mk``), with the ECO stage on sign-off's
+parasitics, 51 spare groups of the release 1.3 mix (714 cells) planned from
+its final DEF by ``flow/spare_plan.py`` (``flow/drop_spare_cells.csv``,
+``doc/spare_table_1_5.rst``), and the spare stage and its two repair rounds
+of release 1.3. Every mask layer is new, so release 1.5 needs a full mask set
+in place of release 1.3's base layers.
+
+``signoff/avesta_edr_drop.toml`` signs it off with the locked limits of the
+1.1 GHz grade. Its frozen table starts from release 1.4's final DEF and keeps
+the die, the pins, their order and the M8 and M9 straps, and its goal is at
+least +2 ps of hold. Run 026 built and signed it off (SIGNOFF PASS, 29
+checks) and run 027 signed it off again with the final bench.
+
+8.2 Targets and Results
+-----------------------
+
+The targets and results of release 1.5 are listed below, from run 026.
+
+============================================  =====================================  ==========================================================  ===================================
+Target                                        Limit                                  Release 1.5                                                 Source
+============================================  =====================================  ==========================================================  ===================================
+Core clock at SS, 0.63 V, 100 C, 5 % OCV      909 ps                                 setup +31.3 ps (func), +113.4 ps (shift)                    sign-off
+Hold at SS and FF                             >= +2 ps (goal)                        +14.5 ps at SS, +2.6 ps at FF, both modes                   sign-off
+Die, pins, supply straps                      those of release 1.4                   186.786 x 135.000 um, same pins and order, 17 M9 and 12     sign-off ``frozen``
+                                                                                     M8 straps a supply
+Port budgets                                  400 / 450 / 500 ps, APB 4 ns           met                                                         sign-off
+Clock insertion and skew                      <= 350 ps, <= 80 ps                    263.5 / 155.0 ps, skew 31.8 / 22.4 ps at SS / FF            clock report
+Port registers from their mean                <= 25 ps                               13.9 ps at SS, 10.1 ps at FF                                clock report
+Mean ``clk`` arrival, registers, against      within 10 ps at SS and FF              245.1 ps (+6.8), 139.5 ps (+4.5)                            clock report
+release 1.1
+Mean ``clk`` arrival, port registers,         within 10 ps at SS and FF              245.9 ps (+8.0), 145.3 ps (+6.3)                            clock report
+against release 1.1
+Static IR drop                                <= 2 % per rail                        1.67 % (11.72 mV)                                           sign-off
+Routing                                       signals M2 to M7, supply M8 and M9     0 router violations, DRC and LVS pass                       sign-off
+SLVT share                                    <= 32 % of cells                       11.7 %                                                      ``scripts/vt_share.py``
+Spares                                        about 2 % of placed cells, every kind  714 in 51 groups (2.2 %), worst reach 20.0 um,              ``scripts/check_spares.py``
+                                              within about 20 um (16 um close)       15.9 um close
+Function, latency, throughput                 release 1.4 with the change, 24        bench 12 runs at 909 ps, coverage 100 %, mutants 100 %      sign-off (run 027)
+                                              clocks, 288 clocks per line            and 100 % (control), equivalence to the patched sources
+Interpolator and blender stages               within 272.7 ps (30 % of 909 ps)       92.9 ps spread                                              ``runs/stage_table_1.5.rst``
+Cloned registers                              a record of each, fanout and slack     every group, on the layout before the spares                ``runs/clone_record_1.5.rst``
+Hold buffers by class                         --                                     2,018 before the spare stage (2 ends under 0 ps at FF,      ``runs/hold_buffers_1.5.rst``
+                                                                                     which its repair rounds take to +2.6 ps)
+Power on the workload at 909 ps               --                                     72.7 mW (SRAMs 55.2 mW, estimate)                           sign-off
+Scan                                          nine chains, unused spare flops out    7,885 scan flops on chains, 102 unused spare flops out      floorplan and scan check
+Cells                                         at most 100,000                        31,925 placed                                               sign-off
+Views of release 1.5                          8 models, every arc on the safe side   ``avesta_edr_1_5_*``, offsets -0.31 to +4.85 ps, 356 items  ``make drop-check-views`` (run 027)
+                                              to 0.5 ps, pessimism within 5 ps or
+                                              3 % (inputs), 8 ps or 5 % (outputs)
+============================================  =====================================  ==========================================================  ===================================
+
+8.3 Pictures
+------------
+
+``doc/pictures/release_1_5.png`` shows the routed layout of run 026 and
+``doc/pictures/spares_1_5.png`` its 51 spare groups (``make drop-pictures``).
+
+.. image:: pictures/release_1_5.png
+   :width: 600
+
+.. image:: pictures/spares_1_5.png
+   :width: 600
+
+8.4 Closed and Open Items
+-------------------------
+
+The layout meets every target of its table with the locked limits of the
+grade, keeps release 1.4's die, pins and straps, and its bench passes the
+directed cases of the change, which fail on the RTL of release 1.4. The open
+items are listed below.
+
+* Release 1.5 is not a metal-only change: its base layers are new (section
+  8.1 and run 025).
+* The spares' worst reach is 20.0 um, at the limit, outside the close
+  regions (``top``), as in release 1.3.
+* Interface section 4 says that a transfer acknowledged before ``rst_n``
+  falls completes normally. A simulation of the RTL at 909 ps and 1 ns
+  (run 026) found that such a transfer still ends with ``apb_pslverr = 1``
+  when ``rst_n`` falls before the APB side has registered ``apb_pready``,
+  about 24 to 46 ns after its setup phase, because the abort bit is loaded
+  while the ``clk`` side is in reset. The read returns its own data. This
+  holds for every release and is not mended.
+* The weaknesses of the bench of the change are listed in Verification,
+  section 13.3.
+
+9 Release 2.1
+=============
+
+9.1 Content
+-----------
+
+Release 2.1 is release 2.0 with the change of release 1.5, a new layout of
+the patched sources at 909 ps in release 2.0's outline by release 2.0's flow,
+hooks and two ECO rounds (``scripts/drop.mk``). The spare groups are placed
+on the floorplan before any logic cell, so they are release 2.0's 62 groups
+(868 cells), and ``make compact-drop-spare-table`` holds them to
+``flow/compact/spare_cells.csv``. ``signoff/avesta_edr_compact_drop.toml``
+signs it off with the locked limits of the compact level, and its frozen
+table keeps release 2.0's die, pins, pin order and M8 and M9 straps. Run 026
+built and signed it off (SIGNOFF PASS, 29 checks), and run 027 signed it off
+again with the final bench.
+
+9.2 Targets and Results
+-----------------------
+
+The targets and results of release 2.1 are listed below, from run 026.
+
+============================================  =====================================  ==========================================================  ===================================
+Target                                        Limit                                  Release 2.1                                                 Source
+============================================  =====================================  ==========================================================  ===================================
+Core clock at SS, 0.63 V, 100 C, 5 % OCV      909 ps                                 setup +25.9 ps (func), +119.6 ps (shift)                    sign-off
+Hold at SS and FF                             >= +2 ps (goal)                        +14.3 ps at SS, +3.2 ps at FF, both modes                   sign-off
+Die, pins, supply straps                      those of release 2.0                   168.264 x 119.880 um, same pins and order, 19 M9 and 13     sign-off ``frozen``
+                                                                                     M8 straps a supply
+Port budgets                                  400 / 450 / 500 ps, APB 4 ns           met                                                         sign-off
+Clock insertion and skew                      <= 350 ps, <= 80 ps                    265.6 / 155.0 ps, skew 33.2 / 21.7 ps at SS / FF            clock report
+Port registers from their mean                <= 25 ps                               7.3 ps at SS, 6.1 ps at FF                                  clock report
+Mean ``clk`` arrival, registers, against      within 10 ps at SS and FF              243.4 ps (+5.1), 142.2 ps (+7.2)                            clock report
+release 1.1
+Mean ``clk`` arrival, port registers,         within 10 ps at SS and FF              243.7 ps (+5.8), 143.3 ps (+4.3)                            clock report
+against release 1.1
+Static IR drop                                <= 2 % per rail                        1.27 % (8.86 mV)                                            sign-off
+Routing                                       signals M2 to M7, supply M8 and M9     0 router violations, DRC and LVS pass                       sign-off
+SLVT share                                    <= 32 % of cells                       6.7 %                                                       ``scripts/vt_share.py``
+Spares                                        about 2 % of placed cells, every kind  868 in 62 groups (2.7 %), worst reach 16.7 um,              ``scripts/check_spares.py``
+                                              within about 20 um (16 um close)       15.3 um close
+Function, latency, throughput                 release 1.5 bit for bit, 24 clocks,    bench 12 runs at 909 ps, equivalence to the patched         sign-off
+                                              288 clocks per line                    sources
+Interpolator and blender stages               within 272.7 ps (30 % of 909 ps)       36.8 ps spread                                              ``runs/stage_table_2.1.rst``
+Cloned registers                              a record of each, fanout and slack     every group                                                 ``runs/clone_record_2.1.rst``
+Hold buffers by class                         --                                     1,749: 563 SRAM data, 501 register to register, 242 scan    ``runs/hold_buffers_2.1.rst``
+                                                                                     shift from a different leaf
+Power on the workload at 909 ps               --                                     72.5 mW (SRAMs 55.2 mW, estimate)                           sign-off
+Scan                                          nine chains, unused spare flops out    7,885 scan flops on chains, 124 unused spare flops out      floorplan and scan check
+Cells                                         at most 100,000                        32,007 placed                                               sign-off
+Views of release 2.1                          8 models, every arc on the safe side   ``avesta_edr_2_1_*``, offsets -0.33 to +4.41 ps, 356 items  ``make compact-drop-check-views``
+                                              to 0.5 ps, pessimism within 5 ps or                                                                (run 027)
+                                              3 % (inputs), 8 ps or 5 % (outputs)
+============================================  =====================================  ==========================================================  ===================================
+
+9.3 Pictures
+------------
+
+``doc/pictures/release_2_1.png`` shows the routed layout of run 026 and
+``doc/pictures/spares_2_1.png`` its 62 spare groups (``make drop-pictures``).
+``doc/pictures/releases.png`` shows releases 1.5 and 2.1 side by side at one
+scale (``make readme-picture``).
+
+.. image:: pictures/release_2_1.png
+   :width: 600
+
+.. image:: pictures/spares_2_1.png
+   :width: 600
+
+9.4 Closed and Open Items
+-------------------------
+
+The layout meets every target of its table with the locked limits of the
+compact level and keeps release 2.0's die, pins and straps. The open items
+of release 2.0 stand: the spares take 2.7 % of the placed cells, the edge
+detector is placed freely, and the drop was judged on the routed layout.
+
+10 Building and Testing
+=======================
+
+10.1 Continuous Integration
+---------------------------
 
 ``make ci`` is the test command, which CI runs through ``.ci/run`` on a
-clean checkout. Its steps run in four lanes side by side, and each prints
+clean checkout. Its steps run in five lanes side by side, and each prints
 ``pass`` or ``FAIL`` with its time. The lanes are listed below.
 
 ====  =================================================================================
@@ -696,9 +890,14 @@ Lane  Steps
       checks (spares included), the equivalence of that netlist to the release 1.4
       sources, the early sign-off, the bench with the lock, and the floorplan and
       scan check of its placed layout with its failing case
+5     releases 1.5 and 2.1: the bench of the patched sources with the lock and with
+      the internal checks, both layouts through global placement with the flow
+      checks, the equivalence of their placed netlists to the patched sources, their
+      early sign-off, and release 2.1's spare table
 ====  =================================================================================
 
-The sources of releases 1.3, 1.4 and 2.0 are made once before the lanes. On
+The sources of releases 1.3 to 1.5, 2.0 and 2.1 are made once before the
+lanes. On
 a clean clone of commit 01d7bae with an empty home folder and nothing else
 running, ``make ci`` gave 30 passed and 0 failed in 11.7 minutes (702 s).
 The longest steps were the early sign-off of release 2.0 (348 s), the
@@ -710,12 +909,12 @@ while a clean ``make signoff`` ran beside it. With the orientation bench in the 
 the third lane. Before release 2.0, on a clean clone of ce7225d, 23 steps
 took 13.5 minutes. The README gives the time of the last clean run.
 
-8.2 Sign-off of Every Release
------------------------------
+10.2 Sign-off of Every Release
+------------------------------
 
 ``make signoff`` runs outside CI and rebuilds every release from a clean
 checkout, in the order below. With ``RECORD_RUN=N`` it records the figures
-of all six configurations in ``runs/signoff.csv`` and the generated records
+of all eight configurations in ``runs/signoff.csv`` and the generated records
 name that run, and without it the figures are compared with that file.
 
 1. Release 1.0 from the RTL to the GDS, sign-off's extraction, the ECO stage
@@ -735,14 +934,23 @@ name that run, and without it the figures are compared with that file.
    rounds, the whole sign-off of ``signoff/avesta_edr_compact.toml`` and
    ``compact-scripts``, then the comparison of its final DEF and GDS with
    their recorded checksums (``compact-release-layout``).
+7. Release 1.5 (``signoff-drop``): the patched sources, their synthesis, the
+   layout and its ECO stage (``drop-base``), the spare plan and stage
+   (``drop-layout``), the whole sign-off of ``signoff/avesta_edr_drop.toml``
+   and ``drop-scripts``.
+8. Release 2.1 (``signoff-compact-drop``): its layout and two ECO rounds, the
+   whole sign-off of ``signoff/avesta_edr_compact_drop.toml`` and
+   ``compact-drop-scripts``, then the comparison of the final DEFs and GDS
+   files of releases 1.5 and 2.1 with their recorded checksums
+   (``drop-release-layouts``).
 
 Run 018 took 155.3 minutes for releases 1.0 to 1.4, and run 023 took 202.4
 minutes for all six with other work beside it. Each release's sign-off reads
 the files under ``build/`` that its configuration names and takes up to 30
 GB.
 
-8.3 Make Targets by Release
----------------------------
+10.3 Make Targets by Release
+----------------------------
 
 Results go to ``build/``. The make targets are listed below by release.
 
@@ -774,6 +982,14 @@ Views 1.4.1   ``handoff``, ``check-views``
               ``compact-pictures``, ``compact-scripts``, ``signoff-compact``,
               ``compact-release-layout``, ``readme-picture``
 Views of 2.0  ``compact-handoff``, ``compact-check-views``
+1.5, 2.1      ``drop-source``, ``drop-synth``, ``drop-internal-checks``, ``drop-base``,
+              ``drop-spare-plan``, ``drop-layout``, ``drop-scripts``, ``signoff-drop``,
+              ``compact-drop-synth``, ``compact-drop-layout``, ``compact-drop-eco-round``,
+              ``compact-drop-spare-table``, ``compact-drop-scripts``, ``signoff-compact-drop``,
+              ``drop-ci-flow``, ``drop-equivalence``, ``compact-drop-ci-flow``,
+              ``compact-drop-equivalence``, ``drop-release-layouts``, ``drop-pictures``
+Views of 1.5  ``drop-handoff``, ``drop-check-views``, ``compact-drop-handoff``,
+and 2.1       ``compact-drop-check-views``
 ============  ==================================================================================
 
 Each check of the project has a target that must see it fail on an altered
@@ -784,10 +1000,13 @@ copy: ``check-floorplan-selftest``, ``scan-shift-selftest``,
 ``spare-names-selftest``, ``hold-ends-selftest``,
 ``release-layouts-selftest``, ``check-views-selftest``,
 ``compact-check-floorplan-selftest``, ``compact-spare-check-selftest``,
-``compact-release-layout-selftest`` and ``compact-check-views-selftest``.
+``compact-release-layout-selftest``, ``compact-check-views-selftest`` and
+``drop-release-layouts-selftest``. The metal-only change of run 025 is made
+by ``make drop-layout`` at commit c4c0aa5, and its script
+``flow/drop_timing_eco.tcl`` stays in the tree outside the build.
 
-8.4 Repository
---------------
+10.4 Repository
+---------------
 
 The folders of the repository are listed below.
 
@@ -796,8 +1015,9 @@ Folder             Contents
 =================  ==============================================================================
 ``rtl/``           SystemVerilog RTL of release 1.0, one module per file
 ``eco/``           the release 1.1 patch, the release 1.4 patches (``clamping.patch``,
-                   ``bench_timing.patch``) and the design descriptions of releases 1.1, 1.2
-                   and 1.4
+                   ``bench_timing.patch``), the patch of releases 1.5 and 2.1
+                   (``drop_timing.patch``) and the design descriptions of releases 1.1,
+                   1.2, 1.4 and 1.5
 ``models/``        behavioural models of the two SRAM macros
 ``tb/``            reference model, testbench and internal checks
 ``tests/``         further tests (four orientations, scan shift, reset, clone merge, release
@@ -806,14 +1026,15 @@ Folder             Contents
                    1.4
 ``flow/``          floorplan, pins, macros, power grid, scan, clock tree, ECO, view scripts, the
                    release 1.1 change, the spare plan and stage of release 1.3, the metal
-                   change of release 1.4 and the pictures. ``flow/compact/`` holds the
-                   settings, hooks and spare table of release 2.0
+                   change of release 1.4, the spare table of release 1.5, the metal-only
+                   change tried for it (run 025) and the pictures. ``flow/compact/`` holds
+                   the settings, hooks and spare table of releases 2.0 and 2.1
 ``tools/``         synthesis scripts, tool make includes and tool notes
 ``scripts/``       the project's checks and reports (the spare check among them), and the make
-                   includes of releases 1.1 to 1.4 and 2.0 and the hand-off
+                   includes of releases 1.1 to 1.5, 2.0 and 2.1 and the hand-off
 ``signoff/``       sign-off configurations, locked limits and pending list
 ``doc/``           specification, interface, floorplan, clock tree, constraints, verification,
-                   test, integration, review, spare table, releases
+                   test, integration, review, spare tables, releases
 ``runs/``          run table, run records, per-stage tables, clone records, hold-buffer and
                    hold-end tables, recorded sign-off figures
 =================  ==============================================================================

@@ -201,7 +201,7 @@ No.   Fault                                                       ``STATUS``
 9     33 beats in a 74-clock line window                          ``FILL_NEXT_BEAT``
 10    ``fill_prev_sol`` on beat 5 of a line window                ``FILL_PREV_BEAT``
 11    prefill beat 32 without ``fill_next_sol``                   ``FILL_NEXT_BEAT``
-12    prefill of 500 beats, and a previous-frame beat at the       ``FILL_NEXT_SHORT``,
+12    prefill of 500 beats, and a previous-frame beat at the      ``FILL_NEXT_SHORT``,
       first read                                                  and ``FILL_PREV_BEAT``
                                                                   from release 1.5
 13    line window with 31 beats                                   ``FILL_PREV_SHORT``
@@ -659,7 +659,7 @@ Spare check with reach by region    final layout                                
 
 The CI lane of release 2.0 proves the netlist of its global placement equal
 to the release 1.4 sources and runs the bench with the lock check
-(Releases, section 8.1).
+(Releases, section 10.1).
 
 13 Releases 1.5 and 2.1
 =======================
@@ -691,43 +691,51 @@ expectations of release 1.4's bench change with it:
   read then finds both controllers quiet.
 
 The bench takes at most twelve runs, so ``+test=errors`` goes on after its
-sixteen faults with the ten cases below, each followed by a correct stripe
+sixteen faults with the eleven cases below, each followed by a correct stripe
 that the model checks. Each case also runs alone under its own name, and
 checks the exact ``STATUS``, that the next stripe leaves in full from
 ``out_sof`` at ``e2 + 26``, and the last pixel of a dropped stripe. The
 results on the RTL of release 1.4 and on the patched RTL, each run alone in
 the simulator with the default seed, are listed below (run 026).
 
-====================  ====  ====================================================  ===========  ===========
-Run                   Case  Stimulus                                              1.4 RTL      Patched
-====================  ====  ====================================================  ===========  ===========
-``drop_next_sof``     A     ``in_sof`` at ``e_last + 863``, the next stripe and   fail 0x148   pass 0x008
-                            both prefills from ``e_last + 864``
-``drop_stray_sof``    A     stray beat at t, both prefills from t + 1,            fail 0x150   pass 0x010
-                            ``in_sof`` at t + 30
-``drop_fill_quiet``   B     ``in_valid`` low at ``e3 + 100``, a previous-frame    fail 0x021   pass 0x001
-                            beat at ``e3 + 101``
-``drop_fill_last``    C     ``fill_prev_sof`` at ``e_last + 287``, ``in_sof`` at  fail 0x028   pass 0x020
-                            ``e_last + 288``
-``drop_fill_wait``    C     prefill beat 513 at ``e1 + 287``, ``in_sof`` at       fail 0x028   pass 0x020
-                            ``e1 + 288``
-``drop_fill_resync``  C     previous-frame beat at ``e3 + 100``, ``in_valid``     fail 0x021   pass 0x020
-                            low at ``e3 + 101``
-``drop_prefill_close``  D   next-frame prefill of 511 beats and a beat at         fail 0x180   pass 0x1C0
-                            ``e2 + 13``
-``drop_line_close``   D     next-frame line window of 31 beats and a beat at      fail 0x180   pass 0x080
-                            ``e' + 13``
-``drop_before_read``  --    ``in_valid`` low at ``e2 + 5``, before the first      pass 0x141   pass 0x141
-                            read
-``start_fill_error``  --    next-frame beat without ``fill_next_sof`` at the      fail 0x0A0   pass 0x080
-                            edge of an accepted ``in_sof``
-====================  ====  ====================================================  ===========  ===========
+======================  ====  ====================================================  ===========  ===========
+Run                     Case  Stimulus                                              1.4 RTL      Patched
+======================  ====  ====================================================  ===========  ===========
+``drop_next_sof``       A     ``in_sof`` at ``e_last + 863``, the next stripe and   fail 0x148   pass 0x008
+                              both prefills from ``e_last + 864``
+``drop_stray_sof``      A     stray beat at t, both prefills from t + 1,            fail 0x150   pass 0x010
+                              ``in_sof`` at t + 30
+``drop_fill_quiet``     B     ``in_valid`` low at ``e3 + 100``, a previous-frame    fail 0x021   pass 0x001
+                              beat at ``e3 + 101``
+``drop_fill_last``      C     ``fill_prev_sof`` at ``e_last + 287``, ``in_sof`` at  fail 0x028   pass 0x020
+                              ``e_last + 288``
+``drop_fill_wait``      C     prefill beat 513 at ``e1 + 287``, ``in_sof`` at       fail 0x028   pass 0x020
+                              ``e1 + 288``
+``drop_fill_resync``    C     previous-frame beat at ``e3 + 100``, ``in_valid``     fail 0x021   pass 0x020
+                              low at ``e3 + 101``
+``drop_prefill_close``  D     next-frame prefill of 511 beats and a beat at         fail 0x180   pass 0x1C0
+                              ``e2 + 13``
+``drop_line_close``     D     next-frame line window of 31 beats and a beat at      fail 0x180   pass 0x080
+                              ``e' + 13``
+``drop_before_read``    --    ``in_valid`` low at ``e2 + 5``, before the first      pass 0x141   pass 0x141
+                              read
+``start_fill_error``    --    next-frame beat without ``fill_next_sof`` at the      fail 0x0A0   pass 0x080
+                              edge of an accepted ``in_sof``
+``drop_line_start``     --    prefill beat 513 at ``e1``, then a next-frame         pass 0x020   pass 0x020
+                              ``fill_next_sof`` at ``e1 + 50`` and a beat with a
+                              wrong ``fill_next_sol`` at ``e1 + 51``
+======================  ====  ====================================================  ===========  ===========
 
-``drop_before_read`` passes on both, because the stream error drops the
+``drop_before_read``   passes on both, because the stream error drops the
 stripe nine clocks before the close. It checks the close of a dropped
-stripe, which the model did not judge before. On the RTL of release 1.4 the
-``errors`` run fails first at fault 12, and the ``fill`` run at its beat at
-``e2 + 13``.
+stripe, which the model did not judge before. ``drop_line_start`` was added
+for a mutant that survived the first mutant draw on the patched sources: at
+``edr_stripe_control  .sv:162`` a fill error at the edge of a line start no
+longer closes the prefill window. On that mutant the ``fill_next_sof`` at
+``e1 + 50`` starts a   prefill, and the case fails with ``0x0A0`` (seeds 1 to
+4), alone and within ``+test=errors``. On the RTL of release 1.4 the
+``errors`` run fails   first at fault 12, and the ``fill`` run at its beat at
+``e2 + 13``.  
 
 13.2 Read-Flag Check
 --------------------
@@ -738,3 +746,29 @@ before it. The read-flag check of the patched bench is bound to ``valid_12``
 and delays the last-read flags by one clock, so that every rule of section
 1.3 is checked at the read. ``make drop-internal-checks`` runs the twelve
 runs with both checks bound, from the patched bench.
+
+13.3 Weaknesses
+---------------
+
+The weaknesses of the bench of releases 1.5 and 2.1 that its runs and
+reviews showed are listed below. None of them hides a failure of the runs
+above.
+
+* The RTL makes the block resynchronize after a fill error while it is
+  idle, so a stray beat that follows sets no ``STRAY_BEAT``, while the model
+  resynchronizes only after a stream error there (reading 4). No run drives
+  a stray beat after such a fill error, so the two have not been compared
+  there.
+* The new cases run 288-clock lines and full prefills at fixed offsets, and
+  only pictures and settings change with the seed.
+* ``start_fill_error`` shows that the stripe is kept, but its prefills begin
+  again at the next edge, so it does not show on its own that a prefill
+  begun at the error edge is lost. ``drop_line_start`` leaves unchecked what
+  a wrongly begun prefill would do after its first wrong beat.
+* After a ``STATUS`` mismatch the bench takes the read value into the model
+  and clears only the intended bits, so a wrong bit is reported again at
+  every later check of that run.
+* In the simulator an internal check's error does not stop the run, which
+  still prints ``BENCH PASS``. ``make drop-internal-checks`` fails such a run
+  by its exit code.
+

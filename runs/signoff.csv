@@ -50,6 +50,40 @@ avesta_edr_compact,setup_slack_ns,0.065342
 avesta_edr_compact,synth_cells,27350
 avesta_edr_compact,timed_endpoints,41448
 avesta_edr_compact,wire_length_um,206653
+avesta_edr_compact_drop,bench_latency_clocks,24
+avesta_edr_compact_drop,bench_line_clocks,288
+avesta_edr_compact_drop,bench_steady_end_ns,20203
+avesta_edr_compact_drop,bench_steady_start_ns,1354
+avesta_edr_compact_drop,cell_area_um2,5314.51
+avesta_edr_compact_drop,core_area_um2,18945.4
+avesta_edr_compact_drop,die_area_um2,20171.5
+avesta_edr_compact_drop,excepted_endpoints,3836
+avesta_edr_compact_drop,exceptions,29
+avesta_edr_compact_drop,hold_slack_ns,0.003225
+avesta_edr_compact_drop,max_delays_ns,16.909
+avesta_edr_compact_drop,period_ns,0.909
+avesta_edr_compact_drop,power_mw,72.482
+avesta_edr_compact_drop,setup_slack_ns,0.025936
+avesta_edr_compact_drop,synth_cells,27365
+avesta_edr_compact_drop,timed_endpoints,41428
+avesta_edr_compact_drop,wire_length_um,211387
+avesta_edr_drop,bench_latency_clocks,24
+avesta_edr_drop,bench_line_clocks,288
+avesta_edr_drop,bench_steady_end_ns,20203
+avesta_edr_drop,bench_steady_start_ns,1354
+avesta_edr_drop,cell_area_um2,5294.23
+avesta_edr_drop,core_area_um2,23844.7
+avesta_edr_drop,die_area_um2,25216.1
+avesta_edr_drop,excepted_endpoints,3836
+avesta_edr_drop,exceptions,29
+avesta_edr_drop,hold_slack_ns,0.002589
+avesta_edr_drop,max_delays_ns,16.909
+avesta_edr_drop,period_ns,0.909
+avesta_edr_drop,power_mw,72.6757
+avesta_edr_drop,setup_slack_ns,0.031324
+avesta_edr_drop,synth_cells,27365
+avesta_edr_drop,timed_endpoints,41428
+avesta_edr_drop,wire_length_um,231411
 avesta_edr_eco,bench_latency_clocks,24
 avesta_edr_eco,bench_line_clocks,288
 avesta_edr_eco,bench_steady_end_ns,22139
