@@ -897,7 +897,11 @@ Lane  Steps
 ====  =================================================================================
 
 The sources of releases 1.3 to 1.5, 2.0 and 2.1 are made once before the
-lanes. On
+lanes. On a clean clone of commit 300f254 with an empty home folder, ``make
+ci`` gave 40 passed and 0 failed in 6.9 minutes (413 s), with the release
+sign-off of release 1.5 running beside it; the lane of releases 1.5 and 2.1
+took about 7 minutes, most of it in its three sign-off steps (91, 129 and
+132 s). On
 a clean clone of commit 01d7bae with an empty home folder and nothing else
 running, ``make ci`` gave 30 passed and 0 failed in 11.7 minutes (702 s).
 The longest steps were the early sign-off of release 2.0 (348 s), the

@@ -8,16 +8,17 @@ both reference frames at half that vector, interpolates at quarter-pel
 precision and blends the result with the incoming pixel by edge confidence.
 It delivers 256 pixels every 288 clocks with a latency of exactly 24 clocks,
 and is one flat ASAP7 hard macro with ten SRAM macros. Two releases are
-handed off: release 1.4 with views 1.4.1 for the present chip at 1.1 GHz
-(909 ps), and release 2.0 with its views for a compact derivative, the
-release 1.4 function in 80% of the die.
+handed off: release 1.5 for the present chip at 1.1 GHz (909 ps), and
+release 2.1 for a compact derivative in 80% of the die. Both act on every
+stream and fill error from the clock after it, where releases 1.4 and 2.0
+act one clock late, and both are new layouts.
 
-![Releases 1.4 and 2.0 at one scale](doc/pictures/releases.png)
+![Releases 1.5 and 2.1 at one scale](doc/pictures/releases.png)
 
-The final layouts of release 1.4 (run 018) and release 2.0 (run 022) at one
-scale, SRAM macros grey and logic cells blue, generated from the final DEFs
-by `make readme-picture`. The [Releases](doc/releases.rst) document shows
-the routed pictures of every release.
+The final layouts of releases 1.5 and 2.1 (run 026) at one scale, SRAM
+macros grey and logic cells blue, generated from the final DEFs by `make
+readme-picture`. The [Releases](doc/releases.rst) document shows the routed
+pictures of every release.
 
 ## Releases
 
@@ -34,80 +35,97 @@ targets, pictures and items. GDS digests are taken with the dates zeroed.
 | Views 1.4.1 | 96f1d5c | eight timing models of 1.4 | `make check-views` | 021 | -- | -- |
 | 2.0 | b46bee6 | release 1.4 in 80% of the die | `avesta_edr_compact.toml` | 022-024 | `509e84a7a7e33f8e` | `4371abd455cf72d3` |
 | Views of 2.0 | fcb2ded | eight timing models of 2.0 | `make compact-check-views` | 022 | -- | -- |
+| 1.5 | 87eef46 | 1.4 with errors acted on in their own clock, new layout | `avesta_edr_drop.toml` | 025-027 | `9b5d504d964d07ad` | `7c87ae0429e21a3a` |
+| 2.1 | 87eef46 | 2.0 with the change of 1.5, new layout | `avesta_edr_compact_drop.toml` | 026, 027 | `13833f74c390a938` | `572662cf791e3033` |
+| Views of 1.5, 2.1 | 87eef46 | eight timing models of each | `make drop-check-views`, `make compact-drop-check-views` | 027 | -- | -- |
 
 ## Targets and results
 
-Figures of release 1.4 come from run 018 (commit 965d412) and those of
-release 2.0 from run 022 (commit b46bee6), unless another run is named.
-Timing, power and drop through the SRAMs rest on their typical-only views
-and are estimates.
+Figures come from run 026 (commit 837503c), whose layouts run 027 signed off
+again with the final bench, unless another run is named. Timing, power and
+drop through the SRAMs rest on their typical-only views and are estimates.
 
-| Target | Limit | Release 1.4 | Release 2.0 |
+| Target | Limit | Release 1.5 | Release 2.1 |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps | +29.9 ps func, +161.8 ps shift | +65.3 ps func, +170.0 ps shift |
-| Hold at SS and FF, both modes | >= +2 ps (goal) | +13.2 ps SS, +2.5 ps FF | +12.8 ps SS, +3.2 ps FF |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | 909 ps | +31.3 ps func, +113.4 ps shift | +25.9 ps func, +119.6 ps shift |
+| Hold at SS and FF, both modes | >= +2 ps (goal) | +14.5 ps SS, +2.6 ps FF | +14.3 ps SS, +3.2 ps FF |
 | Latency, throughput | 24 clocks, 288 clocks a line | 24, 288 at 909 ps (bench) | 24, 288 at 909 ps (bench) |
-| Insertion, skew at SS / FF | <= 350 ps, <= 80 ps | 263.0 / 157.5, 35.6 / 31.2 ps | 247.6 / 141.4, 32.7 / 20.0 ps |
-| Port registers from their mean | <= 25 ps | 10.8 / 11.0 ps | 15.2 / 7.4 ps |
-| Mean `clk` arrival against release 1.1, registers and port registers, SS / FF | within 10 ps | +0.6 / +0.3, +3.0 / +1.6 ps | -6.5 / -1.1, -5.4 / -5.8 ps |
+| Insertion, skew at SS / FF | <= 350 ps, <= 80 ps | 263.5 / 155.0, 31.8 / 22.4 ps | 265.6 / 155.0, 33.2 / 21.7 ps |
+| Port registers from their mean | <= 25 ps | 13.9 / 10.1 ps | 7.3 / 6.1 ps |
+| Mean `clk` arrival against release 1.1, registers and port registers, SS / FF | within 10 ps | +6.8 / +4.5, +8.0 / +6.3 ps | +5.1 / +7.2, +5.8 / +4.3 ps |
 | Port budgets | 400 / 450 / 500 ps, APB 40% | met | met |
-| SLVT share | <= 32% of cells | 11.4% | 14.3% |
-| Outline, starting utilization | 25,216 um2 at 53% (1.4), at most 20,172.8 um2 (2.0) | 186.786 x 135.000 um, 53.27% (run 014) | 168.264 x 119.880 um, 67.09% |
-| Static IR drop | <= 2% per rail | 1.60% | 1.29% |
-| Layers, supply pins | signals M2-M7, supply M8, M9 | 17 M9 and 12 M8 straps a supply (run 024) | 19 M9 and 13 M8 straps a supply (run 024) |
+| SLVT share | <= 32% of cells | 11.7% | 6.7% |
+| Outline, starting utilization | 25,216 um2 at 53% (1.5), at most 20,172.8 um2 (2.1) | 186.786 x 135.000 um, 53.29% | 168.264 x 119.880 um, 67.08% |
+| Static IR drop | <= 2% per rail | 1.67% | 1.27% |
+| Layers, supply pins | signals M2-M7, supply M8, M9 | 17 M9 and 12 M8 straps a supply, as 1.4 | 19 M9 and 13 M8 straps a supply, as 2.0 |
 | Routing | no violation | DRC and LVS pass | DRC and LVS pass |
-| Cells | about 50,000, at most 100,000 | 31,626 placed | 31,795 placed |
-| Interpolator and blender stages | within 272.7 ps | 93.6 ps spread | 77.8 ps spread |
-| Timing models | safe to 0.5 ps, pessimism within 5 ps or 3% (in), 8 ps or 5% (out) | -0.27 to +4.25 ps (run 021) | -0.35 to +5.72 ps |
-| Power on the workload at 909 ps | -- | 72.43 mW | 72.5 mW |
-| Spares | about 2%, reach 20 um (16 close) | 672 (2.2%) in release 1.3 | 868 (2.7%), 16.5 um (14.7 close) |
+| Cells | about 50,000, at most 100,000 | 31,925 placed | 32,007 placed |
+| Interpolator and blender stages | within 272.7 ps | 92.9 ps spread | 36.8 ps spread |
+| Timing models | safe to 0.5 ps, pessimism within 5 ps or 3% (in), 8 ps or 5% (out) | -0.31 to +4.85 ps (run 027) | -0.33 to +4.41 ps (run 027) |
+| Power on the workload at 909 ps | -- | 72.7 mW | 72.5 mW |
+| Spares | about 2%, reach 20 um (16 close) | 714 (2.2%), 20.0 um (15.9 close) | 868 (2.7%), 16.7 um (15.3 close) |
 
 ## State
 
 Closed:
 
-- Sign-off: run 023 (`make signoff RECORD_RUN=023`, clean clone of b46bee6,
-  202.4 minutes) gave SIGNOFF PASS on all six configurations and every
-  project script passed. Releases 1.0 to 1.3 and 2.0 came out with their
-  recorded checksums and release 1.4 with the DEF of run 018.
-- Each release's own sign-off with `--release` passed with nothing open
-  (runs 008, 010, 015, 019, 020, 022). `signoff/pending` is empty.
-- Run 024 rebuilt release 2.0 after a comment fix in its grid script, to the
-  same DEF and GDS.
-- Views 1.4.1 and the views of release 2.0 pass `make check-views` and `make
-  compact-check-views`, and fail them on altered copies (runs 021, 022).
+- Sign-off of the hand-offs: run 027 (`make signoff-drop` and `make
+  signoff-compact-drop` with `RECORD_RUN=027`, commit 87eef46) gave SIGNOFF
+  PASS for releases 1.5 and 2.1 (29 checks each, coverage and mutants 100%),
+  and every project script passed on both layouts. `signoff/pending` is
+  empty.
+- The change of releases 1.5 and 2.1: the directed cases of the errors run
+  fail on the RTL of release 1.4 and pass on the patched RTL (Verification,
+  section 13).
+- The views of releases 1.5 and 2.1 pass `make drop-check-views` and `make
+  compact-drop-check-views`, 356 items each (run 027). Views 1.4.1 and the
+  views of release 2.0 passed theirs and failed on altered copies (runs 021,
+  022).
+- Releases 1.0 to 1.4 and 2.0 were rebuilt from the committed files on a new
+  machine in run 026, each to its recorded checksum (release 1.4 to the DEF
+  of run 018). Their last whole sign-off is run 023 (clean clone of b46bee6,
+  SIGNOFF PASS on all six configurations), and each release's own sign-off
+  with `--release` passed with nothing open (runs 008, 010, 015, 019, 020,
+  022).
+
+Not run: a whole `make signoff` of all eight configurations since releases
+1.5 and 2.1 were added, and the release sign-off (`--release`) of releases
+1.5 and 2.1.
 
 Open, each described in the Releases document:
 
-- 31,626 and 31,795 placed cells, below the requested 50,000 (section 1.4).
-- One mutant survives sign-off, `edr_gather.sv:182` (section 1.4).
+- Release 1.5 is a new layout with new base layers: the change missed setup by 87.7 ps as a metal-only change (section 8.4, run 025); its script `flow/drop_timing_eco.tcl` stays in the tree outside the build and runs by `make drop-layout` at commit c4c0aa5.
+- Release 1.5's spares reach 20.0 um, at the limit, outside the close regions (section 8.4).
+- A transfer acknowledged just before `rst_n` falls can still end with `apb_pslverr = 1`, which the Interface document does not say (section 8.4).
+- Weaknesses of the bench of the change, among them a fill error while idle, after which the RTL resynchronizes and the model does not (Verification, section 13.3).
+- 31,925 and 32,007 placed cells, below the requested 50,000 (section 1.4).
+- One mutant survives sign-off of release 1.0, `edr_gather.sv:182` (section 1.4).
 - The locked bench fails `core_reset` at 909 ps, so releases 1.2 and 1.3 are judged at 1 ns (section 3.4).
 - No hold-buffer table by class for release 1.3 (section 4.4).
-- The spare configuration's comment gives 98 tie nets, the release has 96 (section 4.4).
+- The spare configuration's comment gives 98 tie nets, release 1.3 has 96 (section 4.4).
 - Spare reach after release 1.4's change, NAND2 up to 50.1 um (section 5.4).
 - Timing models assume the planned port transitions and loads (section 6.3).
-- Release 2.0's drop was judged on the routed layout, not the placed one (section 7.5).
-- Release 2.0's spares take 2.7%, over the 2% aimed at (section 7.5).
-- Release 2.0's edge detector is placed freely, not in its planned region (section 7.5).
+- Releases 2.0 and 2.1: the drop was judged on the routed layout, the spares take 2.7%, and the edge detector is placed freely (sections 7.5, 9.4).
 - The model writer's order of timing groups can vary between runs (section 7.5).
 
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 sign-off's bench, coverage and mutants, the flow through global placement
-with its checks and the early sign-off for releases 1.0, 1.2 and 2.0, the
-equivalence of the placed netlists of releases 1.0 and 2.0, and the
-project's own checks with their failing cases, in four lanes. On a clean
-clone of 01d7bae with an empty home folder it gave 30 passed, 0 failed in
-11.7 minutes.
+with its checks and the early sign-off for releases 1.0, 1.2, 1.5, 2.0 and
+2.1, the equivalence of their placed netlists, and the project's own checks
+with their failing cases, in five lanes. On a clean clone of 300f254 with
+an empty home folder it gave 40 passed, 0 failed in 6.9 minutes (413 s),
+with the release sign-off of release 1.5 running beside it.
 
-`make signoff` rebuilds releases 1.0 to 2.0 from the RTL to the GDS, ECOs
-included, runs the whole sign-off and the project's scripts on each, and
-compares the final layouts with their checksums (202.4 minutes in run 023).
-`make handoff` writes views 1.4.1 and `make check-views` checks them, and
-`make compact-handoff` and `make compact-check-views` do the same for
-release 2.0. The Releases document, section 8, lists every target and the CI lanes.
-Results go to `build/`.
+`make signoff` rebuilds releases 1.0 to 1.5, 2.0 and 2.1 from the RTL to the
+GDS, ECOs included, runs the whole sign-off and the project's scripts on
+each, and compares the final layouts with their checksums (202.4 minutes in
+run 023, before releases 1.5 and 2.1). `make drop-check-views` and `make
+compact-drop-check-views` build and check the views of releases 1.5 and 2.1,
+as `make check-views` and `make compact-check-views` do for views 1.4.1 and
+the views of release 2.0. The Releases document, section 10, lists every
+target and the CI lanes. Results go to `build/`.
 
 ## Tools
 
@@ -122,9 +140,9 @@ they run are described in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/`, `models/`, `tb/`, `tests/` | RTL of release 1.0, SRAM models, testbench and reference model, further tests |
-| `eco/` | patches and design descriptions of releases 1.1, 1.2 and 1.4 |
+| `eco/` | patches and design descriptions of releases 1.1, 1.2, 1.4 and 1.5 |
 | `constraints/` | SDC by mode, and the constraints of the changed logic |
-| `flow/` | layout scripts of releases 1.0 to 1.4, and `flow/compact/` of release 2.0 |
+| `flow/` | layout scripts of releases 1.0 to 1.5, and `flow/compact/` of releases 2.0 and 2.1 |
 | `scripts/` | the project's checks and reports, and the make includes of each release |
 | `tools/` | synthesis script, tool make includes and tool notes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
