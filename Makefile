@@ -374,6 +374,7 @@ signoff: layout
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-drop || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) signoff-compact-drop || status=1; \
 	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-release-layouts || status=1; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) release-equivalence || status=1; \
 	exit $$status
 
 # Final DEF checksums of the released layouts, from runs 006, 009 and 014,
@@ -418,6 +419,31 @@ release-layouts-selftest:
 	  echo "release-layouts passed a release 1.3 DEF with a spare moved by one site"; exit 1; fi
 	grep "FAIL" $(BUILD)/spare/selftest/spare_moved.log
 	@echo "release-layouts failed on the moved spare, as it must"
+
+# Sign-off's comparison of a final layout with its RTL leaves some product
+# bits to random cycles. The netlists that sign-off wrote from the final
+# layouts of releases 1.0 to 1.4 and 2.0 are therefore proven equal to their
+# sources here, each with its own synthesis stages as hints (releases 1.5 and
+# 2.1 in drop-scripts and compact-drop-scripts).
+RELEASE_EQ = $(BUILD)/release_equivalence
+
+.PHONY: release-equivalence
+release-equivalence:
+	@status=0; \
+	for entry in "1.0 avesta_edr rtl $(BUILD)/synth" \
+	             "1.1 avesta_edr_eco $(BUILD)/eco/src/rtl $(BUILD)/eco/synth" \
+	             "1.2 avesta_edr_1g1 $(BUILD)/grade/src/rtl $(BUILD)/grade/synth" \
+	             "1.3 avesta_edr_spare $(BUILD)/grade/src/rtl $(BUILD)/grade/synth" \
+	             "1.4 avesta_edr_metal $(BUILD)/metal/src/rtl $(BUILD)/metal/synth" \
+	             "2.0 avesta_edr_compact $(BUILD)/metal/src/rtl $(BUILD)/compact/synth"; do \
+	  set -- $$entry; \
+	  echo "== release $$1: $(BUILD)/signoff/$$2/layout/final.v against $$3"; \
+	  $(MAKE) --no-print-directory equivalence BUILD=$(RELEASE_EQ)/$$1 SYNTH_DIR=$$4 \
+	    RTL_FILES="$$(ls $$3/*.sv | tr '\n' ' ')" NETLIST=$(abspath $(BUILD))/signoff/$$2/layout/final.v \
+	    > $(RELEASE_EQ)_$$1.log 2>&1 \
+	    && tail -n 2 $(RELEASE_EQ)_$$1.log | cut -c1-120 \
+	    || { tail -n 3 $(RELEASE_EQ)_$$1.log; echo "FAIL  release $$1: not proven equal to its sources"; status=1; }; \
+	done; exit $$status
 
 # The project's own checks of what sign-off does not measure, on the same
 # layout and on sign-off's own extraction

@@ -184,6 +184,8 @@ drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	  echo "== $$step"; \
 	  $(DROP_MAKE) $(call KEEP_FINAL,$(DROP_LAYOUT)) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
+	echo "== equivalence of the final netlist"; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) drop-final-equivalence || status=1; \
 	echo "== spare groups"; \
 	python3 scripts/check_spares.py $(DROP_SPARE_LAYOUT)/final.def --table $(DROP_SPARES) --lef $(SPARE_LEFS) || status=1; \
 	echo "== threshold-voltage share"; \
@@ -218,6 +220,8 @@ compact-drop-scripts: $(GRADE_REFERENCE)_SS.rpt $(GRADE_REFERENCE)_FF.rpt
 	  echo "== $$step"; \
 	  $(COMPACT_DROP_SCRIPT_MAKE) $$step || { echo "FAIL  $$step"; status=1; }; \
 	done; \
+	echo "== equivalence of the final netlist"; \
+	$(MAKE) --no-print-directory BUILD=$(BUILD) compact-drop-final-equivalence || status=1; \
 	echo "== spare groups"; \
 	python3 scripts/check_spares.py $(COMPACT_DROP_LAYOUT)/final.def --table $(COMPACT_SPARES) --lef $(SPARE_LEFS) || status=1; \
 	echo "== threshold-voltage share"; \
@@ -243,6 +247,34 @@ compact-drop-ci-flow: $(COMPACT_DROP_NETLIST)
 compact-drop-equivalence: $(COMPACT_DROP_NETLIST)
 	$(COMPACT_DROP_MAKE) equivalence NETLIST=$(COMPACT_DROP_LAYOUT)/global.v
 
+# The netlists that sign-off writes from both final layouts, spares included,
+# against the patched sources. Sign-off's comparison of the layout with the
+# RTL leaves some of the blender's product bits to random cycles, and this
+# proof covers every point.
+.PHONY: drop-final-equivalence compact-drop-final-equivalence
+drop-final-equivalence: $(DROP_NETLIST)
+	$(DROP_MAKE) equivalence NETLIST=$(abspath $(DROP_SIGNOFF))/layout/final.v
+
+compact-drop-final-equivalence: $(COMPACT_DROP_NETLIST)
+	$(COMPACT_DROP_MAKE) equivalence NETLIST=$(abspath $(COMPACT_DROP_SIGNOFF))/layout/final.v
+
+# The proof must fail on a copy of release 1.5's netlist in which one
+# inverter of the stripe sequencer has become a buffer
+DROP_EQ_SELFTEST = $(DROP_BUILD)/selftest/final_buffer.v
+
+.PHONY: drop-final-equivalence-selftest
+drop-final-equivalence-selftest: $(DROP_NETLIST)
+	mkdir -p $(DROP_BUILD)/selftest
+	sed 's/^ INVx1_ASAP7_75t_L \\u_line_buffer.u_control._280_ / BUFx2_ASAP7_75t_L \\u_line_buffer.u_control._280_ /' \
+	  $(DROP_SIGNOFF)/layout/final.v > $(DROP_EQ_SELFTEST)
+	if cmp -s $(DROP_SIGNOFF)/layout/final.v $(DROP_EQ_SELFTEST); then \
+	  echo "the netlist has no inverter u_line_buffer.u_control._280_ to alter"; exit 1; fi
+	diff $(DROP_SIGNOFF)/layout/final.v $(DROP_EQ_SELFTEST) || true
+	if $(DROP_MAKE) equivalence NETLIST=$(abspath $(DROP_EQ_SELFTEST)) > $(DROP_BUILD)/selftest/equivalence.log 2>&1; then \
+	  echo "equivalence passed a netlist with an inverter made a buffer"; exit 1; fi
+	tail -n 2 $(DROP_BUILD)/selftest/equivalence.log | cut -c1-300
+	@echo "equivalence failed on the altered netlist, as it must"
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -262,6 +294,7 @@ COMPACT_DROP_VIEWS = BUILD=$(BUILD) HANDOFF=$(COMPACT_DROP_BUILD)/handoff \
                      WORK=$(abspath $(COMPACT_DROP_BUILD))/handoff_work/flow
 
 .PHONY: drop-handoff drop-check-views compact-drop-handoff compact-drop-check-views
+.PHONY: drop-check-views-selftest compact-drop-check-views-selftest
 drop-handoff:
 	$(MAKE) --no-print-directory $(DROP_VIEWS) handoff
 
@@ -273,6 +306,14 @@ compact-drop-handoff:
 
 compact-drop-check-views:
 	$(MAKE) --no-print-directory $(COMPACT_DROP_VIEWS) check-views
+
+# The view check must fail on altered copies of each release's views, as it
+# does for views 1.4.1
+drop-check-views-selftest:
+	$(MAKE) --no-print-directory $(DROP_VIEWS) check-views-selftest
+
+compact-drop-check-views-selftest:
+	$(MAKE) --no-print-directory $(COMPACT_DROP_VIEWS) check-views-selftest
 
 # -----------------------------------------------------------------------------
 # Release
