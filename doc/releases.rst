@@ -28,11 +28,11 @@ Views 1.4.1   96f1d5c  eight timing models of release 1.4   ``make check-views``
 2.0           b46bee6  release 1.4 at 909 ps in 80 % of     ``avesta_edr_compact.toml``   022, 023, 024  ``509e84a7a7e33f8e``  ``4371abd455cf72d3``
                        the die
 Views of 2.0  fcb2ded  eight timing models of release 2.0   ``make compact-check-views``  022            --                    --
-1.5           87eef46  release 1.4 with errors acted on     ``avesta_edr_drop.toml``      025 to 027     ``9b5d504d964d07ad``  ``7c87ae0429e21a3a``
+1.5           87eef46  release 1.4 with errors acted on     ``avesta_edr_drop.toml``      025 to 028     ``9b5d504d964d07ad``  ``7c87ae0429e21a3a``
                        in their own clock, new layout
-2.1           87eef46  release 2.0 with the change of       ``avesta_edr_compact_drop``   026, 027       ``13833f74c390a938``  ``572662cf791e3033``
+2.1           87eef46  release 2.0 with the change of       ``avesta_edr_compact_drop``   026 to 028     ``13833f74c390a938``  ``572662cf791e3033``
                        release 1.5, new layout
-Views of 1.5  87eef46  eight timing models of release 1.5   ``make drop-check-views``     027            --                    --
+Views of 1.5  87eef46  eight timing models of release 1.5   ``make drop-check-views``     027, 028       --                    --
 and 2.1                and of release 2.1                   ``make compact-drop-check-
                                                             views``
 ============  =======  ===================================  ============================  =============  ====================  ====================
@@ -709,7 +709,10 @@ in place of release 1.3's base layers.
 1.1 GHz grade. Its frozen table starts from release 1.4's final DEF and keeps
 the die, the pins, their order and the M8 and M9 straps, and its goal is at
 least +2 ps of hold. Run 026 built and signed it off (SIGNOFF PASS, 29
-checks) and run 027 signed it off again with the final bench.
+checks) and run 027 signed it off again with the final bench. Run 028
+rebuilt it in the whole ``make signoff`` on a machine with an empty build
+folder, to the same final DEF and GDS, and its release sign-off
+(``--release``) passed with nothing open (30 checks, record 19 of 19).
 
 8.2 Targets and Results
 -----------------------
@@ -766,8 +769,12 @@ Views of release 1.5                          8 models, every arc on the safe si
 
 The layout meets every target of its table with the locked limits of the
 grade, keeps release 1.4's die, pins and straps, and its bench passes the
-directed cases of the change, which fail on the RTL of release 1.4. The open
-items are listed below.
+directed cases of the change, which fail on the RTL of release 1.4. The
+paths that the change adds into the stripe sequencer leave +89.9 ps at SS
+(run 028, section 4 of its record). Sign-off's comparison of the final
+layout with the RTL leaves 453 of 24,578 points to random cycles, and the
+equivalence proof of the netlist that it wrote covers every point (run 028).
+The open items are listed below.
 
 * Release 1.5 is not a metal-only change: its base layers are new (section
   8.1 and run 025).
@@ -798,7 +805,9 @@ on the floorplan before any logic cell, so they are release 2.0's 62 groups
 signs it off with the locked limits of the compact level, and its frozen
 table keeps release 2.0's die, pins, pin order and M8 and M9 straps. Run 026
 built and signed it off (SIGNOFF PASS, 29 checks), and run 027 signed it off
-again with the final bench.
+again with the final bench. Run 028 rebuilt it in the whole ``make
+signoff``, to the same final DEF and GDS, and its release sign-off
+(``--release``) passed with nothing open (30 checks, record 19 of 19).
 
 9.2 Targets and Results
 -----------------------
@@ -856,8 +865,10 @@ scale (``make readme-picture``).
 -------------------------
 
 The layout meets every target of its table with the locked limits of the
-compact level and keeps release 2.0's die, pins and straps. The open items
-of release 2.0 stand: the spares take 2.7 % of the placed cells, the edge
+compact level and keeps release 2.0's die, pins and straps. The paths that
+the change adds into the stripe sequencer leave +109.3 ps at SS, and the
+equivalence proof of its final netlist covers every point (run 028). The
+open items of release 2.0 stand: the spares take 2.7 % of the placed cells, the edge
 detector is placed freely, and the drop was judged on the routed layout.
 
 10 Building and Testing
@@ -946,10 +957,19 @@ name that run, and without it the figures are compared with that file.
    whole sign-off of ``signoff/avesta_edr_compact_drop.toml`` and
    ``compact-drop-scripts``, then the comparison of the final DEFs and GDS
    files of releases 1.5 and 2.1 with their recorded checksums
-   (``drop-release-layouts``).
+   (``drop-release-layouts``). ``drop-scripts`` and ``compact-drop-scripts``
+   end with the proof that the netlist that sign-off wrote from the final
+   layout equals the patched sources (``drop-final-equivalence``,
+   ``compact-drop-final-equivalence``), which runs 026 to 028 did not yet
+   include (run 028 proved it afterwards).
+9. The proof that the netlists that sign-off wrote from the final layouts of
+   releases 1.0 to 1.4 and 2.0 equal their sources
+   (``release-equivalence``, Verification, section 14), which run 028 ran
+   after its ``make signoff``.
 
-Run 018 took 155.3 minutes for releases 1.0 to 1.4, and run 023 took 202.4
-minutes for all six with other work beside it. Each release's sign-off reads
+Run 018 took 155.3 minutes for releases 1.0 to 1.4, run 023 took 202.4
+minutes for the six releases up to 2.0 with other work beside it, and run
+028 took 139.4 minutes for all eight on 8 threads with nothing beside it. Each release's sign-off reads
 the files under ``build/`` that its configuration names and takes up to 30
 GB.
 
@@ -984,14 +1004,15 @@ Views 1.4.1   ``handoff``, ``check-views``
               ``compact-clock-report``, ``compact-check-floorplan``, ``compact-spare-table``,
               ``compact-spare-check``, ``compact-ci-flow``, ``compact-equivalence``,
               ``compact-pictures``, ``compact-scripts``, ``signoff-compact``,
-              ``compact-release-layout``, ``readme-picture``
+              ``compact-release-layout``, ``readme-picture``, ``release-equivalence``
 Views of 2.0  ``compact-handoff``, ``compact-check-views``
 1.5, 2.1      ``drop-source``, ``drop-synth``, ``drop-internal-checks``, ``drop-base``,
               ``drop-spare-plan``, ``drop-layout``, ``drop-scripts``, ``signoff-drop``,
               ``compact-drop-synth``, ``compact-drop-layout``, ``compact-drop-eco-round``,
               ``compact-drop-spare-table``, ``compact-drop-scripts``, ``signoff-compact-drop``,
               ``drop-ci-flow``, ``drop-equivalence``, ``compact-drop-ci-flow``,
-              ``compact-drop-equivalence``, ``drop-release-layouts``, ``drop-pictures``
+              ``compact-drop-equivalence``, ``drop-final-equivalence``,
+              ``compact-drop-final-equivalence``, ``drop-release-layouts``, ``drop-pictures``
 Views of 1.5  ``drop-handoff``, ``drop-check-views``, ``compact-drop-handoff``,
 and 2.1       ``compact-drop-check-views``
 ============  ==================================================================================
@@ -1004,8 +1025,9 @@ copy: ``check-floorplan-selftest``, ``scan-shift-selftest``,
 ``spare-names-selftest``, ``hold-ends-selftest``,
 ``release-layouts-selftest``, ``check-views-selftest``,
 ``compact-check-floorplan-selftest``, ``compact-spare-check-selftest``,
-``compact-release-layout-selftest``, ``compact-check-views-selftest`` and
-``drop-release-layouts-selftest``. The metal-only change of run 025 is made
+``compact-release-layout-selftest``, ``compact-check-views-selftest``,
+``drop-release-layouts-selftest``, ``drop-final-equivalence-selftest``,
+``drop-check-views-selftest`` and ``compact-drop-check-views-selftest``. The metal-only change of run 025 is made
 by ``make drop-layout`` at commit c4c0aa5, and its script
 ``flow/drop_timing_eco.tcl`` stays in the tree outside the build.
 

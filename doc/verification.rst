@@ -772,3 +772,34 @@ above.
   still prints ``BENCH PASS``. ``make drop-internal-checks`` fails such a run
   by its exit code.
 
+
+14 Equivalence of the Final Netlists
+====================================
+
+Sign-off's comparison of each final layout with its RTL (``rtl``) passes,
+but is not a full proof: in run 028 it left 263 to 454 of about 24,600
+compare points to 20,000 random cycles, most of them product bits of the
+blender and, in releases 1.2 and 2.0, of the edge detector (453 of 24,578
+in releases 1.5 and 2.1). The project's equivalence proof covers every
+point. In run 028 it proved the netlist that sign-off wrote from the final
+layout of each of the eight releases equal to that release's sources, with
+``scan_en`` and ``test_mode`` held at 0 and the release's own synthesis
+stages as hints, in 6 to 9 s each:
+
+==============  ===========================  ====================================
+Release         Target                       Sources
+==============  ===========================  ====================================
+1.0 to 1.4,     ``release-equivalence``      ``rtl/``, and the patched sources of
+2.0                                          releases 1.1, 1.2 (also for 1.3) and
+                                             1.4 (also for 2.0)
+1.5             ``drop-final-equivalence``   the sources of release 1.4 with
+                                             ``eco/drop_timing.patch``
+2.1             ``compact-drop-final-        the same
+                equivalence``
+==============  ===========================  ====================================
+
+``make drop-final-equivalence-selftest`` changes one inverter of the stripe
+sequencer in release 1.5's netlist into a buffer, and the proof then fails
+(not equivalent, 52 s in run 028). The scan outputs and the shift mode are
+not compared, as in sign-off's comparison; the scan shift simulation covers
+the chains.

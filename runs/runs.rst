@@ -43,6 +43,8 @@ Run  Commit   Stage reached               WNS (ps)    TNS (ps)  Hold      Overfl
 026  837503c  2.1 new layout, PASS        +25.9       0         +3.2 FF   0         0    32007  18,945 core
 027  87eef46  1.5 final bench, PASS       +31.3       0         +2.6 FF   0         0    31925  23,845 core
 027  87eef46  2.1 final bench, PASS       +25.9       0         +3.2 FF   0         0    32007  18,945 core
+028  de44ec5  1.5 rebuilt, release PASS   +31.3       0         +2.6 FF   0         0    31925  23,845 core
+028  de44ec5  2.1 rebuilt, release PASS   +25.9       0         +3.2 FF   0         0    32007  18,945 core
 ===  =======  ==========================  ==========  ========  ========  ========  ===  =====  ===================
 
 The cell counts exclude tap cells, fill and macros. Run 001's slack is the
@@ -81,7 +83,10 @@ but setup missed, so its row gives sign-off's figures of that layout and no
 routing check ran (its cells are release 1.4's, six of whose spares it
 used). Run 026 laid releases 1.5 and 2.1 out anew and signed both
 off, one row each, and run 027 signed both off again with the final bench
-and checked their views. The per-stage tables (``stage_table_1.4.rst``,
+and checked their views. Run 028 rebuilt all eight releases in one ``make
+signoff`` on a machine with an empty build folder, to their recorded
+checksums, and signed releases 1.5 and 2.1 off with ``--release``, one row
+each. The per-stage tables (``stage_table_1.4.rst``,
 ``_1.3`` and ``_1.2`` for releases 1.4, 1.3 and 1.2, ``stage_table.rst`` for
 release 1.1, ``stage_table_1.0.rst`` for release 1.0, ``_2.0`` for release
 2.0, ``_1.5`` and ``_2.1`` for releases 1.5 and 2.1), the clone records

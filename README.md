@@ -35,15 +35,17 @@ targets, pictures and items. GDS digests are taken with the dates zeroed.
 | Views 1.4.1 | 96f1d5c | eight timing models of 1.4 | `make check-views` | 021 | -- | -- |
 | 2.0 | b46bee6 | release 1.4 in 80% of the die | `avesta_edr_compact.toml` | 022-024 | `509e84a7a7e33f8e` | `4371abd455cf72d3` |
 | Views of 2.0 | fcb2ded | eight timing models of 2.0 | `make compact-check-views` | 022 | -- | -- |
-| 1.5 | 87eef46 | 1.4 with errors acted on in their own clock, new layout | `avesta_edr_drop.toml` | 025-027 | `9b5d504d964d07ad` | `7c87ae0429e21a3a` |
-| 2.1 | 87eef46 | 2.0 with the change of 1.5, new layout | `avesta_edr_compact_drop.toml` | 026, 027 | `13833f74c390a938` | `572662cf791e3033` |
-| Views of 1.5, 2.1 | 87eef46 | eight timing models of each | `make drop-check-views`, `make compact-drop-check-views` | 027 | -- | -- |
+| 1.5 | 87eef46 | 1.4 with errors acted on in their own clock, new layout | `avesta_edr_drop.toml` | 025-028 | `9b5d504d964d07ad` | `7c87ae0429e21a3a` |
+| 2.1 | 87eef46 | 2.0 with the change of 1.5, new layout | `avesta_edr_compact_drop.toml` | 026-028 | `13833f74c390a938` | `572662cf791e3033` |
+| Views of 1.5, 2.1 | 87eef46 | eight timing models of each | `make drop-check-views`, `make compact-drop-check-views` | 027, 028 | -- | -- |
 
 ## Targets and results
 
 Figures come from run 026 (commit 837503c), whose layouts run 027 signed off
-again with the final bench, unless another run is named. Timing, power and
-drop through the SRAMs rest on their typical-only views and are estimates.
+again with the final bench and run 028 rebuilt to the same DEF and GDS and
+met again in its release sign-off, unless another run is named. Timing,
+power and drop through the SRAMs rest on their typical-only views and are
+estimates.
 
 | Target | Limit | Release 1.5 | Release 2.1 |
 |---|---|---|---|
@@ -69,28 +71,31 @@ drop through the SRAMs rest on their typical-only views and are estimates.
 
 Closed:
 
-- Sign-off of the hand-offs: run 027 (`make signoff-drop` and `make
-  signoff-compact-drop` with `RECORD_RUN=027`, commit 87eef46) gave SIGNOFF
-  PASS for releases 1.5 and 2.1 (29 checks each, coverage and mutants 100%),
-  and every project script passed on both layouts. `signoff/pending` is
-  empty.
+- Sign-off: run 028 (`make signoff RECORD_RUN=028` at commit de44ec5, on a
+  machine with an empty build folder, 139.4 minutes) gave SIGNOFF PASS on
+  all eight configurations, every project script passed, and every release
+  came out with its recorded DEF and GDS checksums (release 1.4 with the DEF
+  of run 018). `signoff/pending` is empty.
+- Release sign-off (`--release`) of releases 1.5 and 2.1: SIGNOFF PASS, 30
+  checks each, nothing open (run 028), as for the earlier releases (runs
+  008, 010, 015, 019, 020, 022).
 - The change of releases 1.5 and 2.1: the directed cases of the errors run
   fail on the RTL of release 1.4 and pass on the patched RTL (Verification,
-  section 13).
+  section 13). The paths that it adds into the stripe sequencer leave
+  +89.9 ps and +109.3 ps at SS (run 028 record, section 4).
+- Equivalence: sign-off's comparison of each final layout with its RTL
+  leaves 263 to 454 product bits to random cycles; the netlists that it
+  wrote from the final layouts of all eight releases were proven equal to
+  their sources at every point (run 028, `make release-equivalence`, `make
+  drop-final-equivalence`, `make compact-drop-final-equivalence`), and the
+  proof fails on a netlist with one inverter made a buffer.
 - The views of releases 1.5 and 2.1 pass `make drop-check-views` and `make
-  compact-drop-check-views`, 356 items each (run 027). Views 1.4.1 and the
-  views of release 2.0 passed theirs and failed on altered copies (runs 021,
-  022).
-- Releases 1.0 to 1.4 and 2.0 were rebuilt from the committed files on a new
-  machine in run 026, each to its recorded checksum (release 1.4 to the DEF
-  of run 018). Their last whole sign-off is run 023 (clean clone of b46bee6,
-  SIGNOFF PASS on all six configurations), and each release's own sign-off
-  with `--release` passed with nothing open (runs 008, 010, 015, 019, 020,
-  022).
+  compact-drop-check-views`, 356 items each (runs 027 and 028), and fail
+  them on altered copies (run 028). Views 1.4.1 and the views of release
+  2.0 passed theirs and failed on altered copies (runs 021, 022).
 
-Not run: a whole `make signoff` of all eight configurations since releases
-1.5 and 2.1 were added, and the release sign-off (`--release`) of releases
-1.5 and 2.1.
+Not run: a whole `make signoff` with the equivalence proofs inside it; each
+proof ran on its own on the layouts of run 028.
 
 Open, each described in the Releases document:
 
@@ -120,8 +125,9 @@ with the release sign-off of release 1.5 running beside it.
 
 `make signoff` rebuilds releases 1.0 to 1.5, 2.0 and 2.1 from the RTL to the
 GDS, ECOs included, runs the whole sign-off and the project's scripts on
-each, and compares the final layouts with their checksums (202.4 minutes in
-run 023, before releases 1.5 and 2.1). `make drop-check-views` and `make
+each, compares the final layouts with their checksums and proves their
+final netlists equal to their sources (139.4 minutes in run 028, before the
+proofs were part of it). `make drop-check-views` and `make
 compact-drop-check-views` build and check the views of releases 1.5 and 2.1,
 as `make check-views` and `make compact-check-views` do for views 1.4.1 and
 the views of release 2.0. The Releases document, section 10, lists every
