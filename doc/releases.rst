@@ -908,7 +908,11 @@ Lane  Steps
 ====  =================================================================================
 
 The sources of releases 1.3 to 1.5, 2.0 and 2.1 are made once before the
-lanes. On a clean clone of commit 300f254 with an empty home folder, ``make
+lanes. On a clean clone of commit 8e62b00 with an empty home folder and
+nothing else running, ``.ci/run`` gave 40 passed and 0 failed in 8.7
+minutes (522 s); the longest steps were the orientation bench (214 s) and
+the early sign-off of releases 2.0, 2.1 and 1.1 (171, 160 and 159 s). On a
+clean clone of commit 300f254 with an empty home folder, ``make
 ci`` gave 40 passed and 0 failed in 6.9 minutes (413 s), with the release
 sign-off of release 1.5 running beside it; the lane of releases 1.5 and 2.1
 took about 7 minutes, most of it in its three sign-off steps (91, 129 and
