@@ -63,7 +63,7 @@ estimates.
 | Routing | no violation | DRC and LVS pass | DRC and LVS pass |
 | Cells | about 50,000, at most 100,000 | 31,925 placed | 32,007 placed |
 | Interpolator and blender stages | within 272.7 ps | 92.9 ps spread | 36.8 ps spread |
-| Timing models | safe to 0.5 ps, pessimism within 5 ps or 3% (in), 8 ps or 5% (out) | -0.31 to +4.85 ps (run 027) | -0.33 to +4.41 ps (run 027) |
+| Timing models | safe to 0.5 ps, pessimism within 5 ps or 3% (in), 8 ps or 5% (out) | -0.31 to +4.85 ps (runs 027, 028) | -0.33 to +4.41 ps (runs 027, 028) |
 | Power on the workload at 909 ps | -- | 72.7 mW | 72.5 mW |
 | Spares | about 2%, reach 20 um (16 close) | 714 (2.2%), 20.0 um (15.9 close) | 868 (2.7%), 16.7 um (15.3 close) |
 
@@ -84,7 +84,8 @@ Closed:
   section 13). The paths that it adds into the stripe sequencer leave
   +89.9 ps and +109.3 ps at SS (run 028 record, section 4).
 - Equivalence: sign-off's comparison of each final layout with its RTL
-  leaves 263 to 454 product bits to random cycles; the netlists that it
+  leaves 263 to 454 compare points, most of them product bits, to random
+  cycles; the netlists that it
   wrote from the final layouts of all eight releases were proven equal to
   their sources at every point (run 028, `make release-equivalence`, `make
   drop-final-equivalence`, `make compact-drop-final-equivalence`), and the
