@@ -543,7 +543,9 @@ Reset        Clears                              First access after release     
                                                  ``clk`` side gives no normal answer until
                                                  31 clocks after its reset ends. A transfer
                                                  whose request rises after the ``clk`` side
-                                                 has left its reset completes normally.
+                                                 has left its reset completes normally,
+                                                 unless a ``pclk`` edge fell inside that
+                                                 reset.
 ``presetn``  the APB side of the bridge only,    Must be held low for at least two ``pclk``   Specification, section
              while the pipeline runs on and the  periods. ``apb_pready`` stays low while the  8.3. Interface, section 4.
              pending registers keep their        APB side is in reset, so a transfer that

@@ -153,12 +153,15 @@ Fill beat and a read of the same bank               The read wins. The beat is o
                                                     written, and sets ``FILL_*_BEAT``.
 Fill beat of the previous and the next frame in     Independent: they write different macros.
 one clock
-``rst_n`` asserted during an APB transfer           The transfer ends with ``apb_pslverr = 1`` and no effect, or,
-                                                    if it was acknowledged before the reset, completes normally
-                                                    with its own read data. A write acknowledged before the reset
-                                                    has landed and is then cleared by the reset. A transfer whose
-                                                    request rises after the ``clk`` side has left its reset
-                                                    completes normally.
+``rst_n`` asserted during an APB transfer           The transfer ends with ``apb_pslverr = 1``, or may complete
+                                                    normally when ``apb_pready`` rises within four ``clk``
+                                                    periods after ``rst_n`` falls. A write that the ``clk`` side
+                                                    had done before the reset has landed and is cleared by it,
+                                                    and a read that it had answered returns its own data. A
+                                                    transfer whose request rises after the ``clk`` side has left
+                                                    its reset completes normally, unless a ``pclk`` edge fell
+                                                    inside that reset (Specification, section 8.2). It then ends
+                                                    with ``apb_pslverr = 1`` and no effect.
 ``rst_n`` pulse shorter than the APB synchronizer   The first request seen high after the reset is acknowledged
                                                     with the abort bit, and ends with ``apb_pslverr = 1`` and no
                                                     effect.

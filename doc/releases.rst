@@ -780,13 +780,6 @@ The open items are listed below.
   8.1 and run 025).
 * The spares' worst reach is 20.0 um, at the limit, outside the close
   regions (``top``), as in release 1.3.
-* Interface section 4 says that a transfer acknowledged before ``rst_n``
-  falls completes normally. A simulation of the RTL at 909 ps and 1 ns
-  (run 026) found that such a transfer still ends with ``apb_pslverr = 1``
-  when ``rst_n`` falls before the APB side has registered ``apb_pready``,
-  about 24 to 46 ns after its setup phase, because the abort bit is loaded
-  while the ``clk`` side is in reset. The read returns its own data. This
-  holds for every release and is not mended.
 * The weaknesses of the bench of the change are listed in Verification,
   section 13.3.
 

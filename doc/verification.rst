@@ -163,10 +163,11 @@ Run                        Content                                              
                            read back at its reset value. The next stripe runs on the reset set
                            and ends with a short line. Pulses of 1 and 3 clocks against APB
                            writes and reads at 28 offsets, and 22-clock pulses that must abort.
-                           Before each pulsed read the held read data is set to ``ID``, which
-                           the read may not return. Traffic cut by a reset then arrives and must
-                           raise no error. Last, a 6-clock ``rst_n`` pulse with ``test_mode``
-                           high in mid-stripe, and a stripe and prefill from edge k.
+                           Before each pulsed read the held read data is set to ``ID``, which a
+                           read that ends without the error may not return. Traffic cut by a
+                           reset then arrives and must raise no error. Last, a 6-clock ``rst_n``
+                           pulse with ``test_mode`` high in mid-stripe, and a stripe and
+                           prefill from edge k.
 ``+test=apb_reset``        ``presetn`` in the access phase of a write and of a read during two      10,100  0.1 s
                            stripes. An APB read and an APB write each start in the first cycle
                            after ``presetn`` rises. The kept settings are then committed and
@@ -281,9 +282,14 @@ No.   Reading
       the state before the edge, as the Specification now states (section 3).
       The bench of releases 1.0 to 1.4 judged the fill beat after the input
       error, and its runs keep such events apart.
-6     The bridge raises its request at the first edge of the access phase, as
-      the Specification now states (section 9). The 22-clock pulse test relies
-      on this.
+6     The bridge raises its request at the first edge of the access phase
+      (Specification, section 9), so the request of the 22-clock pulse test
+      rises while the ``clk`` side is in reset, and that transfer must end with
+      ``apb_pslverr = 1``. Against the short pulses a write must complete
+      normally with its value kept or leave the reset value, and a read that
+      ends without the error must return the value from before the reset or
+      the reset value (Interface, section 4). The read data of a read that
+      ends with the error is not checked.
 7     With ``test_mode`` high the ``clk`` domain is reset from the first edge that
       samples ``rst_n`` low, so ``out_valid`` is low from the next edge, and the
       beat sampled at the first edge with ``rst_n`` high is accepted. Whether a

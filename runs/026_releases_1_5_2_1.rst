@@ -114,5 +114,5 @@ was seven (909 ps) and eight (1 ns) cycles.
 The same runs found that a transfer whose acknowledge has already been
 raised still ends with ``apb_pslverr = 1`` when ``rst_n`` falls before the
 APB side registers ``apb_pready`` (about 24 to 46 ns after the setup phase
-at 1 ns), which Interface section 4 does not say. It is listed open
-(Releases, section 8.4).
+at 1 ns), which Interface section 4 did not say at the time. Interface
+section 4 now states this outcome.

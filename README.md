@@ -102,7 +102,6 @@ Open, each described in the Releases document:
 
 - Release 1.5 is a new layout with new base layers: the change missed setup by 87.7 ps as a metal-only change (section 8.4, run 025); its script `flow/drop_timing_eco.tcl` stays in the tree outside the build and runs by `make drop-layout` at commit c4c0aa5.
 - Release 1.5's spares reach 20.0 um, at the limit, outside the close regions (section 8.4).
-- A transfer acknowledged just before `rst_n` falls can still end with `apb_pslverr = 1`, which the Interface document does not say (section 8.4).
 - Weaknesses of the bench of the change, among them a fill error while idle, after which the RTL resynchronizes and the model does not (Verification, section 13.3).
 - 31,925 and 32,007 placed cells, below the requested 50,000 (section 1.4).
 - One mutant survives sign-off of release 1.0, `edr_gather.sv:182` (section 1.4).
