@@ -72,8 +72,9 @@ S2    After a drop or a reset no prefill window was        high      ``fill_*_so
 S3    A stripe could start with a half-written             medium    Writes go to a pending set, which is taken only   ``+test=registers``
       coefficient set, and settings could change                     at a frame start (``in_frame_start``) after
       between stripes of one frame.                                  software sets ``COMMIT``.
-S4    An APB read acknowledged just before a ``clk``       medium    The held read data has no reset, so such a read   ``+test=core_reset``
-      reset could return 0 without an error.                         returns its own data, with ``apb_pslverr = 1``.
+S4    An APB read acknowledged just before a ``clk``       medium    Such a read that completes normally returns its   ``+test=core_reset``
+      reset could return 0 without an error.                         own data. Otherwise it ends with
+                                                                     ``apb_pslverr = 1``.
 S5    An asynchronously asserted reset reaching the        medium    Each reset synchronizer is followed by two        ``+test=apb_reset``, timing of the
       bridge's synchronous resets could let a request                flops without an asynchronous clear, so reset     reset paths in sign-off
       survive with cleared data.                                     assertion is synchronous and timed.

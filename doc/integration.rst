@@ -537,15 +537,10 @@ Reset        Clears                              First access after release     
              stripe and fill state and both      the one sampled at edge ``k + 3`` when the   8.2. Interface, section 4.
              copies of every register            release falls between edges ``k - 1`` and
                                                  ``k``, and the block then waits for an
-                                                 ``in_sof``. An APB transfer in flight or
-                                                 started during the reset ends with
-                                                 ``apb_pslverr = 1`` and no effect, and the
-                                                 ``clk`` side gives no normal answer until
-                                                 31 clocks after its reset ends. A transfer
-                                                 whose request rises after the ``clk`` side
-                                                 has left its reset completes normally,
-                                                 unless a ``pclk`` edge fell inside that
-                                                 reset.
+                                                 ``in_sof``. An APB transfer that meets the
+                                                 reset ends as Interface section 4 gives.
+                                                 The ``clk`` side gives no normal answer
+                                                 until 31 clocks after its reset ends.
 ``presetn``  the APB side of the bridge only,    Must be held low for at least two ``pclk``   Specification, section
              while the pipeline runs on and the  periods. ``apb_pready`` stays low while the  8.3. Interface, section 4.
              pending registers keep their        APB side is in reset, so a transfer that

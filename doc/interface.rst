@@ -157,11 +157,13 @@ one clock
                                                     normally when ``apb_pready`` rises within four ``clk``
                                                     periods after ``rst_n`` falls. A write that the ``clk`` side
                                                     had done before the reset has landed and is cleared by it,
-                                                    and a read that it had answered returns its own data. A
+                                                    and a read that completes normally returns its own data. A
                                                     transfer whose request rises after the ``clk`` side has left
                                                     its reset completes normally, unless a ``pclk`` edge fell
                                                     inside that reset (Specification, section 8.2). It then ends
-                                                    with ``apb_pslverr = 1`` and no effect.
+                                                    with ``apb_pslverr = 1`` and no effect. The read data of a
+                                                    transfer that a ``clk`` reset ends with ``apb_pslverr = 1``
+                                                    is not defined.
 ``rst_n`` pulse shorter than the APB synchronizer   The first request seen high after the reset is acknowledged
                                                     with the abort bit, and ends with ``apb_pslverr = 1`` and no
                                                     effect.

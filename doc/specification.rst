@@ -498,12 +498,10 @@ The APB side holds address, data and direction stable and raises a request at
 the first edge of the access phase, which crosses to ``clk`` through a
 two-flop synchronizer. The ``clk`` side does the access, holds the read data
 and the error and abort bits, and raises the acknowledge, which crosses back
-through a two-flop synchronizer. The held read data has no reset, so a read
-answered just before a ``clk`` reset returns its own data, with
-``apb_pslverr = 1`` (Interface, section 4). ``apb_pready`` rises when the
-acknowledge is seen, after which the request falls and the next request waits
-for the acknowledge to fall. A transfer takes six ``pclk`` cycles from its
-setup phase, and at most nine in the first cycles after either reset.
+through a two-flop synchronizer. ``apb_pready`` rises when the acknowledge is
+seen, after which the request falls and the next request waits for the
+acknowledge to fall. A transfer takes six ``pclk`` cycles from its setup
+phase, and at most nine in the first cycles after either reset.
 
 10 Floorplan and Clocking
 =========================
