@@ -119,9 +119,9 @@ The test command, which CI runs through `.ci/run`, is `make ci`. It runs
 sign-off's bench, coverage and mutants, the flow through global placement
 with its checks and the early sign-off for releases 1.0, 1.2, 1.5, 2.0 and
 2.1, the equivalence of their placed netlists, and the project's own checks
-with their failing cases, in five lanes. On a clean clone of f297a7c with
+with their failing cases, in five lanes. On a clean clone of 7fc6254 with
 an empty home folder and nothing else running, `.ci/run` gave 40 passed, 0
-failed in 9.3 minutes (560 s).
+failed in 9.3 minutes (559 s).
 
 `make signoff` rebuilds releases 1.0 to 1.5, 2.0 and 2.1 from the RTL to the
 GDS, ECOs included, runs the whole sign-off and the project's scripts on
